@@ -362,6 +362,68 @@ mutants in it survive every run:
   group holds one color, or is merged into a detached group, which is
   decided without regard to order, so the slot never decides anything.
 
+Coverage
+--------
+
+Sign-off's coverage check builds the testbench with line coverage and runs
+every entry of the design description's plusargs. Over all runs together, each
+level must reach 90% of the lines of its RTL and 90% of its branches, which
+are both arms of every ``if`` and ``?:`` and every ``case`` item. The
+partitions are measured on their instances in the same runs (``dut.u_lane0``
+and ``dut.u_stats``), and the instances of one module count as one. Code in
+constant functions, or switched off by a parameter, is not counted.
+
+You run the check on every level with ``make coverage``, or on one level with
+``make coverage-LEVEL``. Each level takes about 45 s with ``JOBS=3``, and CI
+runs the three levels side by side. What no run reached is listed in
+``build/signoff/coverage-LEVEL/coverage/uncovered.txt``.
+
+Results
+~~~~~~~
+
+These figures come from ``make coverage-LEVEL JOBS=3`` on commit 85e7787,
+with the nine runs listed above. No ``[[coverage.exclude]]`` entry is
+configured at any level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Points not counted
+   * - ``sca_hash_lane``
+     - 610 of 610 (100%)
+     - 159 of 159 (100%)
+     - 1
+   * - ``sca_stats``
+     - 200 of 200 (100%)
+     - 89 of 89 (100%)
+     - 14
+   * - ``inhassoro_sca``
+     - 1,231 of 1,231 (100%)
+     - 435 of 436 (99.8%)
+     - 24
+
+The one arm that no run reaches is the ``else`` of the ``if`` on line 33 of
+``sca_top_fifo_write.sv``. There the write side of the output FIFO is out of
+reset but keeps its pointer held, because the read side has not yet been seen
+in reset or the pointer has not yet been cleared. This happens only when a
+reset ends before the write side's reset has crossed into ``enc_clk`` and
+come back, which needs a core reset of 6 core cycles or less, or an encoder
+reset of 3 encoder cycles or less. The
+Interface specification requires at least 8 cycles of both clocks, which is
+10 core cycles or 8 encoder cycles at the run's periods, and the testbench
+refuses a shorter reset. These widths were found with a simulation of the
+output FIFO alone, which is not kept in the repository. It applied ten resets
+of each width, spread over every phase of the two clocks, from 3 to 12 core
+cycles and from 3 to 10 encoder cycles, with words written and read
+throughout.
+
+The arm is left uncovered rather than excluded. An exclusion matches the text
+of a source line, so it would also take out the covered arm of the same
+``if``, and the level passes without it.
+
 Four-state reset simulation
 ---------------------------
 

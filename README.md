@@ -34,6 +34,7 @@ fd137cb, from the runs named in the last column (records in `runs/`).
 | Scan shift, every chain | pattern out equals pattern in | pass: lane 4,123, `sca_stats` 6,307, top 7,007 and 45 flops | `make scan-shift` on the databases of commit c431d9a |
 | Four-state reset | no control output unknown | pass, power-up and each reset alone | `make four-state` |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 and 19, `sca_stats` 28 and 18, lane 28 and 18 | `signoff --only mutants` per level |
+| Coverage, lines and branches | 90% each at every level | lane 100% and 100%, `sca_stats` 100% and 100%, top 100% and 99.8% | `make coverage` on commit 85e7787 |
 
 ## Using the repository
 
@@ -77,10 +78,11 @@ ports is in `doc/interface.rst`.
 
 Closed: the specification and interface, the reference model and cases, the
 full-size RTL of every level (lane `NUM_BANKS` = 4), the testbench (nine runs,
-all passing), mutants at every level, Murphi models of the lane pipeline, SDC
-by mode, every level placed on its designed floorplan with scan chains
-stitched, the scan shift simulation and the four-state reset check.
+all passing), mutants and line and branch coverage at every level, Murphi
+models of the lane pipeline, SDC by mode, every level placed on its designed
+floorplan with scan chains stitched, the scan shift simulation and the
+four-state reset check.
 
 Open, each listed in `signoff/pending`: throughput and latency, clock trees,
-routing, GDS and the full sign-off run, flat timing and coverage. RTL freeze has not been
+routing, GDS and the full sign-off run, and flat timing. RTL freeze has not been
 declared.
