@@ -164,11 +164,12 @@ abstracts: $(foreach p,$(PARTITIONS),abstract-$(p))
 STAGE_cts := 12_cts
 STAGE_global_route := 13_groute
 STAGE_detail_route := 14_route
+STAGE_eco := 15_eco
 ROUTE_INPUTS := $(FLOW_DIR)/scripts/clock_report.tcl
 
 define route_rules
-$(BUILD_DIR)/$(1)/$(STAGE_$(2)).sum: $(BUILD_DIR)/$(1)/$(STAGE_$(3)).odb FORCE
-	$$(call content_sum,$(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/$(2).tcl $(ROUTE_INPUTS) $(SDC_INPUTS) \
+$(BUILD_DIR)/$(1)/$(STAGE_$(2)).sum: $(BUILD_DIR)/$(1)/$(STAGE_$(3)).odb $(ROUTE_INPUTS_$(1)) FORCE
+	$$(call content_sum,$(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/$(2).tcl $(ROUTE_INPUTS) $(ROUTE_INPUTS_$(1)) $(SDC_INPUTS) \
 	  $(BUILD_DIR)/$(1)/$(STAGE_$(3)).odb,corners=ss ff)
 
 $(BUILD_DIR)/$(1)/$(STAGE_$(2)).odb: $(BUILD_DIR)/$(1)/$(STAGE_$(2)).sum
@@ -186,10 +187,70 @@ define route_targets
 $(call route_rules,$(1),cts,detail_place)
 $(call route_rules,$(1),global_route,cts)
 $(call route_rules,$(1),detail_route,global_route)
+$(call route_rules,$(1),eco,detail_route)
 
-.PHONY: cts-$(1) groute-$(1) route-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1)
+eco-$(1): $(BUILD_DIR)/$(1)/15_eco.odb
 cts-$(1): $(BUILD_DIR)/$(1)/12_cts.odb
 groute-$(1): $(BUILD_DIR)/$(1)/13_groute.odb
 route-$(1): $(BUILD_DIR)/$(1)/14_route.odb
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call route_targets,$(p))))
+
+# The top's tree and routing read the partitions' routed views
+ENV_inhassoro_sca += VIEW_DIR=$(BUILD_DIR)/views
+ROUTE_INPUTS_inhassoro_sca := $(foreach p,$(PARTITIONS),$(foreach c,ss ff,$(BUILD_DIR)/views/$(p)_$(c).lib $(BUILD_DIR)/views/$(p)_clock_$(c).txt))
+$(eval $(call route_targets,inhassoro_sca))
+
+# Fill and final database
+define finish_rules
+$(BUILD_DIR)/$(1)/final.sum: $(BUILD_DIR)/$(1)/15_eco.odb FORCE
+	$$(call content_sum,$(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/finish.tcl $(ROUTE_INPUTS) $(ROUTE_INPUTS_$(1)) \
+	  $(BUILD_DIR)/$(1)/15_eco.odb,fill)
+
+$(BUILD_DIR)/$(1)/final.odb: $(BUILD_DIR)/$(1)/final.sum
+	@echo "$(1): finish"
+	cd $(PROJECT_DIR) && LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(BUILD_DIR)/$(1) $(ENV_$(1)) \
+	  /usr/bin/time -f "$(1) finish: %e s, %M kB" $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl \
+	  > $(BUILD_DIR)/$(1)/logs/15_finish.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/logs/15_finish.log; exit 1)
+	@grep -E "^finish:" $(BUILD_DIR)/$(1)/logs/15_finish.log
+
+$(BUILD_DIR)/$(1)/final.gds: $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/scripts/stream.sh $(STREAM_DEPS_$(1))
+	STREAM_GDS="$(STREAM_GDS_$(1))" $(FLOW_DIR)/scripts/stream.sh $(1) $(BUILD_DIR)/$(1) $(STREAM_LEFS_$(1)) \
+	  > $(BUILD_DIR)/$(1)/logs/16_stream.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/logs/16_stream.log; exit 1)
+	@grep -E "ERROR|stream: wrote" $(BUILD_DIR)/$(1)/logs/16_stream.log
+
+.PHONY: finish-$(1) gds-$(1)
+finish-$(1): $(BUILD_DIR)/$(1)/final.odb
+gds-$(1): $(BUILD_DIR)/$(1)/final.gds
+endef
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+STREAM_LEFS_sca_hash_lane := $(PLATFORM_LEF)/fakeregfile_64x64.lef
+STREAM_LEFS_sca_stats := $(PLATFORM_LEF)/fakeram7_64x28.lef
+STREAM_LEFS_inhassoro_sca := $(PLATFORM_LEF)/fakeram7_64x28.lef $(foreach p,$(PARTITIONS),$(BUILD_DIR)/abstract/$(p).lef)
+STREAM_GDS_inhassoro_sca := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.gds)
+STREAM_DEPS_inhassoro_sca := $(STREAM_GDS_inhassoro_sca)
+$(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
+
+# Timing views of the routed partitions, one corner a session
+define view_rules
+$(BUILD_DIR)/views/$(1)_$(2).lib: $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/scripts/views.tcl $(BUILD_DIR)/abstract/$(1).lef
+	@mkdir -p $(BUILD_DIR)/views
+	cd $(PROJECT_DIR) && LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(BUILD_DIR)/$(1) \
+	  ABSTRACT_DIR=$(BUILD_DIR)/abstract VIEW_DIR=$(BUILD_DIR)/views VIEW_CORNER=$(2) \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl > $(BUILD_DIR)/$(1)/logs/views_$(2).log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/$(1)/logs/views_$(2).log; exit 1)
+	@grep -E "^views:" $(BUILD_DIR)/$(1)/logs/views_$(2).log
+$(BUILD_DIR)/views/$(1)_clock_$(2).txt: $(BUILD_DIR)/views/$(1)_$(2).lib
+endef
+$(foreach p,$(PARTITIONS),$(foreach c,ss ff tt,$(eval $(call view_rules,$(p),$(c)))))
+
+.PHONY: views
+views: $(foreach p,$(PARTITIONS),$(foreach c,ss ff tt,$(BUILD_DIR)/views/$(p)_$(c).lib))
+
+# Supply feed points of the top, for the [power] table of its sign-off configuration
+.PHONY: power-sources
+power-sources: $(BUILD_DIR)/inhassoro_sca/5_pdn.odb
+	@cd $(PROJECT_DIR) && LEVEL_BUILD=$(BUILD_DIR)/inhassoro_sca $(OPENROAD) $(FLOW_DIR)/scripts/power_sources.tcl 2>&1 \
+	  | grep -E "^(sources|\[power\])"

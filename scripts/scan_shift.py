@@ -29,10 +29,10 @@ def run(command, log, timeout):
     return result.returncode
 
 
-def write_netlist(level, build, out):
-    database = build.parent / level / "11_place.odb"
+def write_netlist(level, build, out, stage):
+    database = build.parent / level / f"{stage}.odb"
     if not database.exists():
-        raise ScanError(f"{level}: no placed database {database}")
+        raise ScanError(f"{level}: no database {database}")
     script = out / "write_netlist.tcl"
     script.write_text(f"read_db {database}\nwrite_verilog {out / 'netlist.v'}\n")
     code = run(["openroad", "-no_init", "-threads", "1", "-exit", str(script)], out / "write_netlist.log", 600)
@@ -174,8 +174,8 @@ def simulate(level, args, build):
         print(f"scan-shift: {level}: using {args.netlist[level]}", flush=True)
         netlists = [Path(args.netlist[level]).resolve()]
     else:
-        print(f"scan-shift: {level}: writing the netlist of 11_place.odb", flush=True)
-        netlists = [write_netlist(level, build, out)]
+        print(f"scan-shift: {level}: writing the netlist of {args.stage}.odb", flush=True)
+        netlists = [write_netlist(level, build, out, args.stage)]
     chains = read_chains(level, build)
     if level == "inhassoro_sca":
         for partition, indices in PARTITIONS.items():
@@ -184,7 +184,7 @@ def simulate(level, args, build):
             if partition in args.netlist:
                 netlist = Path(args.netlist[partition]).resolve()
             else:
-                netlist = write_netlist(partition, build, partition_out)
+                netlist = write_netlist(partition, build, partition_out, args.stage)
             if args.with_partitions:
                 netlists.append(netlist)
                 length = read_chains(partition, build)[0]["length"]
@@ -250,6 +250,8 @@ def main():
                         help="simulate FILE instead of the netlist of LEVEL's placed database")
     parser.add_argument("--with-partitions", action="store_true",
                         help="simulate the top with the partition netlists and check chains 0 to 4 there too")
+    parser.add_argument("--stage", default="11_place",
+                        help="database to simulate: 11_place (placed) or final (routed and filled)")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()

@@ -4,7 +4,7 @@
 # The macros have only a typical view, which serves both corners under the
 # macro derate of the constraints.
 proc read_corners {} {
-  global platform macro_masters
+  global platform macro_masters level partitions
   source $platform/liberty_suppressions.tcl
   define_corners ss ff
   foreach corner {SS FF} {
@@ -18,6 +18,11 @@ proc read_corners {} {
     }
     foreach macro $macro_masters {
       read_liberty -corner $scene $platform/lib/NLDM/$macro.lib
+    }
+    if {$level eq "inhassoro_sca"} {
+      foreach partition $partitions {
+        read_liberty -corner $scene $::env(VIEW_DIR)/${partition}_$scene.lib
+      }
     }
   }
 }
@@ -51,23 +56,72 @@ proc clock_arrivals {pin} {
   return $found
 }
 
+# Latest arrival of one clock at a pin in one corner, empty if none
+proc pin_arrival {pin scene clock} {
+  set found ""
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^} [$path tag] -> path_scene path_clock]} continue
+    if {$path_scene ne $scene || $path_clock ne $clock} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$found eq "" || $time > $found} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# Mean arrival of one clock at the flops in one corner
+proc mean_flop_arrival {scene clock} {
+  global macro_masters partitions
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+    set cell [get_property [$pin instance] ref_name]
+    if {$cell in $macro_masters || $cell in $partitions} continue
+    set time [pin_arrival $pin $scene $clock]
+    if {$time eq ""} continue
+    set total [expr {$total + $time}]
+    incr count
+  }
+  if {!$count} {
+    error "clock: no flop on $clock in $scene"
+  }
+  return [expr {$total / $count}]
+}
+
 # Report insertion delay and skew at flops and macros
 # Writes one line for each corner and group to the report file.
 proc report_clock_tree {report_file} {
-  global macro_masters
+  global macro_masters partitions
   set flops {}
   set macros {}
+  set blocks {}
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
     set cell [get_property [$pin instance] ref_name]
     if {$cell in $macro_masters} {
       lappend macros $pin
+    } elseif {$cell in $partitions} {
+      lappend blocks $pin
     } else {
       lappend flops $pin
     }
   }
+  foreach partition $partitions {
+    foreach inst [get_cells -quiet -filter "ref_name == $partition" *] {
+      set pin [get_pins [get_full_name $inst]/core_clk]
+      if {$pin ni $blocks} {
+        lappend blocks $pin
+      }
+    }
+  }
   set handle [open $report_file w]
   foreach name [sta::scenes] {
-    foreach group {flops macros} {
+    foreach group {flops macros blocks} {
+      if {![llength [set $group]]} continue
       set low 1e9
       set high -1e9
       set count 0

@@ -11,10 +11,13 @@ file mkdir $build/reports
 # The constraints are read once, on the built tree, so that every port budget
 # is set a single time against the mean register arrival.
 create_clock -name core_clk -period 1000 [get_ports core_clk]
+if {$level eq "inhassoro_sca"} {
+  create_clock -name enc_clk -period 1250 [get_ports enc_clk]
+}
 source $platform/setRC.tcl
 
 set_dont_use $dont_use_cells
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # Estimate clock wires on M5
 # The platform's clock estimate is 51 ohm/um, while the tree is routed on M4
@@ -38,16 +41,108 @@ foreach iterm $macro_clocks {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
-# Build the tree from LVT BUFx12
+# Take the partitions off the clock net
+# Each is hung on the top's tree below at the point that balances its own
+# insertion against the top's flops.
+set partition_clocks {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] in $partitions} {
+    set iterm [$inst findITerm core_clk]
+    lappend partition_clocks $iterm
+    $iterm disconnect
+  }
+}
+if {[llength $partition_clocks]} {
+  puts "cts: [llength $partition_clocks] partition clock pins taken off the tree"
+}
+
+# Split large clock gates into clones beside their flops
+# A gate with a hundred flops gets a subtree of its own and is then clocked
+# over 100 ps ahead of them, which its enable path loses (the lane's parked
+# color enables missed by 110 ps at global route). Clones of at most 24 flops,
+# in ICGx4 to drive them, sit at the leaves of the tree instead.
+set gate_limit 24
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set key [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $key $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc centre {group} {
+  set x 0
+  set y 0
+  foreach sink $group {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  set count [llength $group]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+set clones 0
+foreach gate [instances_of ICGx1_ASAP7_75t_*] {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {[$iterm getInst] eq $gate} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  $gate swapMaster $gate_master
+  set groups [split_sinks $sinks $gate_limit]
+  lassign [centre [lindex $groups 0]] x y
+  $gate setLocation $x $y
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set clone [odb::dbInst_create [block] $gate_master "[$gate getName]_clone$index"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create [block] "[$output getName]_clone$index"]
+    [$clone findITerm GCLK] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [centre $group] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "cts: [llength [instances_of ICGx4_ASAP7_75t_*]] clock gates in ICGx4, $clones of them clones"
+
+# Build the tree from SLVT BUFx12
+# The LVT tree of sca_stats reached 387 ps against the 350 ps limit; SLVT
+# buffers are about 15% faster and add under 2% to the SLVT share of cells.
 # No non-default rule is applied, because repair_timing after a tree with the
 # root rule can stop with ODB-0445.
-set buffer BUFx12_ASAP7_75t_L
+set buffer BUFx12_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $buffer -buf_list $buffer \
   -sink_clustering_enable -balance_levels -apply_ndr none
 set clock_buffers [instances_of $buffer]
 puts "cts: [llength $clock_buffers] tree buffers"
 
-# Check that no clock gate drives a buffer
+# Check that a buffer is fed from core_clk through buffers alone
 proc ungated {inst} {
   while {1} {
     set net [[$inst findITerm A] getNet]
@@ -55,7 +150,7 @@ proc ungated {inst} {
       return 0
     }
     if {[llength [$net getBTerms]]} {
-      return 1
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -70,73 +165,6 @@ proc ungated {inst} {
   }
 }
 
-# Drive each macro from its own buffer three levels above the nearest leaf
-# The macro reads are the critical paths, and the writes into the macros have
-# slack to spare, so the macros are clocked ahead of the flops around them. A
-# buffer of their own keeps the heavy macro clock pins off the tree's nets.
-set macro_lift 3
-set leaves {}
-foreach inst $clock_buffers {
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} continue
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      incr flops
-    }
-  }
-  if {$flops && [ungated $inst]} {
-    lappend leaves $inst
-  }
-}
-puts "cts: [llength $leaves] ungated leaf buffers"
-set buffer_master [[ord::get_db] findMaster $buffer]
-set index 0
-foreach macro [instances_of [lindex $macro_masters 0]] {
-  set box [$macro getBBox]
-  set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $center_x) + abs($leaf_y - $center_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  for {set step 0} {$step < $macro_lift} {incr step} {
-    set net [[$best findITerm A] getNet]
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set best [$driver getInst]
-      }
-    }
-  }
-
-  # Place the buffer below the macro's clock pins
-  set clock_pins {}
-  foreach iterm $macro_clocks {
-    if {[$iterm getInst] eq $macro} {
-      lappend clock_pins $iterm
-    }
-  }
-  set pin_box [[lindex $clock_pins 0] getBBox]
-  set macro_buffer [odb::dbInst_create [block] $buffer_master clkbuf_macro_$index]
-  $macro_buffer setLocation [$pin_box xMin] [expr {[$box yMin] - 2000}]
-  $macro_buffer setPlacementStatus PLACED
-  [$macro_buffer findITerm A] connect $net
-  set macro_net [odb::dbNet_create [block] clknet_macro_$index]
-  $macro_net setSigType CLOCK
-  [$macro_buffer findITerm Y] connect $macro_net
-  foreach iterm $clock_pins {
-    $iterm connect $macro_net
-  }
-  puts [format "cts: %s from %s through %s" [$macro getName] [$net getName] [$macro_buffer getName]]
-  incr index
-}
-
 # Read the constraints on the built tree
 # The port budgets now count from the mean register arrival at each corner.
 set ::clock_tree_built 1
@@ -144,6 +172,121 @@ read_constraints
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Tree buffers fed from core_clk through buffers alone, with their arrivals
+set candidates {}
+foreach inst $clock_buffers {
+  if {![ungated $inst]} continue
+  set arrival [pin_arrival [get_pins [$inst getName]/Y] ss core_clk]
+  if {$arrival ne ""} {
+    lappend candidates [list $inst $arrival]
+  }
+}
+set buffer_master [[ord::get_db] findMaster $buffer]
+
+# Feed clock pins through a new buffer from the tree buffer whose arrival
+# comes nearest the target, counting about 20 ps for the new buffer and
+# 0.12 ps for each um of wire
+proc feed_from_tree {pins name x y target} {
+  global candidates buffer_master
+  set best ""
+  set best_cost 1e18
+  foreach candidate $candidates {
+    lassign $candidate source arrival
+    lassign [$source getLocation] source_x source_y
+    set distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / 1000.0}]
+    set cost [expr {abs($arrival + 20 + 0.12 * $distance - $target)}]
+    if {$cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  lassign $best source arrival
+  set feed [odb::dbInst_create [block] $buffer_master clkbuf_$name]
+  $feed setLocation $x $y
+  $feed setPlacementStatus PLACED
+  [$feed findITerm A] connect [[$source findITerm Y] getNet]
+  set net [odb::dbNet_create [block] clknet_$name]
+  $net setSigType CLOCK
+  [$feed findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  puts [format "cts: %s wanted at %.1f ps, fed from %s at %.1f ps" $name $target [$source getName] $arrival]
+}
+
+# Clock the macros with the clock gates
+# The macro reads feed the clock gates' enables, and a gate is clocked about
+# 110 ps ahead of its flops, so a macro clocked with the flops loses that
+# time on its read path. The writes into the macros have slack to spare.
+set gate_total 0.0
+set gate_count 0
+foreach gate [instances_of ICGx4_ASAP7_75t_*] {
+  set arrival [pin_arrival [get_pins [$gate getName]/CLK] ss core_clk]
+  if {$arrival eq ""} continue
+  set gate_total [expr {$gate_total + $arrival}]
+  incr gate_count
+}
+if {$gate_count} {
+  set macro_target [expr {$gate_total / $gate_count}]
+} else {
+  set macro_target [mean_flop_arrival ss core_clk]
+}
+set index 0
+foreach macro [instances_of [lindex $macro_masters 0]] {
+  set clock_pins {}
+  foreach iterm $macro_clocks {
+    if {[$iterm getInst] eq $macro} {
+      lappend clock_pins $iterm
+    }
+  }
+
+  # Place the buffer below the macro's clock pins
+  set box [$macro getBBox]
+  set pin_box [[lindex $clock_pins 0] getBBox]
+  feed_from_tree $clock_pins macro_$index [$pin_box xMin] [expr {[$box yMin] - 2000}] $macro_target
+  incr index
+}
+
+# Hang each partition on the top's tree
+# A partition's flops see its pin's arrival plus its own insertion, which its
+# routed view gives, so its pin is wanted at the top's mean flop arrival less
+# that insertion.
+if {[llength $partition_clocks]} {
+  set top_mean [mean_flop_arrival ss core_clk]
+  set index 0
+  foreach iterm $partition_clocks {
+    set inst [$iterm getInst]
+    set partition [[$inst getMaster] getName]
+    set handle [open $::env(VIEW_DIR)/${partition}_clock_ss.txt]
+    set internal [lindex [read $handle] end]
+    close $handle
+
+    # Place the buffer just outside the partition's edge at the pin
+    set box [$inst getBBox]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {$y - [$box yMin] < 500} {
+      set y [expr {[$box yMin] - 1500}]
+    } elseif {[$box yMax] - $y < 500} {
+      set y [expr {[$box yMax] + 500}]
+    } elseif {$x - [$box xMin] < 500} {
+      set x [expr {[$box xMin] - 3000}]
+    } else {
+      set x [expr {[$box xMax] + 500}]
+    }
+    puts [format "cts: %s has %.1f ps of its own insertion against the top's mean of %.1f ps" \
+            [$inst getName] $internal $top_mean]
+    feed_from_tree [list $iterm] partition_$index $x $y [expr {$top_mean - $internal}]
+    incr index
+  }
+}
+estimate_parasitics -placement
+foreach iterm [concat $macro_clocks $partition_clocks] {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  puts [format "cts: %s at %.1f ps" [get_full_name $pin] [pin_arrival $pin ss core_clk]]
+}
 report_corners "after tree"
 report_clock_tree $build/reports/cts_clock_before_repair.txt
 

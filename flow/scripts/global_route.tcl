@@ -6,10 +6,10 @@ load_routed_stage 12_cts
 
 set_dont_use $dont_use_cells
 
-# Route on the partition's own layers
-# The top owns M7 and above, and the clock keeps to M4 and up, where its
-# wires are wide and fast.
-set_routing_layers -signal M2-M6 -clock M4-M6
+# Route on the level's own layers
+# A partition routes up to M6 and the top up to M7, and the clock keeps to
+# M4 and up, where its wires are wide and fast.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # Reserve room for pin access on the low layers
 # M2 shares its rows with the supply rails and takes most of the pin access
@@ -21,6 +21,9 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.20
+if {$top_layer eq "M7"} {
+  set_global_routing_layer_adjustment M7 0.20
+}
 
 # Route and fail on overflow
 # global_route stops with an error when congestion is left, and the report

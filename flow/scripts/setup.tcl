@@ -6,6 +6,9 @@ set build $::env(LEVEL_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set partitions {sca_hash_lane sca_stats}
 
+# The top routes up to M7 and the partitions up to M6
+set top_layer [expr {$level eq "inhassoro_sca" ? "M7" : "M6"}]
+
 set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \

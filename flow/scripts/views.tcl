@@ -1,0 +1,51 @@
+# Partition timing view from the routed database
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set corner [string toupper $::env(VIEW_CORNER)]
+set view_dir $::env(VIEW_DIR)
+read_libraries $corner
+read_db $build/final.odb
+
+# Read the constraints without input drivers, on the built tree
+# write_timing_model would fold a driving cell on the clock port into every
+# arc. Scan enable stays free, so that the view keeps its arcs for shift.
+set ::sca_abstract 1
+set ::sca_scan_free 1
+set ::clock_tree_built 1
+read_sdc $project/constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+read_spef $build/15_eco.spef
+
+# Write the mean insertion of the flops, for the top's tree
+source [file join [file dirname [info script]] clock_report.tcl]
+set scene [lindex [sta::scenes] 0]
+set insertion [mean_flop_arrival $scene core_clk]
+set handle [open $view_dir/${level}_clock_[string tolower $corner].txt w]
+puts $handle [format "mean_flop_insertion_ps %.1f" $insertion]
+close $handle
+puts [format "views: mean flop insertion %.1f ps" $insertion]
+
+# Write the view of this corner
+set view $view_dir/${level}_[string tolower $corner].lib
+write_timing_model -library_name ${level}_[string tolower $corner] $view
+puts "wrote $view"
+
+# Check the abstract against the one the top was placed with
+# The top's layout holds the placed abstract, so the routed block must give
+# the same pins and obstructions.
+if {$corner eq "SS"} {
+  set routed $view_dir/$level.lef
+  write_abstract_lef -bloat_occupied_layers $routed
+  set placed $::env(ABSTRACT_DIR)/$level.lef
+  set handle [open $routed]
+  set routed_text [read $handle]
+  close $handle
+  set handle [open $placed]
+  set placed_text [read $handle]
+  close $handle
+  if {$routed_text ne $placed_text} {
+    error "views: $routed differs from $placed, so the top must be placed again"
+  }
+  puts "views: routed abstract equals $placed"
+}
