@@ -42,6 +42,7 @@ coverage-%:
 include flow/flow.mk
 include formal/formal.mk
 include tests/checks.mk
+include tests/measure.mk
 
 # Lane through global placement and chain stitching, as CI runs it
 .PHONY: ci-lane-placement
