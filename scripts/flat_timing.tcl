@@ -234,6 +234,12 @@ if {[string trim $messages] eq ""} {
 lappend figures "unconstrained_endpoints $unconstrained"
 lappend figures "parasitics $parasitics"
 
+# Measure the clock tree in functional mode
+if {$mode eq "func"} {
+  source [file join $project scripts clock_tree.tcl]
+  report_clock_figures $instances $output/clock_tree_[string tolower $corner].txt
+}
+
 # Write the figures
 set summary_file $output/flat_${mode}_[string tolower $corner].txt
 set handle [open $summary_file w]

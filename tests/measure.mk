@@ -1,4 +1,4 @@
-# Flat timing across the levels
+# Flat timing and clock tree across the levels
 
 MEASURE_DIR ?= $(BUILD_DIR)/measure
 SIGNOFF_DIR ?= build/signoff
@@ -15,7 +15,7 @@ $(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(SIGNOFF_DIR)/$(level)/lay
 $(foreach level,$(LEVELS),$(eval SPEF_SS_$(level) ?= $(SIGNOFF_DIR)/$(level)/parasitics/$(SPEF_CORNER_SS).spef))
 $(foreach level,$(LEVELS),$(eval SPEF_FF_$(level) ?= $(SIGNOFF_DIR)/$(level)/parasitics/$(SPEF_CORNER_FF).spef))
 
-.PHONY: flat-timing
+.PHONY: flat-timing clock-tree
 
 # One sta session for each mode and corner
 # $(1) mode, $(2) corner
@@ -44,3 +44,6 @@ endef
 
 flat-timing: flat-func-ss flat-func-ff flat-shift-ss flat-shift-ff
 	$(call collect,$(MEASURE_DIR)/flat_timing.txt,$(foreach name,func_ss func_ff shift_ss shift_ff,$(MEASURE_DIR)/flat/flat_$(name).txt))
+
+clock-tree: flat-func-ss flat-func-ff
+	$(call collect,$(MEASURE_DIR)/clock_tree.txt,$(MEASURE_DIR)/flat/clock_tree_ss.txt $(MEASURE_DIR)/flat/clock_tree_ff.txt)
