@@ -1,4 +1,4 @@
-# Flat timing and clock tree across the levels
+# Flat timing, clock tree, threshold mix and utilization
 
 MEASURE_DIR ?= $(BUILD_DIR)/measure
 SIGNOFF_DIR ?= build/signoff
@@ -14,8 +14,9 @@ SPEF_CORNER_FF ?= fast
 $(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(SIGNOFF_DIR)/$(level)/layout/final.v))
 $(foreach level,$(LEVELS),$(eval SPEF_SS_$(level) ?= $(SIGNOFF_DIR)/$(level)/parasitics/$(SPEF_CORNER_SS).spef))
 $(foreach level,$(LEVELS),$(eval SPEF_FF_$(level) ?= $(SIGNOFF_DIR)/$(level)/parasitics/$(SPEF_CORNER_FF).spef))
+$(foreach level,$(LEVELS),$(eval CELL_ODB_$(level) ?= $(BUILD_DIR)/$(level)/final.odb))
 
-.PHONY: flat-timing clock-tree
+.PHONY: flat-timing clock-tree cell-report
 
 # One sta session for each mode and corner
 # $(1) mode, $(2) corner
@@ -47,3 +48,10 @@ flat-timing: flat-func-ss flat-func-ff flat-shift-ss flat-shift-ff
 
 clock-tree: flat-func-ss flat-func-ff
 	$(call collect,$(MEASURE_DIR)/clock_tree.txt,$(MEASURE_DIR)/flat/clock_tree_ss.txt $(MEASURE_DIR)/flat/clock_tree_ff.txt)
+
+# Threshold mix and utilization of every level
+cell-report:
+	@mkdir -p $(MEASURE_DIR)
+	CELL_REPORT=$(MEASURE_DIR)/cells.txt MEASURE_FAIL_ON_MISS=$(MEASURE_FAIL_ON_MISS) \
+	  CELL_LEVELS="$(foreach level,$(LEVELS),$(level)=$(CELL_ODB_$(level)))" \
+	  openroad -no_init -threads 1 -exit scripts/cell_report.tcl
