@@ -725,3 +725,193 @@ Results
 
 The figures for each run are in the run record *Lane clock tree and
 routing* in ``runs/``.
+
+Measurement scripts
+-------------------
+
+The sign-off command times each level on its own, with the partitions by
+their timing views at the top, and does not measure the clock tree across
+the levels, the threshold mix or the utilization. Three scripts of the
+project measure them on the results of a full sign-off run and the final
+databases. They write to ``build/measure`` and print every step as they go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Sessions
+     - Report
+   * - ``flat-timing``
+     - ``final.v`` and SPEF of every level
+     - ``sta``, one for each mode and corner
+     - ``flat_timing.txt``, worst paths in ``flat/paths_MODE_CORNER.txt``
+   * - ``clock-tree``
+     - the same, functional mode
+     - the two functional sessions
+     - ``clock_tree.txt``
+   * - ``cell-report``
+     - ``build/LEVEL/final.odb`` of every level
+     - one ``openroad`` session
+     - ``cells.txt``
+
+.. code-block:: sh
+
+   make -j2 flat-timing clock-tree
+   make cell-report
+
+Every session runs on one thread, so ``-j2`` runs two of them side by side.
+A figure that misses its limit is printed with ``MISS`` and listed in the
+report, and the target still succeeds unless you set
+``MEASURE_FAIL_ON_MISS=1``. A script that cannot measure always fails: a
+missing input, a netlist that does not link, a database that cannot be read
+or a figure that it cannot parse stops it with a nonzero exit. The first line
+of each report names the target, the commit (with ``-dirty`` for an edited
+checkout) and whether parasitics were read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``NETLIST_LEVEL``
+     - ``build/signoff/LEVEL/layout/final.v``
+     - netlist of a level
+   * - ``SPEF_SS_LEVEL``, ``SPEF_FF_LEVEL``
+     - ``build/signoff/LEVEL/parasitics/CORNER.spef``
+     - parasitics of a level at each corner
+   * - ``SPEF_CORNER_SS``, ``SPEF_CORNER_FF``
+     - ``slow``, ``fast``
+     - file names of the extraction corners, to be set to those of the
+       sign-off run
+   * - ``FLAT_TOP``
+     - ``inhassoro_sca``
+     - a partition name times that partition alone
+   * - ``FLAT_MAX_UNANNOTATED``
+     - 10
+     - loaded nets without parasitics that a run accepts
+   * - ``MEASURE_WITHOUT_SPEF``
+     - 0
+     - 1 reads no parasitics, for trials on placed netlists
+   * - ``MEASURE_FAIL_ON_MISS``
+     - 0
+     - 1 makes a listed miss fail the target
+   * - ``CELL_ODB_LEVEL``
+     - ``build/LEVEL/final.odb``
+     - database of a level for the cell report
+
+Flat timing
+~~~~~~~~~~~
+
+Each session reads the standard cells of one corner (SS or FF), the
+typical-only macro views and the netlists of all three levels, so the
+partition copies link as modules and are timed cell by cell. The top's SPEF
+is read as it is and each partition's into every copy (``read_spef -path
+u_lane0`` and so on). Only the top's constraints of the mode are read,
+after the SPEF and with ``clock_tree_built`` set, and clocks are
+propagated. The partitions' port budgets do not apply, because their ports
+are internal nets here. The lane's ``fakeregfile_64x64`` gets the 10% macro
+derate that the top's file gives only to its own macro.
+
+A tap, filler or decap has no Liberty view and links as an empty box. Any
+other undefined module fails the run, and so do more than
+``FLAT_MAX_UNANNOTATED`` loaded nets without parasitics. Outputs that drive
+nothing, such as the dummy loads of a clock tree, are not counted.
+
+A session prints the worst setup and hold slack (``PASS`` when it is not
+negative), the total negative slack and the number of unconstrained
+endpoints. The examples in this section come from
+``make -j2 flat-timing clock-tree FLAT_TOP=sca_stats`` on the trial tree of
+``sca_stats`` (its ``12_cts.odb`` written out as a netlist, with the
+placement estimate of its wires as SPEF), so they are trial figures, not
+sign-off figures:
+
+.. code-block:: text
+
+   flat func ss: setup_wns_ps 52.1 PASS
+   flat func ss: setup_tns_ps 0.0
+   flat func ss: hold_wns_ps 10.6 PASS
+   flat func ss: hold_tns_ps 0.0
+   flat func ss: unconstrained_endpoints 0
+   flat func ss: parasitics spef
+
+In shift mode the registers behind clock gates are reported as
+unconstrained (see *Constraints*), so that count is large there.
+
+With ``MEASURE_WITHOUT_SPEF=1`` wires count as zero, and every report says
+that its figures are no sign-off figures. Use it only to try the scripts on
+netlists written from placed databases.
+
+Clock tree
+~~~~~~~~~~
+
+In the functional sessions the latest rising arrival of ``core_clk`` and
+``enc_clk`` is taken at every flop and macro clock pin and grouped by level.
+The clock pin of a partition copy is a hierarchical pin without a timing
+point of its own, so the first cells on its clock net inside the copy stand
+for it. The internal figures leave out the short wire from the pin to those
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit (ps)
+   * - Insertion from the top's ``core_clk`` pin to every flop, of the top
+       and of each copy
+     - 595
+   * - Insertion inside a copy, flop arrival less the arrival at the copy's
+       clock pin
+     - 350
+   * - Skew over every ``core_clk`` flop of every level
+     - 100
+   * - Skew inside each copy
+     - 80
+   * - Insertion and skew of the top's ``enc_clk`` flops
+     - 595 and 100
+   * - Macro clock pins of each level
+     - reported, no limit
+
+With ``FLAT_TOP=sca_stats`` the partition's own limits (350 ps and 80 ps)
+apply to its flops. The trial tree gives at SS:
+
+.. code-block:: text
+
+   clock func ss: core_clk sca_stats flops 6307
+   clock func ss: core_clk sca_stats insertion_min_ps 345.4
+   clock func ss: core_clk sca_stats insertion_max_ps 391.0 limit 350 MISS
+   clock func ss: core_clk sca_stats skew_ps 45.6 limit 80 PASS
+   clock func ss: core_clk sca_stats macro_insertion_max_ps 316.9
+
+Cell report
+~~~~~~~~~~~
+
+The SLVT share counts the cells whose master ends in ``_SL`` among the
+standard cells of a level, taps, fillers and decaps left out, against the
+35% limit. It is printed again with those cells counted, and with the clock
+tree cells apart (buffers and inverters with an input on a clock net,
+dummy loads included). With all three databases read, the design's share is
+printed too, with the lane counted four times.
+
+Utilization is given twice: standard cells and macros over the core, and
+standard cells over the core outside the macros and their 1 um keep-outs.
+For a partition the second figure is printed beside its 48% start, and the
+difference shows how much the clock tree and repair added. The top has no
+utilization target.
+
+Seeing a script fail
+~~~~~~~~~~~~~~~~~~~~
+
+Before a full sign-off run none of the default inputs exists, so both of
+these must stop with ``FAIL``:
+
+.. code-block:: sh
+
+   make flat-func-ss
+   make cell-report
+
+A netlist whose partition module is renamed stops ``flat-func-ss`` at the
+link, a truncated netlist at ``read_verilog``, the SPEF of the wrong level
+at the count of unannotated nets, and a truncated database stops
+``cell-report`` when it is read.
