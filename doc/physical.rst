@@ -851,7 +851,8 @@ In the functional sessions the latest rising arrival of ``core_clk`` and
 The clock pin of a partition copy is a hierarchical pin without a timing
 point of its own, so the first cells on its clock net inside the copy stand
 for it. The internal figures leave out the short wire from the pin to those
-cells.
+cells. A register clock pin that no clock reaches stops the run, because it
+would otherwise drop out of every figure.
 
 .. list-table::
    :header-rows: 1
@@ -913,5 +914,6 @@ these must stop with ``FAIL``:
 
 A netlist whose partition module is renamed stops ``flat-func-ss`` at the
 link, a truncated netlist at ``read_verilog``, the SPEF of the wrong level
-at the count of unannotated nets, and a truncated database stops
-``cell-report`` when it is read.
+at the count of unannotated nets, and a lane netlist whose root clock buffer
+is driven from ``rst_n`` at the clock tree figures. A truncated database
+stops ``cell-report`` when it is read.

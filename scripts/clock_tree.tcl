@@ -65,6 +65,7 @@ proc report_clock_figures {instances report_file} {
   # Sort the clock pins by level
   set groups {}
   set macro_groups {}
+  set unclocked {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set level $top
@@ -75,13 +76,26 @@ proc report_clock_figures {instances report_file} {
       }
     }
     set master [get_property [$pin instance] ref_name]
-    dict for {clock time} [rising_arrivals $pin] {
+    set arrivals [rising_arrivals $pin]
+    if {![dict size $arrivals]} {
+      lappend unclocked $name
+    }
+    dict for {clock time} $arrivals {
       if {$master in $macros} {
         dict lappend macro_groups "$level $clock" $time
       } else {
         dict lappend groups "$level $clock" $time
       }
     }
+  }
+
+  # Stop at a register that no clock reaches
+  # Its arrival would otherwise drop out of every figure unseen.
+  if {[llength $unclocked]} {
+    foreach name [lrange $unclocked 0 9] {
+      puts "clock $run: no clock at $name"
+    }
+    fail "[llength $unclocked] register clock pins are reached by no clock"
   }
 
   # Find the arrival at each partition pin
