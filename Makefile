@@ -57,6 +57,7 @@ signoff-inhassoro_sca: $(BUILD_DIR)/inhassoro_sca/final.gds views
 include flow/flow.mk
 include formal/formal.mk
 include tests/checks.mk
+include tests/measure.mk
 
 # Lane through global placement and chain stitching, as CI runs it
 .PHONY: ci-lane-placement
