@@ -18,7 +18,7 @@ help:
 	@echo "make four-state     Icarus four-state reset check of the top"
 	@echo "make scan-shift     shift simulation through every chain of every placed level"
 	@echo "make synth-LEVEL, place-LEVEL, gpl-sca_hash_lane, check-floorplan-LEVEL"
-	@echo "make cts-LEVEL, groute-LEVEL, route-LEVEL, eco-LEVEL, finish-LEVEL, gds-LEVEL, views"
+	@echo "make cts-LEVEL, groute-LEVEL, route-LEVEL, finish-LEVEL, gds-LEVEL, views"
 	@echo "make signoff-LEVEL  whole sign-off run of one level, recorded in runs/signoff.csv"
 
 # Reference model and cases
@@ -45,13 +45,13 @@ coverage-%:
 # Whole sign-off runs, recorded in runs/signoff.csv
 # A partition's run must come before the top's, whose levels check reads it.
 .PHONY: signoff-sca_hash_lane signoff-sca_stats signoff-inhassoro_sca
-signoff-sca_hash_lane: $(BUILD_DIR)/sca_hash_lane/final.gds
+signoff-sca_hash_lane: build/sca_hash_lane/final.gds
 	signoff run signoff/sca_hash_lane.toml -j $(JOBS) --record
 
-signoff-sca_stats: $(BUILD_DIR)/sca_stats/final.gds
+signoff-sca_stats: build/sca_stats/final.gds
 	signoff run signoff/sca_stats.toml -j $(JOBS) --record
 
-signoff-inhassoro_sca: $(BUILD_DIR)/inhassoro_sca/final.gds views
+signoff-inhassoro_sca: build/inhassoro_sca/final.gds
 	signoff run signoff/inhassoro_sca.toml -j $(JOBS) --record
 
 include flow/flow.mk

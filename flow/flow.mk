@@ -77,12 +77,13 @@ STAGE_detail_place := 11_place
 # The floorplan of every level follows the synthesized areas of all three
 ENV_sca_hash_lane := BUILD_ROOT=$(BUILD_DIR)
 ENV_sca_stats := BUILD_ROOT=$(BUILD_DIR)
-ENV_inhassoro_sca := BUILD_ROOT=$(BUILD_DIR) ABSTRACT_DIR=$(BUILD_DIR)/abstract
+# The top is placed with the routed partitions' abstracts and views
+ENV_inhassoro_sca := BUILD_ROOT=$(BUILD_DIR) ABSTRACT_DIR=$(BUILD_DIR)/views VIEW_DIR=$(BUILD_DIR)/views
 
 PLAN_INPUTS := $(foreach l,$(LEVELS),$(BUILD_DIR)/$(l)/synth_stat.txt) $(FLOW_DIR)/scripts/plan.tcl
 INPUT_floorplan_sca_hash_lane = $(PLAN_INPUTS)
 INPUT_floorplan_sca_stats = $(PLAN_INPUTS)
-INPUT_floorplan_inhassoro_sca = $(PLAN_INPUTS) $(foreach p,$(PARTITIONS),$(BUILD_DIR)/abstract/$(p).lef $(BUILD_DIR)/abstract/$(p)_ss.lib)
+INPUT_floorplan_inhassoro_sca = $(PLAN_INPUTS) $(foreach p,$(PARTITIONS),$(BUILD_DIR)/views/$(p).lef $(BUILD_DIR)/views/$(p)_ss.lib)
 INPUT_pdn_inhassoro_sca = $(FLOW_DIR)/scripts/pdn_top.tcl
 
 # One rule pair for each stage of each level
@@ -164,7 +165,6 @@ abstracts: $(foreach p,$(PARTITIONS),abstract-$(p))
 STAGE_cts := 12_cts
 STAGE_global_route := 13_groute
 STAGE_detail_route := 14_route
-STAGE_eco := 15_eco
 ROUTE_INPUTS := $(FLOW_DIR)/scripts/clock_report.tcl
 
 define route_rules
@@ -187,10 +187,8 @@ define route_targets
 $(call route_rules,$(1),cts,detail_place)
 $(call route_rules,$(1),global_route,cts)
 $(call route_rules,$(1),detail_route,global_route)
-$(call route_rules,$(1),eco,detail_route)
 
-.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1)
-eco-$(1): $(BUILD_DIR)/$(1)/15_eco.odb
+.PHONY: cts-$(1) groute-$(1) route-$(1)
 cts-$(1): $(BUILD_DIR)/$(1)/12_cts.odb
 groute-$(1): $(BUILD_DIR)/$(1)/13_groute.odb
 route-$(1): $(BUILD_DIR)/$(1)/14_route.odb
@@ -198,15 +196,14 @@ endef
 $(foreach p,$(PARTITIONS),$(eval $(call route_targets,$(p))))
 
 # The top's tree and routing read the partitions' routed views
-ENV_inhassoro_sca += VIEW_DIR=$(BUILD_DIR)/views
 ROUTE_INPUTS_inhassoro_sca := $(foreach p,$(PARTITIONS),$(foreach c,ss ff,$(BUILD_DIR)/views/$(p)_$(c).lib $(BUILD_DIR)/views/$(p)_clock_$(c).txt))
 $(eval $(call route_targets,inhassoro_sca))
 
 # Fill and final database
 define finish_rules
-$(BUILD_DIR)/$(1)/final.sum: $(BUILD_DIR)/$(1)/15_eco.odb FORCE
+$(BUILD_DIR)/$(1)/final.sum: $(BUILD_DIR)/$(1)/14_route.odb FORCE
 	$$(call content_sum,$(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/finish.tcl $(ROUTE_INPUTS) $(ROUTE_INPUTS_$(1)) \
-	  $(BUILD_DIR)/$(1)/15_eco.odb,fill)
+	  $(BUILD_DIR)/$(1)/14_route.odb,fill)
 
 $(BUILD_DIR)/$(1)/final.odb: $(BUILD_DIR)/$(1)/final.sum
 	@echo "$(1): finish"
@@ -228,14 +225,14 @@ endef
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 STREAM_LEFS_sca_hash_lane := $(PLATFORM_LEF)/fakeregfile_64x64.lef
 STREAM_LEFS_sca_stats := $(PLATFORM_LEF)/fakeram7_64x28.lef
-STREAM_LEFS_inhassoro_sca := $(PLATFORM_LEF)/fakeram7_64x28.lef $(foreach p,$(PARTITIONS),$(BUILD_DIR)/abstract/$(p).lef)
+STREAM_LEFS_inhassoro_sca := $(PLATFORM_LEF)/fakeram7_64x28.lef $(foreach p,$(PARTITIONS),$(BUILD_DIR)/views/$(p).lef)
 STREAM_GDS_inhassoro_sca := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.gds)
 STREAM_DEPS_inhassoro_sca := $(STREAM_GDS_inhassoro_sca)
 $(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
 
 # Timing views of the routed partitions, one corner a session
 define view_rules
-$(BUILD_DIR)/views/$(1)_$(2).lib: $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/scripts/views.tcl $(BUILD_DIR)/abstract/$(1).lef
+$(BUILD_DIR)/views/$(1)_$(2).lib: $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/scripts/views.tcl
 	@mkdir -p $(BUILD_DIR)/views
 	cd $(PROJECT_DIR) && LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(BUILD_DIR)/$(1) \
 	  ABSTRACT_DIR=$(BUILD_DIR)/abstract VIEW_DIR=$(BUILD_DIR)/views VIEW_CORNER=$(2) \
@@ -244,6 +241,7 @@ $(BUILD_DIR)/views/$(1)_$(2).lib: $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/script
 	@grep -E "^views:" $(BUILD_DIR)/$(1)/logs/views_$(2).log
 $(BUILD_DIR)/views/$(1)_clock_$(2).txt: $(BUILD_DIR)/views/$(1)_$(2).lib
 endef
+$(foreach p,$(PARTITIONS),$(eval $(BUILD_DIR)/views/$(p).lef: $(BUILD_DIR)/views/$(p)_ss.lib))
 $(foreach p,$(PARTITIONS),$(foreach c,ss ff tt,$(eval $(call view_rules,$(p),$(c)))))
 
 .PHONY: views

@@ -149,8 +149,8 @@ def lefs(level, build):
     files = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
     files.append(f"{platform}/lef/{MACROS[level]}.lef")
     if level == "inhassoro_sca":
-        abstract = os.path.join(os.path.dirname(build), "abstract")
-        files += [f"{abstract}/sca_hash_lane.lef", f"{abstract}/sca_stats.lef"]
+        views = os.path.join(os.path.dirname(build), "views")
+        files += [f"{views}/sca_hash_lane.lef", f"{views}/sca_stats.lef"]
     return files
 
 

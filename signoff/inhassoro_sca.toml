@@ -30,17 +30,17 @@ stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
 
 # Hardened partitions
-# The abstract is the one the top was placed with, and the timing views are
-# written from the routed partitions, one corner a session.
+# The abstract and the timing views are written from the routed partitions,
+# the views one corner a session.
 [[macro]]
 name = "sca_hash_lane"
-lef = "build/abstract/sca_hash_lane.lef"
+lef = "build/views/sca_hash_lane.lef"
 gds = "build/sca_hash_lane/final.gds"
 lib = { slow = "build/views/sca_hash_lane_ss.lib", typical = "build/views/sca_hash_lane_tt.lib", fast = "build/views/sca_hash_lane_ff.lib" }
 
 [[macro]]
 name = "sca_stats"
-lef = "build/abstract/sca_stats.lef"
+lef = "build/views/sca_stats.lef"
 gds = "build/sca_stats/final.gds"
 lib = { slow = "build/views/sca_stats_ss.lib", typical = "build/views/sca_stats_tt.lib", fast = "build/views/sca_stats_ff.lib" }
 

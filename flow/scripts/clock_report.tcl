@@ -58,6 +58,7 @@ proc clock_arrivals {pin} {
 
 # Latest arrival of one clock at a pin in one corner, empty if none
 proc pin_arrival {pin scene clock} {
+  sta::find_timing_cmd 0
   set found ""
   set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise max]

@@ -36,9 +36,9 @@ GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name="$level" \
     -rd in_def="$build/final.def" \
     -rd in_files="$gds" \
     -rd seal_file="" \
-    -rd out_file="$build/final.gds.tmp" \
+    -rd out_file="$build/final.tmp.gds" \
     -rd tech_file="$build/klayout.lyt" \
     -rd layer_map="" \
     -r "$FLOW_HOME/util/def2stream.py"
-mv "$build/final.gds.tmp" "$build/final.gds"
+mv "$build/final.tmp.gds" "$build/final.gds"
 echo "stream: wrote $build/final.gds"

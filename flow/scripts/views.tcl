@@ -15,7 +15,7 @@ set ::sca_scan_free 1
 set ::clock_tree_built 1
 read_sdc $project/constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/15_eco.spef
+read_spef $build/14_route.spef
 
 # Write the mean insertion of the flops, for the top's tree
 source [file join [file dirname [info script]] clock_report.tcl]
@@ -31,21 +31,10 @@ set view $view_dir/${level}_[string tolower $corner].lib
 write_timing_model -library_name ${level}_[string tolower $corner] $view
 puts "wrote $view"
 
-# Check the abstract against the one the top was placed with
-# The top's layout holds the placed abstract, so the routed block must give
-# the same pins and obstructions.
+# Write the abstract once, with the slow view
+# The top is placed with this routed abstract, so that its layout and its
+# sign-off read the same pins and obstructions.
 if {$corner eq "SS"} {
-  set routed $view_dir/$level.lef
-  write_abstract_lef -bloat_occupied_layers $routed
-  set placed $::env(ABSTRACT_DIR)/$level.lef
-  set handle [open $routed]
-  set routed_text [read $handle]
-  close $handle
-  set handle [open $placed]
-  set placed_text [read $handle]
-  close $handle
-  if {$routed_text ne $placed_text} {
-    error "views: $routed differs from $placed, so the top must be placed again"
-  }
-  puts "views: routed abstract equals $placed"
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  puts "views: wrote $view_dir/$level.lef"
 }
