@@ -67,6 +67,17 @@ sign-off allows, and the miss is listed in ``signoff/pending``. The placement
 runs below use the RTL of commit 5a163d9 (lane 23,642 cells, statistics
 40,776 cells, top 25,986 cells at synthesis).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ddd38c1, the last commit that changed ``rtl/``,
+with the lane at ``NUM_BANKS`` = 4. The 48% starting utilization of the
+partitions gave the top an outline of 373.68 um by 186.84 um, a die of
+69,818 um2. A later RTL change needs a reason from a report, a review or a
+failing test. The throughput and latency misses (see ``signoff/pending``)
+are such reasons, and so is the lane's setup miss between a register file
+read and the parked-color gate enables. Changes for them are open.
+
 Floorplan
 ---------
 
@@ -590,10 +601,11 @@ and the floorplan check does not count them in the database.
 Clock tree and routing
 ----------------------
 
-The partitions continue from ``11_place.odb`` through three more stages.
-Each of them reads the slow (SS) and fast (FF) views as two corners in one
-session, with the typical-only macro view in both under the macro derate,
-and ``flow/scripts/clock_report.tcl`` holds the corner loading and the clock
+The partitions continue from ``11_place.odb`` through four more stages, and
+the top follows them once the partitions' routed views exist. Each stage
+reads the slow (SS) and fast (FF) views as two corners in one session, with
+the typical-only macro view in both under the macro derate, and
+``flow/scripts/clock_report.tcl`` holds the corner loading and the clock
 report that they share.
 
 .. list-table::
@@ -601,54 +613,64 @@ report that they share.
 
    * - Stage
      - Script
-     - Database
+     - Result
      - Target
    * - Clock tree, setup and hold repair at SS and FF, legalization
      - ``cts.tcl``
      - ``12_cts.odb``
      - ``cts-LEVEL``
-   * - Global route on M2 to M6, repair on the routed wires
+   * - Global route, repair on the routed wires
      - ``global_route.tcl``
      - ``13_groute.odb``
      - ``groute-LEVEL``
    * - Detailed route, extraction, timing at both corners
      - ``detail_route.tcl``
-     - ``14_route.odb``
+     - ``14_route.odb``, ``14_route.spef``
      - ``route-LEVEL``
-
-.. code-block:: sh
-
-   make -f flow/flow.mk cts-sca_hash_lane
-   make -f flow/flow.mk groute-sca_hash_lane
-   make -f flow/flow.mk route-sca_hash_lane
+   * - Fill, final database, DEF and netlist
+     - ``finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``
+     - ``finish-LEVEL``
+   * - GDS stream with KLayout
+     - ``stream.sh``
+     - ``final.gds``
+     - ``gds-LEVEL``
+   * - Partition abstract and timing views, one corner a session
+     - ``views.tcl``
+     - ``build/views``
+     - ``views``
 
 Each stage prints its figures in lines that begin with ``clock:``,
-``timing`` and ``groute:`` or ``route:``, and the clock report of each stage
-is written to ``build/LEVEL/reports``.
+``timing``, ``groute:``, ``route:`` or ``finish:``, and the clock report of
+each stage is written to ``build/LEVEL/reports``. ``make signoff-LEVEL``
+runs the whole sign-off of a level and records its figures in
+``runs/signoff.csv``. Run the partitions before the top, whose levels check
+reads their runs.
 
 Clock tree
 ~~~~~~~~~~
 
-The tree is built from ``BUFx12_ASAP7_75t_L`` alone, root and leaves, with
-sink clustering and level balancing. The platform estimates clock wires at
-51 ohm/um, while the tree is routed on M4 to M6, and M5 has 19 ohm/um, so the
-stage estimates clock wires with the M5 values (``set_wire_rc -clock -layer
-M5``). The tree is built without a non-default rule, because
-``repair_timing`` after a tree with the root rule can stop with ODB-0445.
+The tree is built from ``BUFx12_ASAP7_75t_SL`` alone, with sink clustering
+and level balancing. SLVT buffers are about 15% faster than LVT ones and
+brought ``sca_stats`` from 387 ps to 331 ps. Clock wires are estimated with
+the M5 values (``set_wire_rc -clock -layer M5``), since the platform's
+estimate of 51 ohm/um would overbuild a tree routed on M4 and up. No
+non-default rule is applied, because ``repair_timing`` after a tree with the
+root rule can stop with ODB-0445.
 
-The tree builder would put the macros on a tree of their own. Their clock
-pins (``rclk`` and ``wclk`` of each ``fakeregfile_64x64``) are therefore
-taken off the clock net before the tree is built and hung on the register
-tree after it. Each macro gets a ``BUFx12`` of its own below its clock pins,
-driven from the net three levels above the ungated leaf nearest to the
-macro, which in the lane is the root net of the register tree. The macros
-then clock 6 to 46 ps before the flops, for two reasons:
+Before the tree is built, each clock gate that drives more than 24 flops is
+split into clones beside its flops, all in ``ICGx4_ASAP7_75t_R``. A gate with
+a hundred flops otherwise gets a subtree of its own and is clocked well ahead
+of them, which its enable path loses. The macros' and the top's partitions'
+clock pins are taken off the clock net and fed after the tree is built, each
+through a ``BUFx12`` of its own from the tree buffer whose arrival, with an
+allowance for the new buffer and its wire, comes nearest a target:
 
-* The worst paths run from a macro read to a clock gate enable of the
-  parked colors, whose clock pin sits about 170 ps ahead of the flops, above
-  the gated branch. With the macros on a leaf, those enables missed by
-  189 ps.
-* The paths into the macros (address, write data) had 159 ps to spare.
+* a macro is wanted at the mean arrival of the clock gates, because the
+  register file reads feed the gate enables and the writes into the macros
+  have slack to spare;
+* a partition's pin is wanted at the top's mean flop arrival less the
+  partition's own mean insertion, which ``views.tcl`` writes beside its view.
 
 The constraints are read only once the tree is built, with
 ``clock_tree_built`` set, so that every port budget counts from the mean
@@ -657,38 +679,19 @@ with a margin of 6 ps at both corners, because flat timing across the levels
 reads hold inside a block a few ps worse than the block alone.
 
 The specification allows 350 ps of insertion delay and 80 ps of skew inside
-a partition. Insertion delay is measured from the clock port to the clock
-pin of every flop and of every macro, as the latest rising arrival. Skew is
-the spread of those arrivals over the flops.
+a partition. The stages measure insertion from the clock port to the clock
+pin of every flop and every macro, as the latest rising arrival, with the
+constraints' driving cell on the port. ``flat-timing`` measures it across the
+levels (see *Measurement scripts*).
 
-.. list-table::
-   :header-rows: 1
+Routing
+~~~~~~~
 
-   * - ``sca_hash_lane``
-     - SS
-     - FF
-   * - Flop insertion delay (ps)
-     - 273.1 to 306.5
-     - 151.4 to 178.6
-   * - Flop skew (ps)
-     - 33.4
-     - 27.2
-   * - Macro insertion delay (ps)
-     - 260.8 to 267.0
-     - 158.1 to 164.6
-
-``report_clock_skew`` gives 208 ps at SS. That figure pairs a flop with the
-clock pin of a clock gate (``u_update/g_parked[2].u_gate/u_icg``), which
-stands at the top of its gated branch, and is no skew between registers.
-
-Global route
-~~~~~~~~~~~~
-
-Signals route on M2 to M6, the partition's own layers, and the clock on M4
-to M6. M2 shares its rows with the supply rails and carries most of the pin
-access of the cells, and the macro pins lie on M4 along the macro edges, so
-the low layers keep more spare tracks for the detailed router than the
-platform's flat 0.25:
+Signals route on M2 to M6 in a partition and M2 to M7 at the top, and the
+clock on M4 and up. M2 shares its rows with the supply rails and carries most
+of the pin access of the cells, and the macro pins lie on M4 along the macro
+edges, so the low layers keep more spare tracks for the detailed router than
+the platform's flat 0.25:
 
 .. list-table::
    :header-rows: 1
@@ -699,32 +702,39 @@ platform's flat 0.25:
      - M4
      - M5
      - M6
+     - M7 (top)
    * - Adjustment
      - 0.50
      - 0.35
      - 0.25
      - 0.20
      - 0.20
+     - 0.20
 
-The stage fails when global route leaves overflow, and the congestion report
-is then in ``build/LEVEL/reports/congestion.rpt``. After routing it repairs
-design rules, setup and hold on the routed wires, legalizes and routes the
-changed nets again.
+Global route fails on overflow, with the congestion report in
+``build/LEVEL/reports/congestion.rpt``. It then repairs design rules, setup
+and hold on the routed wires, legalizes and routes the changed nets again.
+The detailed route saves its database before extraction, which would drop
+the router's patches, and keeps a database with violations, so that sign-off
+reports each marker.
 
-Detailed route
-~~~~~~~~~~~~~~
+pdngen leaves the M1 and M2 rails running through the rows under each
+macro, where they short to its obstructions (16 shorts in the lane). Cutting
+them after routing cut off the cells between the macros from the grid, so
+the rows under the macros must go before the grid is built. The finish stage
+fills every row with plain fillers only, since decap cells placed after
+routing can break spacing to the routed wires.
 
-The detailed route stays within M1 to M6. The stage counts the violations
-in ``build/LEVEL/reports/route_drc.rpt``, extracts the wires with the
-platform's rules, times both corners on that extraction and fails when a
-violation is left. Filler cells are not inserted at this stage. Note that
-this stage has not yet been run to its end on any level.
+A repair stage on the routed database was tried and dropped, because
+``repair_timing`` with the extracted parasitics crashed in the global
+router (see *Partition clock trees and routing* in ``runs/``).
 
 Results
 ~~~~~~~
 
-The figures for each run are in the run record *Lane clock tree and
-routing* in ``runs/``.
+The figures of each run are in the run records *Lane clock tree and routing*
+and *Partition clock trees and routing* in ``runs/``, and in
+``runs/signoff.csv``.
 
 Measurement scripts
 -------------------

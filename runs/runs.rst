@@ -2,9 +2,9 @@ Runs
 ====
 
 One row per run that reached a stage. Timing is at the slow corner (SS,
-0.63 V, 100 C) with 30 ps setup uncertainty and 5% derates, ideal clocks and
-the placement wire estimate. Hold, overflow and DRC count are blank until a
-level has a clock tree and routing. Area is standard-cell area without
+0.63 V, 100 C) with 30 ps setup uncertainty and 5% derates, with ideal clocks
+and the placement wire estimate up to detailed placement, and with the built
+tree and the routed or extracted wires after it. Area is standard-cell area without
 macros.
 
 .. list-table::
@@ -100,9 +100,40 @@ macros.
      -
      - not measured
      - *Lane clock tree and routing*
+   * - Lane clock tree, SLVT, gates as synthesized (commit d1ef24c)
+     - ``sca_hash_lane``
+     - global route
+     - -110.3
+     - -722
+     - +15.8 SS, -0.1 FF
+     - 0
+     -
+     -
+     - *Partition clock trees and routing*
+   * - Clock gate clones, macro feeds (commit 661aaa0)
+     - ``sca_hash_lane``
+     - detailed route and GDS
+     - -155.6
+     - -14,449
+     - +9.8 SS, -5.7 FF
+     - 0
+     - 0
+     - 3,914
+     - *Partition clock trees and routing*
+   * - Clock gate clones, macro feeds (commit 661aaa0)
+     - ``sca_stats``
+     - global route; detailed route not converged
+     - +20.8
+     - 0
+     - +17.6 SS, +5.9 FF
+     - 0
+     - 29 at iteration 57
+     -
+     - *Partition clock trees and routing*
 
 .. toctree::
 
    placement
    lane_throughput
    lane_route
+   routing

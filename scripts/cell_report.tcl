@@ -62,7 +62,10 @@ foreach entry $::env(CELL_LEVELS) {
       set keep_out_area [expr {$keep_out_area + ($width + 2 * $keep_out) * ($height + 2 * $keep_out)}]
       continue
     }
-    set cell_area [expr {$cell_area + $width * $height}]
+    # Leave fillers out of the area, which would read any filled core as full
+    if {![string match FILLER* $name]} {
+      set cell_area [expr {$cell_area + $width * $height}]
+    }
     set slvt [string match *_SL $name]
     set type [$master getType]
     if {[string match CORE_* $type] && $type ne "CORE_TIEHIGH" && $type ne "CORE_TIELOW" \
