@@ -186,22 +186,29 @@ set buffer_master [[ord::get_db] findMaster $buffer]
 
 # Feed clock pins through a new buffer from the tree buffer whose arrival
 # comes nearest the target, counting about 20 ps for the new buffer and
-# 0.12 ps for each um of wire
-proc feed_from_tree {pins name x y target} {
-  global candidates buffer_master
+# 0.12 ps for each um of wire, plus a correction that refine_feeds learns
+proc pick_source {x y target correction} {
+  global candidates
   set best ""
   set best_cost 1e18
   foreach candidate $candidates {
     lassign $candidate source arrival
     lassign [$source getLocation] source_x source_y
     set distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / 1000.0}]
-    set cost [expr {abs($arrival + 20 + 0.12 * $distance - $target)}]
+    set predicted [expr {$arrival + 20 + 0.12 * $distance + $correction}]
+    set cost [expr {abs($predicted - $target)}]
     if {$cost < $best_cost} {
-      set best $candidate
+      set best [list $source $arrival $predicted]
       set best_cost $cost
     }
   }
-  lassign $best source arrival
+  return $best
+}
+
+set feeds {}
+proc feed_from_tree {pins name x y target} {
+  global buffer_master feeds
+  lassign [pick_source $x $y $target 0.0] source arrival predicted
   set feed [odb::dbInst_create [block] $buffer_master clkbuf_$name]
   $feed setLocation $x $y
   $feed setPlacementStatus PLACED
@@ -212,7 +219,64 @@ proc feed_from_tree {pins name x y target} {
   foreach iterm $pins {
     $iterm connect $net
   }
+  lappend feeds [list $feed $pins $name $x $y $target 0.0 $predicted]
   puts [format "cts: %s wanted at %.1f ps, fed from %s at %.1f ps" $name $target [$source getName] $arrival]
+}
+
+# Move each feed to a better source once the fed pins' arrivals are known
+# The first pick misses by the load that the new buffer and its wire put on
+# the source (the lane's register files came 65 ps late in the tree stage),
+# so each round adds the miss of the last pick to that feed's prediction and
+# picks again, until every feed is within 10 ps or three rounds are done.
+proc fed_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach iterm $pins {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrival [pin_arrival $pin ss core_clk]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "cts: no clock arrival at [[[lindex $pins 0] getInst] getName]"
+  }
+  return [expr {$total / $count}]
+}
+
+proc refine_feeds {} {
+  global feeds
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    set worst 0.0
+    set updated {}
+    foreach entry $feeds {
+      lassign $entry feed pins name x y target correction predicted
+      set measured [fed_arrival $pins]
+      set miss [expr {$measured - $target}]
+      if {abs($miss) > $worst} {
+        set worst [expr {abs($miss)}]
+      }
+      set correction [expr {$correction + $measured - $predicted}]
+      if {abs($miss) > 10.0} {
+        lassign [pick_source $x $y $target $correction] source arrival predicted
+        set input [$feed findITerm A]
+        if {[$input getNet] ne [[$source findITerm Y] getNet]} {
+          $input disconnect
+          $input connect [[$source findITerm Y] getNet]
+          incr moved
+        }
+      } else {
+        set predicted $measured
+      }
+      lappend updated [list $feed $pins $name $x $y $target $correction $predicted]
+    }
+    set feeds $updated
+    puts [format "cts: feed round %d, worst miss %.1f ps, %d feeds moved" $round $worst $moved]
+    if {!$moved} break
+  }
 }
 
 # Clock the macros with the clock gates
@@ -282,6 +346,7 @@ if {[llength $partition_clocks]} {
     incr index
   }
 }
+refine_feeds
 estimate_parasitics -placement
 foreach iterm [concat $macro_clocks $partition_clocks] {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]

@@ -12,7 +12,11 @@ if {![grt::have_routes]} {
 # Route within the partition's layers
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set violations_file $build/reports/route_drc.rpt
-detailed_route -output_drc $violations_file -drc_report_iter_step 5 -verbose 1
+# The iterations are capped at 30: sca_stats was still at 29 to 51
+# violations after 57 iterations and 3 hours, and a capped run leaves its
+# markers in the report for the next floorplan to answer.
+detailed_route -output_drc $violations_file -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter 30
 
 # Count the remaining violations
 if {![file exists $violations_file]} {

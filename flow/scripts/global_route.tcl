@@ -40,9 +40,12 @@ estimate_parasitics -global_routing
 report_corners "global route"
 
 # Repair what the routed wires broke
-repair_design
+# The margins cover what detailed routing adds: the lane's first sign-off
+# run found 35 read-net pins over the 320 ps slew limit and a 3 ps hold miss
+# at FF after a repair here without slew margin and with a 6 ps hold margin.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 12
 
 # Legalize and route the changed nets
 global_route -start_incremental

@@ -38,6 +38,8 @@ proc edge_group {edge from to names} {
 }
 
 # Put the clock at the middle of an edge
+# The pin is three minimum widths wide: the kit allows no M4 or M5 width that
+# is an even multiple of the minimum (M5.W.3 failed on a 0.048 um pin).
 proc clock_pin {name edge position} {
   global width height
   set layer [expr {$edge in {bottom top} ? "M5" : "M4"}]
@@ -47,7 +49,7 @@ proc clock_pin {name edge position} {
     left { set location [list 0 $position] }
     right { set location [list $width $position] }
   }
-  place_pin -pin_name $name -layer $layer -location $location -pin_size {0.048 0.4} -force_to_die_boundary
+  place_pin -pin_name $name -layer $layer -location $location -pin_size {0.072 0.4} -force_to_die_boundary
 }
 
 switch $level {
