@@ -9,8 +9,8 @@ MEASURE_FAIL_ON_MISS ?= 0
 
 # Inputs as a full sign-off run writes them
 # The file names of the extraction corners follow the sign-off run.
-SPEF_CORNER_SS ?= slow
-SPEF_CORNER_FF ?= fast
+SPEF_CORNER_SS ?= SS
+SPEF_CORNER_FF ?= FF
 $(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(SIGNOFF_DIR)/$(level)/layout/final.v))
 $(foreach level,$(LEVELS),$(eval SPEF_SS_$(level) ?= $(SIGNOFF_DIR)/$(level)/parasitics/$(SPEF_CORNER_SS).spef))
 $(foreach level,$(LEVELS),$(eval SPEF_FF_$(level) ?= $(SIGNOFF_DIR)/$(level)/parasitics/$(SPEF_CORNER_FF).spef))

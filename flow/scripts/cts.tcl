@@ -176,7 +176,8 @@ estimate_parasitics -placement
 # Tree buffers fed from core_clk through buffers alone, with their arrivals
 set candidates {}
 foreach inst $clock_buffers {
-  if {![ungated $inst]} continue
+  # The tree builder's dummy loads (clkload*) have no output net
+  if {![ungated $inst] || [[$inst findITerm Y] getNet] eq "NULL"} continue
   set arrival [pin_arrival [get_pins [$inst getName]/Y] ss core_clk]
   if {$arrival ne ""} {
     lappend candidates [list $inst $arrival]
@@ -305,10 +306,25 @@ foreach macro [instances_of [lindex $macro_masters 0]] {
     }
   }
 
-  # Place the buffer below the macro's clock pins
+  # Place the buffer beside the macro's clock pins, outside its halo
+  # Below the macro, the register files' pins near their upper corner were
+  # 28 um away: 70 fF on one BUFx12 gave 269 ps of slew and 118 ps of wire
+  # delay at the lane's read clocks, the start of its worst paths.
   set box [$macro getBBox]
   set pin_box [[lindex $clock_pins 0] getBBox]
-  feed_from_tree $clock_pins macro_$index [$pin_box xMin] [expr {[$box yMin] - 2000}] $macro_target
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set buffer_width [$buffer_master getWidth]
+  if {$x - [$box xMin] < 500} {
+    set x [expr {[$box xMin] - 1200 - $buffer_width}]
+  } elseif {[$box xMax] - $x < 500} {
+    set x [expr {[$box xMax] + 1200}]
+  } elseif {$y - [$box yMin] < 500} {
+    set y [expr {[$box yMin] - 1500}]
+  } else {
+    set y [expr {[$box yMax] + 1200}]
+  }
+  feed_from_tree $clock_pins macro_$index $x $y $macro_target
   incr index
 }
 

@@ -47,6 +47,11 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 12
 
+# Repair slew once more
+# Setup and hold repair left BUFx2 drivers on 40 um write-data nets: the
+# lane's global route ended with 8 pins over the 320 ps limit, up to 478 ps.
+repair_design -slew_margin 20 -cap_margin 10
+
 # Legalize and route the changed nets
 global_route -start_incremental
 detailed_placement

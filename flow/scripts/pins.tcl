@@ -110,10 +110,13 @@ switch $level {
   }
 }
 
-# Keep the lane's side pins on M4
+# Keep the partitions' side pins on M4
 # A lane mirrored north to south keeps M4 pins on track at the top, but M4
-# and M6 pitches cannot both line up after the flip.
-set horizontal [expr {$level eq "sca_hash_lane" ? "M4" : "M4 M6"}]
+# and M6 pitches cannot both line up after the flip. The partitions' M6
+# straps reach the die edge to form their supply pins, and pins are placed
+# before the grid: sca_stats's M6 pins shorted to them (42 violations left
+# after 30 detailed-route iterations).
+set horizontal [expr {$level in $partitions ? "M4" : "M4 M6"}]
 place_pins -hor_layers $horizontal -ver_layers M5
 
 save_stage 4_pins
