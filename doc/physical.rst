@@ -223,9 +223,14 @@ Pin plan
 --------
 
 Pins are placed by port-name pattern (``flow/scripts/pins.tcl``), on M5 for
-the north and south edges and on M4 and M6 for the east and west edges. The
-lane's side pins use M4 alone, because M4 and M6 pins cannot both stay on
-their tracks once the lane is mirrored north to south.
+the north and south edges and on M4 and M6 for the top's east and west
+edges. The partitions' side pins use M4 alone: M4 and M6 pins cannot both
+stay on their tracks once the lane is mirrored north to south, and the
+partitions' M6 straps reach the die edge as supply pins, where M6 signal
+pins, placed before the grid, shorted to them in ``sca_stats``. The
+``core_clk`` pin is 0.072 um wide, three minimum widths, since the kit
+allows no M4 or M5 width that is an even multiple of the minimum (rule
+M5.W.3).
 
 .. list-table::
    :header-rows: 1
@@ -280,11 +285,11 @@ Power grid
      - rails along the rows
      - rails along the rows in the top's own regions
    * - M5
-     - 0.12 um straps, 5.4 um pitch, over the macros' M4 bars
-     - as in the partitions, in the top's own regions
+     - 0.12 um straps, 2.7 um pitch, over the macros' M4 bars
+     - 0.12 um straps, 5.4 um pitch, in the top's own regions
    * - M6
      - 0.288 um straps, 5.4 um pitch, which are the supply pins
-     - as in the partitions, in the top's own regions
+     - 0.288 um straps, 5.4 um pitch, in the top's own regions
    * - M7
      - not used
      - 0.544 um straps, 10.8 um pitch, joined to the partitions' M6 pins
@@ -295,7 +300,15 @@ Power grid
 The 5.4 um pitch is 20 rows. Cuts between M6 and M7 use a pitch of 0.078 um
 and those between M8 and M9 0.114 um, because pdngen's default arrays break
 the kit's via spacing there. The static drop budget is 2.0% at the top and
-1.0% in each partition. It is not analysed at this stage.
+1.0% in each partition. With M5 at 5.4 um in the partitions, the lane read
+1.80% on VDD at its register files, whose 8.36 um wide M4 bars met only one
+or two straps of each rail; at 2.7 um it read 0.81% (runs record *Second
+routing pass*).
+
+The rows are cut at every macro and partition, with the 1 um halo of the
+placement keep-out, before pdngen runs, since it draws the M1 and M2 rails
+along every row: rails left under a macro's edge shorted to its
+obstructions.
 
 Partition budgets
 -----------------
@@ -668,15 +681,23 @@ allowance for the new buffer and its wire, comes nearest a target:
 
 * a macro is wanted at the mean arrival of the clock gates, because the
   register file reads feed the gate enables and the writes into the macros
-  have slack to spare;
+  have slack to spare. Its buffer stands beside its clock pins, outside the
+  keep-out: the register files' clock pins lie near their upper corner, and
+  a buffer below the macro drove 70 fF with 269 ps of slew;
 * a partition's pin is wanted at the top's mean flop arrival less the
   partition's own mean insertion, which ``views.tcl`` writes beside its view.
 
 The constraints are read only once the tree is built, with
 ``clock_tree_built`` set, so that every port budget counts from the mean
 register arrival at each corner (see *Partition budgets*). Hold is repaired
-with a margin of 6 ps at both corners, because flat timing across the levels
-reads hold inside a block a few ps worse than the block alone.
+with a margin of 6 ps at both corners in the tree stage and 12 ps at global
+route, because flat timing across the levels reads hold inside a block a few
+ps worse than the block alone, and a 6 ps margin left the lane 3.1 ps short
+at FF after detailed routing.
+
+Each feed is then checked against its pins' arrival and moved to another
+tree buffer, for up to three rounds, until it lies within 10 ps of its
+target or no better source is left.
 
 The specification allows 350 ps of insertion delay and 80 ps of skew inside
 a partition. The stages measure insertion from the clock port to the clock
@@ -712,18 +733,18 @@ the platform's flat 0.25:
      - 0.20
 
 Global route fails on overflow, with the congestion report in
-``build/LEVEL/reports/congestion.rpt``. It then repairs design rules, setup
-and hold on the routed wires, legalizes and routes the changed nets again.
+``build/LEVEL/reports/congestion.rpt``. It then repairs design rules with
+20% slew and 10% capacitance margin, setup, hold, and design rules once
+more, since the hold buffers left weak drivers on long nets, all on the
+routed wires, and legalizes and routes the changed nets again.
 The detailed route saves its database before extraction, which would drop
 the router's patches, and keeps a database with violations, so that sign-off
 reports each marker.
 
-pdngen leaves the M1 and M2 rails running through the rows under each
-macro, where they short to its obstructions (16 shorts in the lane). Cutting
-them after routing cut off the cells between the macros from the grid, so
-the rows under the macros must go before the grid is built. The finish stage
-fills every row with plain fillers only, since decap cells placed after
-routing can break spacing to the routed wires.
+The finish stage fills every row with plain fillers only, since decap
+cells placed after routing can break spacing to the routed wires. Detailed
+routing stops after 30 iterations, so that a level that does not converge
+still reaches its GDS and sign-off with its markers reported.
 
 A repair stage on the routed database was tried and dropped, because
 ``repair_timing`` with the extracted parasitics crashed in the global

@@ -173,6 +173,152 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+set buffer_master [[ord::get_db] findMaster $buffer]
+
+# Delay the early gated branches of the top
+# The top's gates and flops are spread over strips and channels around the
+# partitions, and the tree builder balanced the gated branches against the
+# free ones to within about 140 ps (gated flops 373 to 430 ps, free ones 455
+# to 514 ps at SS), which the scan paths between them could not hold. Each
+# gate whose flops come more than 15 ps ahead of the mean free flop gets
+# buffers in front of its clock pin, one for about every 20 ps, in two rounds.
+proc subtree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $driver} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        # The tree builder's dummy loads drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  set count 0
+  foreach iterm $iterms {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrival [pin_arrival $pin ss core_clk]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+if {[llength $partition_clocks]} {
+  set gates [instances_of ICGx4_ASAP7_75t_*]
+  set gate_sinks {}
+  foreach gate $gates {
+    lappend gate_sinks [subtree_sinks [[$gate findITerm GCLK] getNet]]
+  }
+  set free {}
+  foreach iterm [subtree_sinks [[[block] findBTerm core_clk] getNet]] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    lappend free $iterm
+  }
+  set free_mean [mean_arrival $free]
+  set added 0
+  for {set round 1} {$round <= 2} {incr round} {
+    foreach gate $gates sinks $gate_sinks {
+      set mean [mean_arrival $sinks]
+      if {$mean eq "" || $free_mean - $mean < 15.0} continue
+      set stages [expr {int(round(($free_mean - $mean) / 20.0))}]
+      set clock_pin [$gate findITerm CLK]
+      set net [$clock_pin getNet]
+      $clock_pin disconnect
+      lassign [$gate getLocation] x y
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set delay [odb::dbInst_create [block] $buffer_master clkgate_delay_$added]
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        [$delay findITerm A] connect $net
+        set net [odb::dbNet_create [block] clknet_gate_delay_$added]
+        $net setSigType CLOCK
+        [$delay findITerm Y] connect $net
+        incr added
+      }
+      $clock_pin connect $net
+    }
+    estimate_parasitics -placement
+    puts [format "cts: gate delay round %d, %d buffers in all, free flops at %.1f ps" $round $added $free_mean]
+  }
+}
+
+# Delay the top's own tree behind the partitions
+# A partition's flops come its own insertion after its clock pin (sca_stats
+# about 330 ps at SS), more than the top's tree takes to its flops, so even a
+# partition pin fed from the clock port would clock its flops after the top's.
+# A chain of buffers between the port and the top's tree delays the top's
+# flops and macros until the latest partition can be fed from the port side
+# at its wanted time: about 60 ps to reach the pin, plus its insertion.
+if {[llength $partition_clocks]} {
+  set latest 0.0
+  foreach iterm $partition_clocks {
+    set partition [[[$iterm getInst] getMaster] getName]
+    set handle [open $::env(VIEW_DIR)/${partition}_clock_ss.txt]
+    set internal [lindex [read $handle] end]
+    close $handle
+    if {$internal > $latest} {
+      set latest $internal
+    }
+  }
+  set top_mean [mean_flop_arrival ss core_clk]
+  set needed [expr {60.0 + $latest - $top_mean}]
+  set stages [expr {$needed > 0 ? int(ceil($needed / 25.0)) : 0}]
+  puts [format "cts: top flops at %.1f ps, latest partition insertion %.1f ps, %d delay buffers" \
+          $top_mean $latest $stages]
+  if {$stages} {
+    set port_net [[[block] findBTerm core_clk] getNet]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set pin_box [[lindex [[[block] findBTerm core_clk] getBPins] 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {[$pin_box yMax] + 3000}]
+    set net $port_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set delay [odb::dbInst_create [block] $buffer_master clkdelay_$stage]
+      $delay setLocation [expr {$x + 1000 * ($stage % 4)}] [expr {$y + 1000 * ($stage / 4)}]
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect $net
+      set net [odb::dbNet_create [block] clknet_delay_$stage]
+      $net setSigType CLOCK
+      [$delay findITerm Y] connect $net
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    estimate_parasitics -placement
+    puts [format "cts: top flops at %.1f ps behind the delay buffers" [mean_flop_arrival ss core_clk]]
+  }
+}
+set clock_buffers [instances_of $buffer]
+
 # Tree buffers fed from core_clk through buffers alone, with their arrivals
 set candidates {}
 foreach inst $clock_buffers {
@@ -183,7 +329,6 @@ foreach inst $clock_buffers {
     lappend candidates [list $inst $arrival]
   }
 }
-set buffer_master [[ord::get_db] findMaster $buffer]
 
 # Feed clock pins through a new buffer from the tree buffer whose arrival
 # comes nearest the target, counting about 20 ps for the new buffer and
