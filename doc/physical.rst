@@ -232,6 +232,15 @@ pins, placed before the grid, shorted to them in ``sca_stats``. The
 allows no M4 or M5 width that is an even multiple of the minimum (rule
 M5.W.3).
 
+The pixel buses, the top's ``pix_data`` and ``sca_stats``'s ``in_data``, are
+spread evenly over their stretches of the west edge in bit order, each bit
+on the nearest M4 track, so that bit i of both levels lies at nearly the
+same height and the 480 nets through the top's 12 um input strip run
+straight east. Left to ``place_pins``, both buses were packed near the
+middle of the edge in orders of their own, drivers and pins lay 14 um apart
+on average and up to 100 um, and the top's global route overflowed into
+``sca_stats`` (20,437 overflow units, 14,267 congested cells over it).
+
 .. list-table::
    :header-rows: 1
 

@@ -37,6 +37,29 @@ proc edge_group {edge from to names} {
   set_io_pin_constraint -region [format "%s:%.3f-%.3f" $edge $from $to] -pin_names $names
 }
 
+# Spread a bus evenly over a stretch of the west edge, in bit order
+# place_pins packed the pixel buses of the top and sca_stats near the middle
+# of their edges, in orders of their own, so the 480 nets from the top's
+# input strip to sca_stats ran up to 100 um along a 12 um strip and global
+# route overflowed into sca_stats. Bit i goes the same fraction up its stretch
+# at both levels, on the nearest M4 track; place_pins leaves such pins alone.
+proc ordered_group {from to names} {
+  set layer [[[ord::get_db] getTech] findLayer M4]
+  set tracks [[block] findTrackGrid $layer]
+  set grid [$tracks getGridY]
+  set origin [lindex $grid 0]
+  set pitch [expr {[lindex $grid 1] - $origin}]
+  set count [llength $names]
+  set index 0
+  foreach name $names {
+    set y [expr {$from + ($index + 0.5) * ($to - $from) / $count}]
+    set track [expr {round(($y * 1000 - $origin) / double($pitch))}]
+    set y [expr {($origin + $track * $pitch) / 1000.0}]
+    place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.084 0.024} -force_to_die_boundary
+    incr index
+  }
+}
+
 # Put the clock at the middle of an edge
 # The pin is three minimum widths wide: the kit allows no M4 or M5 width that
 # is an even multiple of the minimum (M5.W.3 failed on a 0.048 um pin).
@@ -86,9 +109,9 @@ switch $level {
 
     # Take the pixel beat on the west edge, quadrants 0 and 1 north
     set middle [expr {$height / 2}]
-    edge_group left [expr {$middle + 6}] [expr {$height - 2}] [bits in_data 0 239]
+    ordered_group [expr {$middle + 6}] [expr {$height - 2}] [bits in_data 0 239]
     edge_group left [expr {$middle - 6}] [expr {$middle + 6}] [ports in_valid in_first in_last in_abort cfg_*]
-    edge_group left 2 [expr {$middle - 6}] [bits in_data 240 479]
+    ordered_group 2 [expr {$middle - 6}] [bits in_data 240 479]
 
     # Put clock, reset and scan on the south edge
     clock_pin core_clk bottom [expr {$width / 2}]
@@ -97,9 +120,9 @@ switch $level {
   inhassoro_sca {
     # Take the pixel stream on the west edge, quadrants 0 and 1 north
     set middle [expr {$height / 2}]
-    edge_group left [expr {$middle + 8}] [expr {$height - 3}] [lreverse [bits pix_data 0 239]]
+    ordered_group [expr {$middle + 8}] [expr {$height - 3}] [bits pix_data 0 239]
     edge_group left [expr {$middle - 8}] [expr {$middle + 8}] [concat [ports pix_valid pix_ready core_rst_n] [bits pix_data 480 489]]
-    edge_group left 3 [expr {$middle - 8}] [lreverse [bits pix_data 240 479]]
+    ordered_group 3 [expr {$middle - 8}] [bits pix_data 240 479]
 
     # Hand decisions out on the east edge beside the output FIFO
     edge_group right [expr {$middle - 15}] [expr {$middle + 15}] [concat [ports enc_clk enc_rst_n dec_valid dec_ready] [bits dec_data 0 31]]
