@@ -110,7 +110,7 @@ First sign-off of the lane
 
 ``signoff run signoff/sca_hash_lane.toml -j 6 --record`` on the first
 ``final.odb`` and ``final.gds`` ended in SIGNOFF FAIL (the summary lines are
-in ``runs/signoff/sca_hash_lane_first.txt``). Bench, gate-level simulation,
+in ``runs/signoff/sca_hash_lane_661aaa0.txt``). Bench, gate-level simulation,
 rtl equivalence, mutants, placement, power (69.6 mW) and corners passed.
 The misses:
 
@@ -124,7 +124,7 @@ The misses:
 pdngen leaves the M1 and M2 rails running through the rows under the
 register files. A finish stage that split them at every macro edge (1,664
 rails cut, commit 661aaa0) was run and signed off again
-(``runs/signoff/sca_hash_lane.txt``, whose figures are the ones in
+(``runs/signoff/sca_hash_lane_661aaa0_rails_cut.txt``, whose figures are the ones in
 ``runs/signoff.csv``). The shorts were gone and routing passed, but grid
 failed with 1,624 VDD and 1,572 VSS pins cut off and lvs with two open
 rails: the rail pieces between the register files and at the core's edge

@@ -352,11 +352,28 @@ proc pick_source {x y target correction} {
 }
 
 set feeds {}
-proc feed_from_tree {pins name x y target} {
-  global buffer_master feeds
+# A feed with near_source set stands beside its source instead of its pins,
+# so that the long wire to the pins loads the feed and not the tree: at the
+# top, partition feeds placed at the partitions' pins slowed the tree
+# buffers that they hung on, and with them the free flops, by up to 50 ps.
+set near_source {}
+proc place_feed {feed source name x y} {
+  global near_source
+  if {[lsearch -exact $near_source $name] >= 0} {
+    lassign [$source getLocation] x y
+    set y [expr {$y + 540}]
+  }
+  $feed setLocation $x $y
+}
+
+proc feed_from_tree {pins name x y target {near 0}} {
+  global buffer_master feeds near_source
+  if {$near} {
+    lappend near_source $name
+  }
   lassign [pick_source $x $y $target 0.0] source arrival predicted
   set feed [odb::dbInst_create [block] $buffer_master clkbuf_$name]
-  $feed setLocation $x $y
+  place_feed $feed $source $name $x $y
   $feed setPlacementStatus PLACED
   [$feed findITerm A] connect [[$source findITerm Y] getNet]
   set net [odb::dbNet_create [block] clknet_$name]
@@ -412,6 +429,7 @@ proc refine_feeds {} {
         if {[$input getNet] ne [[$source findITerm Y] getNet]} {
           $input disconnect
           $input connect [[$source findITerm Y] getNet]
+          place_feed $feed $source $name $x $y
           incr moved
         }
       } else {
@@ -503,7 +521,7 @@ if {[llength $partition_clocks]} {
     }
     puts [format "cts: %s has %.1f ps of its own insertion against the top's mean of %.1f ps" \
             [$inst getName] $internal $top_mean]
-    feed_from_tree [list $iterm] partition_$index $x $y [expr {$top_mean - $internal}]
+    feed_from_tree [list $iterm] partition_$index $x $y [expr {$top_mean - $internal}] 1
     incr index
   }
 }
@@ -520,7 +538,11 @@ report_clock_tree $build/reports/cts_clock_before_repair.txt
 # The hold margin covers the few ps that flat timing across the levels
 # loses against the partition alone.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6
+# The top's scan paths between its strips hold over about 100 ps of skew, so
+# its hold repair may add buffers up to half the instance count; the
+# partitions keep the default fifth.
+set hold_buffers [expr {[llength $partition_clocks] ? 50 : 20}]
+repair_timing -hold -hold_margin 6 -max_buffer_percent $hold_buffers
 report_corners "after repair"
 
 # Legalize the repair buffers

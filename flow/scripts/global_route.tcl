@@ -45,7 +45,7 @@ report_corners "global route"
 # at FF after a repair here without slew margin and with a 6 ps hold margin.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 12 -max_buffer_percent [expr {$level eq "inhassoro_sca" ? 50 : 20}]
 
 # Repair slew once more
 # Setup and hold repair left BUFx2 drivers on 40 um write-data nets: the
