@@ -175,3 +175,46 @@ removed, and leaves the rtl register names open.
 Scan shift through the routed partitions passed (``scripts/scan_shift.py
 --stage final``): the lane's one chain of 4,123 flops and ``sca_stats``'s one
 chain of 6,307 flops, 257 bits each. The four-state reset check passed.
+
+Top level
+---------
+
+The top was placed on the routed views of both partitions. Its tree stage
+needed two changes (commits 65e360e and 9607987):
+
+* The tree builder balanced the gated branches against the free ones to
+  within about 140 ps (gated flops 373 to 430 ps, free ones 455 to 514 ps at
+  SS, trial on the first placement), and hold repair stopped at its buffer
+  limit (``RSZ-0060`` after 6,813 buffers, -66.6 ps left). Each gate whose
+  flops come more than 15 ps ahead of the mean free flop now gets a buffer in
+  front of its clock pin for every 20 ps.
+* The partition feeds, placed at the partitions' clock pins, slowed the tree
+  buffers they hung on and the free flops under them by up to 50 ps; they now
+  stand beside their source. On the final placement the core flops of the
+  top then spanned 411 to 511 ps in the trial, and the top's hold repair may
+  add buffers up to half the instance count.
+
+The tree stage of the top then ended at setup +8.4 ps and hold +0.6 ps (FF),
+with the partition clock pins at 214.6 to 331.9 ps: the feeds of the lanes
+came up to 103 ps later than wanted (the feed refinement kept moving them
+without settling), which the cross-level skew target will show.
+
+Global route overflowed. The first run, with the pixel buses packed by
+``place_pins``, left 20,437 units after 50 iterations (37 minutes), 14,267
+of its congested cells over ``sca_stats``: 480 nets from the 12 um input strip
+to ``sca_stats`` ran along the strip in another order than the pins. With the
+buses in bit order (commit bb19011), two iterations left 72,742 units, most
+over the lanes (4,433 congested cells over lane 2 and 3,622 over lane 0,
+nets of repair and hold buffers and ``lane_cfg_data``), and ten iterations
+left 7,999 units (M4 5,041, M2 2,410, M6 487), 6,413 of the congested cells
+over ``sca_stats``. The top's global route now goes on with its overflow after
+ten iterations and its detailed route stops after five, so that it reaches a
+GDS and a sign-off run that report every marker; before repair, setup was
+-344.9 ps and hold -284.1 ps at SS on the global-route wires.
+
+The cause is the channel plan: the top's logic sits in strips on both sides
+of ``sca_stats`` and of the lanes, whose obstructions cover M1 to M6, so every
+east-west net must find one of the channels, and repair and hold buffers
+placed by the global placer on the far side of a partition make nets that
+cannot. The next floorplan needs placement regions for the top's modules by
+strip, and the channel budget recounted with the buffers.

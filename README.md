@@ -8,33 +8,40 @@ and transform skip are worth trying. It is built in ASAP7 at 1.0 GHz in two
 levels: the top `inhassoro_sca` and the hardened partitions `sca_hash_lane`
 (four copies) and `sca_stats`, with 38 SRAM macros.
 
-![Top level after detailed placement](runs/pictures/inhassoro_sca_small.png)
+![sca_stats after detailed routing](runs/pictures/sca_stats_routed.png)
 
-The design is not signed off. Every level is placed at the slow corner with
-no negative setup slack and the lane has its clock tree, but no level is
-routed yet, and the throughput and latency targets are missed (see below and
-`signoff/pending`).
+The design is not signed off. Both partitions are routed to GDS with no
+routing violation and have whole `signoff` runs: `sca_stats` meets timing and
+leaves one check open (register names of its line buffers), and the lane
+misses setup by 98.9 ps and the slew limit on five pins. The top is routed
+on a global route with overflow (see `runs/pass2.rst`), and the throughput
+and latency targets are missed. Every miss is listed in `signoff/pending`.
+
+RTL freeze: the RTL is frozen at commit ddd38c1 (lane `NUM_BANKS` = 4). The
+48% starting utilization of the partitions gives the top an outline of
+373.68 um by 186.84 um, a die of 69,818 um2.
 
 ## Targets
 
-Placement figures come from commit c431d9a and bench figures from commit
-fd137cb, from the runs named in the last column (records in `runs/`).
+Figures name the run that made them; the records are in `runs/`, the
+sign-off summaries in `runs/signoff/` (by level and commit).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 1.0 GHz at SS | WNS +1.0 ps lane, +81 ps `sca_stats`, +49 ps top, after detailed placement, ideal clocks | placement of all levels, `runs/placement.rst` |
-| Cells | 40,000 lane, 42,000 `sca_stats`, 24,000 top (planned) | 23,642, 40,776, 25,986 at synthesis | same |
-| SLVT share | at most 35% of cells | 24.9%, 23.6%, 17.6% | same |
-| Partition utilization at start | 48% | 47.6% to 47.8% planned; 48.8% and 52.0% of logic after placement | same |
-| Outline | twice as wide as tall | 373.7 x 186.8 um | same |
+| Clock | 1.0 GHz at SS | lane setup -98.9 ps (56 endpoints), hold +5.6 ps; `sca_stats` setup +17.9 ps, hold +2.3 ps | `signoff run` of the lane at 610e646 and of `sca_stats` at bb19011, `runs/pass2.rst` |
+| Cells | 40,000 lane, 42,000 `sca_stats`, 24,000 top (planned) | 23,307, 40,772, 25,986 at synthesis; 27,499 and 47,078 after routing | same |
+| SLVT share | at most 35% of cells | lane 25.2%, `sca_stats` 22.6% of routed cells | `make cell-report` (partitions) at 9607987 |
+| Partition utilization | 48% at start | lane 60.8%, `sca_stats` 58.3% of the free core after routing | same |
+| Outline | twice as wide as tall | 373.68 x 186.84 um | placement, `runs/placement.rst` |
 | Throughput | at most 400 cycles per CTU | 525 | bench `+test=workload`, `runs/lane_throughput.rst` |
 | Latency | at most 340 cycles | 310 workload, 363 worst (`collide`) | bench, all runs |
-| Clock insertion and skew | 595 ps, 350 ps; 100 ps, 80 ps | lane 273 to 307 ps, skew 33 ps at SS after its tree; `sca_stats` trial tree 387 ps (over); top not built | `make cts-sca_hash_lane`, `runs/lane_route.rst` |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partitions) | not measured | |
-| Scan shift, every chain | pattern out equals pattern in | pass: lane 4,123, `sca_stats` 6,307, top 7,007 and 45 flops | `make scan-shift` on the databases of commit c431d9a |
-| Four-state reset | no control output unknown | pass, power-up and each reset alone | `make four-state` |
+| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane 213.8 to 288.8 ps (75.1 ps), `sca_stats` 275.8 to 315.4 ps (39.6 ps) at SS, with the constraints' driving cell | detailed route stages, `runs/pass2.rst` |
+| Clock insertion and skew across levels | 595 ps, 100 ps | not measured on a routed top | |
+| Static IR drop | 1.0% per partition, 2.0% top | lane 0.81% VDD, 0.74% VSS; `sca_stats` 0.83%, 0.85% | `signoff run`, as above |
+| Scan shift, every chain | pattern out equals pattern in | pass on the routed lane (4,123 flops) and `sca_stats` (6,307) | `scripts/scan_shift.py --stage final` on the databases of 610e646 and bb19011 |
+| Four-state reset | no control output unknown | pass, power-up and each reset alone | `make four-state` on the RTL of ddd38c1 |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 and 19, `sca_stats` 28 and 18, lane 28 and 18 | `signoff --only mutants` per level |
-| Coverage, lines and branches | 90% each at every level | lane 100% and 100%, `sca_stats` 100% and 100%, top 100% and 99.8% | `make coverage` on commit 85e7787 |
+| Coverage, lines and branches | 90% each at every level | lane 100% and 100%, `sca_stats` 100% and 100%, top 100% and 99.8% | `make coverage` (CI) |
 
 ## Using the repository
 
@@ -51,6 +58,11 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, Python 3, and `rumur`
 | `make coverage` | `signoff` line and branch coverage of every level (`make coverage-LEVEL` for one) |
 | `make cases` / `make check-cases` | Write or check `tests/cases` from the reference model |
 | `make place-LEVEL` | Synthesis and the placement stages of one level |
+| `make cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `gds-LEVEL` | Clock tree, global and detailed route, fill, GDS; the top needs `make views` first |
+| `make views` | Abstracts and timing views of the routed partitions, one corner a session |
+| `make signoff-LEVEL` | Whole `signoff` run of one level, recorded in `runs/signoff.csv` (partitions before the top) |
+| `make scan-shift-final`, `make four-state` | Scan shift through every routed chain; four-state reset check |
+| `make flat-timing`, `make clock-tree`, `make cell-report` | Flat timing across the levels, clock insertion and skew across them, SLVT share and utilization |
 | `make check-floorplan-LEVEL` | Floorplan, pin, macro, layer and scan check of a placed level |
 | `make model` | Murphi models of the lane's table pipeline (outside CI, about 5 minutes) |
 
@@ -77,12 +89,14 @@ ports is in `doc/interface.rst`.
 ## Status
 
 Closed: the specification and interface, the reference model and cases, the
-full-size RTL of every level (lane `NUM_BANKS` = 4), the testbench (nine runs,
-all passing), mutants and line and branch coverage at every level, Murphi
-models of the lane pipeline, SDC by mode, every level placed on its designed
-floorplan with scan chains stitched, the scan shift simulation and the
-four-state reset check.
+full-size RTL of every level (frozen at ddd38c1), the testbench, mutants and
+line and branch coverage at every level (in CI), Murphi models of the lane
+pipeline, SDC by mode, every level placed on its designed floorplan with
+scan chains stitched, both partitions routed to GDS with their views and
+whole sign-off runs, the scan shift simulation on the routed partitions and
+the four-state reset check.
 
-Open, each listed in `signoff/pending`: throughput and latency, clock trees,
-routing, GDS and the full sign-off run, and flat timing. RTL freeze has not been
-declared.
+Open, each listed in `signoff/pending`: throughput and latency, the lane's
+setup and slew misses, the register names of `sca_stats`'s line buffers, the
+top's routing (overflow in its channels over the lanes) and its sign-off run,
+clock insertion and skew across the levels, and flat timing.
