@@ -209,8 +209,10 @@ nets of repair and hold buffers and ``lane_cfg_data``), and ten iterations
 left 7,999 units (M4 5,041, M2 2,410, M6 487), 6,413 of the congested cells
 over ``sca_stats``. The top's global route now goes on with its overflow after
 ten iterations and its detailed route stops after five, so that it reaches a
-GDS and a sign-off run that report every marker; before repair, setup was
--344.9 ps and hold -284.1 ps at SS on the global-route wires.
+GDS and a sign-off run that report every marker. On the global-route wires
+setup was -344.9 ps and hold -284.1 ps at SS; hold repair on the overflowed
+routes had not finished one pass after 15 minutes (3,964 endpoints), so the
+top skips the repair of the global-route stage (commit after 114d569).
 
 The cause is the channel plan: the top's logic sits in strips on both sides
 of ``sca_stats`` and of the lanes, whose obstructions cover M1 to M6, so every

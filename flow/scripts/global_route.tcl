@@ -52,22 +52,27 @@ report_corners "global route"
 # The margins cover what detailed routing adds: the lane's first sign-off
 # run found 35 read-net pins over the 320 ps slew limit and a 3 ps hold miss
 # at FF after a repair here without slew margin and with a 6 ps hold margin.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 12 -max_buffer_percent [expr {$level eq "inhassoro_sca" ? 50 : 20}]
+# The top skips this repair: on its overflowed routes, hold repair had not
+# finished one pass after 15 minutes (3,964 endpoints, -284.1 ps), and its
+# database goes on to detailed routing as the global route left it.
+if {$level ne "inhassoro_sca"} {
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 12
 
-# Repair slew once more
-# Setup and hold repair left BUFx2 drivers on 40 um write-data nets: the
-# lane's global route ended with 8 pins over the 320 ps limit, up to 478 ps.
-repair_design -slew_margin 20 -cap_margin 10
+  # Repair slew once more
+  # Setup and hold repair left BUFx2 drivers on 40 um write-data nets: the
+  # lane's global route ended with 8 pins over the 320 ps limit, up to 478 ps.
+  repair_design -slew_margin 20 -cap_margin 10
 
-# Legalize and route the changed nets
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
-estimate_parasitics -global_routing
-report_corners "after repair"
+  # Legalize and route the changed nets
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_corners "after repair"
+}
 report_clock_tree $build/reports/groute_clock.txt
 report_checks -path_delay max -scenes ss -format end -group_path_count 5
 report_checks -path_delay min -scenes ff -format end -group_path_count 5
