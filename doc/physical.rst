@@ -708,6 +708,21 @@ Each feed is then checked against its pins' arrival and moved to another
 tree buffer, for up to three rounds, until it lies within 10 ps of its
 target or no better source is left.
 
+At the top, two more steps follow the tree. Each clock gate whose flops come
+more than 15 ps ahead of the mean free flop gets a ``BUFx12`` in front of its
+clock pin for every 20 ps, in two rounds, because the tree builder balanced
+the top's gated branches against its free ones only to about 140 ps. The
+partition feeds stand beside their source tree buffer rather than at the
+partitions' pins, so that their long wires load the feed and not the tree.
+A chain of buffers between the clock port and the top's tree is added when
+the latest partition's own insertion, plus about 60 ps to reach its pin,
+exceeds the top's mean flop arrival; in this pass it was not needed (top
+flops at 435.7 ps, ``sca_stats`` 236.7 ps). The top's hold repair may add
+buffers up to half its instance count. The top's global route goes on with
+its overflow after ten iterations without repair, and its detailed route
+stops after five iterations; both are described in the run record *Second
+routing pass*.
+
 The specification allows 350 ps of insertion delay and 80 ps of skew inside
 a partition. The stages measure insertion from the clock port to the clock
 pin of every flop and every macro, as the latest rising arrival, with the

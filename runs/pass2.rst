@@ -214,7 +214,27 @@ setup was -344.9 ps and hold -284.1 ps at SS; hold repair on the overflowed
 routes had not finished one pass after 15 minutes (3,964 endpoints), so the
 top skips the repair of the global-route stage (commit after 114d569).
 
-The cause is the channel plan: the top's logic sits in strips on both sides
+Detailed routing of the top then stopped in pin access, before its first
+iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_lane2/core_clk (sca_hash_lane).
+   [ERROR DRT-0073] No access point for u_lane0/core_clk (sca_hash_lane).
+   [ERROR DRT-0073] No access point for u_stats/core_clk (sca_stats).
+
+A top VDD strap on M5 ran flush with those three pins (x 152.496 to
+152.616 um against a pin at 152.616 to 152.688 um). With the top's M5 straps
+moved to a 1.65 um offset (commit 9b20573) the global route gave setup
+-228.1 ps and hold -201.9 ps at SS (-217.4 ps at FF) and the three errors
+came again, while ``u_lane1`` and ``u_lane3``, with the same abstract and
+orientations, found access. A trial that moved ``u_lane0``, ``u_lane2`` and
+``u_stats`` to the east lanes' x phase on the 0.576 um common grid of the M3,
+M5 and M7 pitches cleared ``u_lane2`` but not ``u_lane0`` and ``u_stats``,
+and was not kept. The cause is open; the top has no detailed route, GDS or
+sign-off run in this pass.
+
+The cause of the overflow is the channel plan: the top's logic sits in strips on both sides
 of ``sca_stats`` and of the lanes, whose obstructions cover M1 to M6, so every
 east-west net must find one of the channels, and repair and hold buffers
 placed by the global placer on the far side of a partition make nets that

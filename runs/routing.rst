@@ -124,8 +124,7 @@ The misses:
 pdngen leaves the M1 and M2 rails running through the rows under the
 register files. A finish stage that split them at every macro edge (1,664
 rails cut, commit 661aaa0) was run and signed off again
-(``runs/signoff/sca_hash_lane_661aaa0_rails_cut.txt``, whose figures are the ones in
-``runs/signoff.csv``). The shorts were gone and routing passed, but grid
+(``runs/signoff/sca_hash_lane_661aaa0_rails_cut.txt``). The shorts were gone and routing passed, but grid
 failed with 1,624 VDD and 1,572 VSS pins cut off and lvs with two open
 rails: the rail pieces between the register files and at the core's edge
 reached the grid only through the rails that crossed the macros. The cut was

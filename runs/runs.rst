@@ -131,9 +131,61 @@ macros.
      -
      - *Partition clock trees and routing*
 
+   * - Rows cut before the grid, M5 at 2.7 um (commit 8e8a826)
+     - ``sca_hash_lane``
+     - GDS and sign-off
+     - -131.3
+     - -3,780
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 4,007.8
+     - *Second routing pass*
+   * - Macro feeds beside their pins (commit 610e646)
+     - ``sca_hash_lane``
+     - GDS and sign-off
+     - -98.9
+     - -1,997
+     - +5.6 (sign-off)
+     - 0
+     - 0
+     - 4,003.9
+     - *Second routing pass*
+   * - Side pins on M4 (commit 610e646)
+     - ``sca_stats``
+     - GDS and sign-off
+     - -47.7
+     - -51
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 6,493.8
+     - *Second routing pass*
+   * - Pixel bus in bit order (commit bb19011)
+     - ``sca_stats``
+     - GDS and sign-off
+     - +17.9
+     - 0
+     - +2.3 (sign-off)
+     - 0
+     - 0
+     - 6,420.1
+     - *Second routing pass*
+   * - Top on the routed views (commit 9b20573)
+     - ``inhassoro_sca``
+     - global route with overflow; detailed route stopped at pin access
+     - -228.1
+     - -14,397
+     - -201.9 SS, -217.4 FF
+     - left after 10 iterations
+     -
+     -
+     - *Second routing pass*
+
 .. toctree::
 
    placement
    lane_throughput
    lane_route
    routing
+   pass2

@@ -8,7 +8,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # The M5 offset keeps the straps clear of the partitions' M5 clock pins: at
 # 0.3 um a VDD strap ran flush with the pins of lanes 0 and 2 and of
-# sca_stats, and detailed routing found no access to them (DRT-0073).
+# sca_stats. Detailed routing still finds no access to those three pins
+# (DRT-0073), so the strap was not the whole cause.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.65
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 

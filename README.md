@@ -13,9 +13,11 @@ levels: the top `inhassoro_sca` and the hardened partitions `sca_hash_lane`
 The design is not signed off. Both partitions are routed to GDS with no
 routing violation and have whole `signoff` runs: `sca_stats` meets timing and
 leaves one check open (register names of its line buffers), and the lane
-misses setup by 98.9 ps and the slew limit on five pins. The top is routed
-on a global route with overflow (see `runs/pass2.rst`), and the throughput
-and latency targets are missed. Every miss is listed in `signoff/pending`.
+misses setup by 98.9 ps and the slew limit on five pins. The top has its
+clock tree and a global route with overflow, but its detailed route stops at
+pin access to three partition clock pins, so it has no GDS or sign-off run
+yet (see `runs/pass2.rst`). The throughput and latency targets are missed.
+Every miss is listed in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit ddd38c1 (lane `NUM_BANKS` = 4). The
 48% starting utilization of the partitions gives the top an outline of
@@ -98,5 +100,6 @@ the four-state reset check.
 
 Open, each listed in `signoff/pending`: throughput and latency, the lane's
 setup and slew misses, the register names of `sca_stats`'s line buffers, the
-top's routing (overflow in its channels over the lanes) and its sign-off run,
+top's routing (channel overflow, pin access to three partition clock pins),
+GDS and sign-off run,
 clock insertion and skew across the levels, and flat timing.
