@@ -42,6 +42,7 @@
       "+test=flat",
       "+test=config",
       "+test=collide",
+      "+test=parked_replay",
       "+test=conflict",
       "+test=malformed",
       "+test=core_reset",

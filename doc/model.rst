@@ -169,6 +169,12 @@ Cases
        four home indices. A quadrant whose 16 blocks all saturate and whose
        dominant count then freezes, parked colors that keep counting, and the
        same 16 colors in every quadrant (node 0 reports 64).
+   * - ``parked_replay``
+     - 2
+     - In every quadrant, five colors on one home index and seven more of it
+       parked, which tie for the dominant count. Each parked color is sent
+       once, one to three slots behind a new color of another bank that
+       collides at its own home index, so that its group is replayed.
    * - ``conflict``
      - 7
      - Beats whose four distinct colors fall in one bank, two and two, three

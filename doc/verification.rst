@@ -198,6 +198,11 @@ its case, so the table names only what each one adds.
        colors of one CTU sent again in the next two, and the lane probes
        described below
      - DR-6, DR-7, R2-2, R2-3
+   * - ``+test=parked_replay``
+     - Seven parked colors in each quadrant that tie for the dominant count,
+       each sent once behind a new color that collides at its home index, in
+       both table sets (see below)
+     - R2-2, R2-3
    * - ``+test=conflict``
      - Colors of one beat meeting in one to three banks, writes in flight
      - R2-3
@@ -213,7 +218,7 @@ its case, so the table names only what each one adds.
        flowing, ``dec_ready`` high in the first cycle after release
      - DR-2, R2-1
 
-The nine runs take about 5 s together on the RTL (Verilator, one thread),
+The ten runs take about 6 s together on the RTL (Verilator, one thread),
 inside the 40 s that sign-off allows for all runs. Other seeds and stall rates can be run by hand with the same
 cases, for example ``+test=enc_reset +seed=8 +pix_gap=25 +dec_stall=30``.
 
@@ -275,6 +280,18 @@ built so that each shortcut, done wrong, changes a decision word of quadrant 0
        probe tree whose base lies 10 below it
      - A merged color that is issued again raises the dominant count of the
        quadrant
+
+``parked_replay`` aims at the write enables of the parked colors, in every
+lane and in both table sets. In each quadrant, five colors fill the probes of
+one home index and seven more colors of that home index are parked, which
+fills the overflow buffer. Each parked color is then sent once, one
+to three slots behind a new color of another bank that meets a stored color
+at its home index, so that the group is replayed. The seven parked colors tie
+for the dominant count of the quadrant (96 to 124 pixels). A parked entry
+that also counts the pixels of the first pass raises that count by one to
+three, and the dominant probe tree of base 80 turns this into a different
+decision. The background colors have home indices of their own, so no other
+group that holds a parked color is replayed.
 
 Feature probes
 ~~~~~~~~~~~~~~
@@ -362,14 +379,23 @@ mutants in it survive every run:
   group holds one color, or is merged into a detached group, which is
   decided without regard to order, so the slot never decides anything.
 
-One surviving mutant marks a gap in the stimulus rather than invisible
-behaviour. The write enable of a parked entry (``entry_write`` in
-``sca_lane_update``) held at 1 survived the lane's sign-off run at f6c6087.
-With it held, an entry would add a matching color's pixels whenever its
-clock gate opens, also when the color's group is held back behind an older
-colliding color of the same group, so the pixels would be counted twice.
-No bench case puts a parked color in such a group behind a collision. The
-test for it is open.
+One mutant that survived the lane's sign-off run at f6c6087 marked a gap in
+the stimulus rather than invisible behaviour. It holds the write enable of
+parked entry 4 (``g_parked[4].entry_write`` in ``sca_lane_update``) at 1.
+The entry then adds a matching color's pixels whenever its clock gate opens,
+also when the color's group is held back behind an older colliding color of
+the same group, so those pixels are counted twice. The ``parked_replay`` run
+was added for it. The mutation was made by hand in a copy of the RTL, and the
+bench was built from it with Verilator as shown above. With the enable of
+entry 4 held at 1, ``parked_replay`` fails at the node 0 word of CTU 0 and
+the other nine runs pass. Holding the enable of any one of the other six
+entries at 1 also fails ``parked_replay``, and for entries 0 and 6 it fails
+``collide`` as well. The unmodified RTL passes all ten runs. A run of
+``signoff run signoff/sca_hash_lane.toml --only mutants -j 4`` on the same
+RTL with the ten runs draws this mutant again (as number 22) and
+``parked_replay`` catches it. That run catches 28 of the 30 mutants drawn
+over all modules and 18 of the 20 in control logic. Its four survivors are
+in the remembered probes and the queue slot, as described above.
 
 Coverage
 --------
@@ -391,7 +417,8 @@ Results
 ~~~~~~~
 
 These figures come from ``make coverage-LEVEL JOBS=3`` on commit 85e7787,
-with the nine runs listed above. No ``[[coverage.exclude]]`` entry is
+with the nine runs that the design description held then, all of the above
+but ``parked_replay``. No ``[[coverage.exclude]]`` entry is
 configured at any level.
 
 .. list-table::

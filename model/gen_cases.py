@@ -596,6 +596,81 @@ def merged_quadrant(rng, banks):
     return pixels
 
 
+def case_parked_replay(banks):
+    rng = Random(0xC0DE000A)
+    stimulus = Stimulus()
+    stimulus.tree(probe_tree(FEATURE_DOMINANT, 80))
+    kinds = []
+    for number, counts in enumerate(((96, 104, 112, 120), (100, 108, 116, 124))):
+        quadrants = [parked_replay_quadrant(rng, banks, quadrant, count) for quadrant, count in enumerate(counts)]
+        stimulus.ctu(from_quadrants(quadrants), number)
+        kinds.append("seven parked colors tied, each behind a colliding color, dominant probe")
+    stimulus.drain()
+    stimulus.end()
+    return stimulus, "parked colors in groups replayed behind an older colliding color", kinds
+
+
+def parked_replay_quadrant(rng, banks, quadrant, count):
+    # Park seven colors that tie for the dominant count, then send each of
+    # them once behind a new color that collides at its home index. A parked
+    # entry that also counts the first pass of the replayed group raises the
+    # dominant count of the quadrant.
+    size = 256 // banks
+    parked_bank = quadrant % banks
+    colliding_bank = (quadrant + 1) % banks
+
+    # Stack five colors on one home index and park seven more
+    home = rng.below(size)
+    stack = window_colors(rng, 0, banks, 12, parked_bank, {home})
+    parked = stack[5:]
+    reserved = {(parked_bank, (home + step) % size) for step in range(5)}
+
+    # Give each colliding color its own blocker and an empty next index
+    blockers = []
+    colliding = []
+    start = rng.below(size)
+    for number in range(7):
+        where = (start + 4 * number) % size
+        taken = stack + blockers + colliding
+        blocker, late = window_colors(rng, 0, banks, 2, colliding_bank, {where}, taken)
+        blockers.append(blocker)
+        colliding.append(late)
+        reserved |= {(colliding_bank, where), (colliding_bank, (where + 1) % size)}
+
+    # Keep the background colors apart so that none of them collides
+    background = []
+    while len(background) < 40:
+        value = rng.color()
+        where = hash_slot(value, banks)
+        if where not in reserved:
+            reserved.add(where)
+            background.append(value)
+    third = [value for value in background if hash_slot(value, banks)[0] not in (parked_bank, colliding_bank)]
+    others = (third + background)[:2]
+
+    # Put each parked color one to three slots behind the collision
+    beats = [[value] * 4 for value in stack + blockers]
+    for number, (late, value) in enumerate(zip(colliding, parked)):
+        layout = number % 4
+        if layout == 0:
+            beats.append([late, value, value, value])
+        elif layout == 1:
+            beats.append([late, others[0], value, value])
+        elif layout == 2:
+            beats.append([others[0], late, value, others[1]])
+        else:
+            beats.append([late, value, others[1], value])
+    pixels = [value for beat in beats for value in beat]
+
+    # Bring every parked color to the same count among background colors
+    rest = []
+    for value in parked:
+        rest += [value] * (count - pixels.count(value))
+    rest += [background[index % 40] for index in range(1024 - len(pixels) - len(rest))]
+    rng.shuffle(rest)
+    return pixels + rest
+
+
 def case_conflict(banks):
     rng = Random(0xC0DE0006)
     stimulus = Stimulus()
@@ -794,6 +869,7 @@ CASE_BUILDERS = [
     ("flat", case_flat),
     ("config", case_config),
     ("collide", case_collide),
+    ("parked_replay", case_parked_replay),
     ("conflict", case_conflict),
     ("malformed", case_malformed),
     ("core_reset", case_core_reset),
