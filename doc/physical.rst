@@ -777,7 +777,8 @@ The constraints are read only once the tree is built, with
 ``clock_tree_built`` set, so that every port budget counts from the mean
 register arrival at each corner (see *Partition budgets*). Hold is repaired
 with a margin of 6 ps at both corners in the tree stage and 12 ps at global
-route, because flat timing across the levels reads hold inside a block a few
+route (5 ps at the top, where setup repair is also capped at 600 iterations
+to bound the stage's time), because flat timing across the levels reads hold inside a block a few
 ps worse than the block alone, and a 6 ps margin left the lane 3.1 ps short
 at FF after detailed routing. Hold repair may use the delay cells
 ``HB1xp67`` to ``HB4xp67``, which the platform's ``*xp*`` pattern otherwise
@@ -786,15 +787,24 @@ inputs, which the crowd at its west edge scattered up to 20 um apart, and
 took 386 ps from ``in_data`` to its register in sign-off (-98.9 ps).
 
 Each feed is then checked against its pins' arrival and moved to another
-tree buffer, for up to three rounds, until it lies within 10 ps of its
-target or no better source is left.
+tree buffer, for up to three rounds in a partition and eight at the top,
+until it lies within 10 ps of its target or no better source is left. At
+the top, each feed that ends worse than its best round goes back to the
+source of that round, since moving one feed changes the load on the
+sources of the others.
 
 At the top, more steps surround the tree. Each clock gate whose flops come
 more than 15 ps ahead of the mean free flop gets a ``BUFx12`` in front of its
 clock pin for every 20 ps, in two rounds, because the tree builder balanced
-the top's gated branches against its free ones only to about 140 ps. The
-partition feeds stand beside their source tree buffer rather than at the
-partitions' pins, so that their long wires load the feed and not the tree.
+the top's gated branches against its free ones only to about 140 ps. Each of
+the top's feeds is a pair of buffers, a head beside its source tree buffer
+and the feed itself at its pins, so that the long net between them has
+only a buffer on it and keeps to the clock layers. The global router takes
+a clock net with a partition or macro pin on it for a leaf net and routes
+it on the signal layers: a lane's feed of 230 um ran on M2 and M3 and came
+180 ps after the tree stage's estimate. The top's choice of source also
+pays 0.3 ps for each um between source and pins, because its long feeds ran
+round the partitions (a macro's feed of 222 um took 507 um of route).
 A chain of buffers between the clock port and the top's tree is added when
 the latest partition's own insertion, plus about 60 ps to reach its pin,
 exceeds the top's mean flop arrival. The top's hold repair may add buffers
@@ -802,6 +812,11 @@ up to half its instance count. The steps of the top alone are in
 ``flow/scripts/top_strips.tcl``, which the partitions' stages never read
 (the shared scripts call them through ``top_step``):
 
+* before the tree, a root buffer at the ``core_clk`` pin on the south edge
+  takes every sink of the port. The tree builder put its first buffer at
+  the centre of its sinks, 145 um from the pin, so that the port's own
+  driver ran that wire (238 ps to the first buffer's output at global
+  route);
 * before the tree, the input strip's flops and gates move to a root buffer
   of their own at the strip's south-west corner, so that the tree reaches
   them through the south edge channel instead of over ``u_stats``. The
@@ -810,9 +825,13 @@ up to half its instance count. The steps of the top alone are in
   rows, whose mouth into the strip is full, their trunk nets went round by
   the lane column channel and the south edge channel in global route (a
   trunk net of 148 um half-perimeter took 511 um of route and 437 ps, and
-  hold read -304 ps at FF). The tree builder balances both roots' subtrees
-  against the main tree with delay buffers, which raises the top's mean
-  flop arrival to about 594 ps at SS;
+  hold read -304 ps at FF). Both strip roots hang on the port's net beside
+  the pin root, so that they are fed along the south edge channel; hung on
+  the main tree, they were fed by a branch from the die's centre back to
+  the south edge, which ran round ``u_lane2`` and came 113 ps after its
+  estimate. The tree builder balances the roots' subtrees with delay
+  buffers beside each other, whose delay the estimate follows closely
+  (the top's mean flop arrival is about 430 ps at SS in the tree stage);
 * before repair, every port gets a buffer (``buffer_ports``): the first
   sign-off run found 13 ports that met logic directly, such as the reset
   pins and the scan inputs that go on to the partitions;

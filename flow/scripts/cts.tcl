@@ -378,8 +378,12 @@ foreach inst $clock_buffers {
 # Feed clock pins through a new buffer from the tree buffer whose arrival
 # comes nearest the target, counting about 20 ps for the new buffer and
 # 0.12 ps for each um of wire, plus a correction that refine_feeds learns
+# The top also pays 0.3 ps for each um in the choice, since its long feeds
+# ran round the partitions in global route: a macro's feed of 222 um took
+# 507 um of route and came 237 ps after this stage's estimate.
 proc pick_source {x y target correction} {
-  global candidates
+  global candidates level
+  set penalty [expr {$level eq "inhassoro_sca" ? 0.3 : 0.0}]
   set best ""
   set best_cost 1e18
   foreach candidate $candidates {
@@ -387,7 +391,7 @@ proc pick_source {x y target correction} {
     lassign [$source getLocation] source_x source_y
     set distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / 1000.0}]
     set predicted [expr {$arrival + 20 + 0.12 * $distance + $correction}]
-    set cost [expr {abs($predicted - $target)}]
+    set cost [expr {abs($predicted - $target) + $penalty * $distance}]
     if {$cost < $best_cost} {
       set best [list $source $arrival $predicted]
       set best_cost $cost
@@ -411,9 +415,16 @@ proc place_feed {feed source name x y} {
   $feed setLocation $x $y
 }
 
+# The top's feeds get a second buffer beside the source, and the feed
+# itself stands at its pins. The global router takes a clock net with a
+# partition or macro pin on it for a leaf net and routes it on the signal
+# layers: a lane's feed of 230 um ran on M2 and M3 and clocked the lane
+# 180 ps later than this stage's estimate. A net between two buffers keeps
+# to the clock layers, and the tree's buffer drives only the head buffer.
 proc feed_from_tree {pins name x y target {near 0}} {
-  global buffer_master feeds near_source
-  if {$near} {
+  global buffer_master feeds near_source level
+  set split [expr {$level eq "inhassoro_sca"}]
+  if {$near || $split} {
     lappend near_source $name
   }
   lassign [pick_source $x $y $target 0.0] source arrival predicted
@@ -424,6 +435,15 @@ proc feed_from_tree {pins name x y target {near 0}} {
   set net [odb::dbNet_create [block] clknet_$name]
   $net setSigType CLOCK
   [$feed findITerm Y] connect $net
+  if {$split} {
+    set tail [odb::dbInst_create [block] $buffer_master clkbuf_${name}_pin]
+    $tail setLocation $x $y
+    $tail setPlacementStatus PLACED
+    [$tail findITerm A] connect $net
+    set net [odb::dbNet_create [block] clknet_${name}_pin]
+    $net setSigType CLOCK
+    [$tail findITerm Y] connect $net
+  }
   foreach iterm $pins {
     $iterm connect $net
   }
@@ -435,7 +455,9 @@ proc feed_from_tree {pins name x y target {near 0}} {
 # The first pick misses by the load that the new buffer and its wire put on
 # the source (the lane's register files came 65 ps late in the tree stage),
 # so each round adds the miss of the last pick to that feed's prediction and
-# picks again, until every feed is within 10 ps or three rounds are done.
+# picks again, until every feed is within 10 ps or the rounds are done. The
+# top's feeds hang far from their sources and took more than three rounds
+# once the tree was driven from the core_clk pin (75.8 ps left after three).
 proc fed_arrival {pins} {
   set total 0.0
   set count 0
@@ -454,8 +476,10 @@ proc fed_arrival {pins} {
 }
 
 proc refine_feeds {} {
-  global feeds
-  for {set round 1} {$round <= 3} {incr round} {
+  global feeds level
+  set rounds [expr {$level eq "inhassoro_sca" ? 8 : 3}]
+  set best [dict create]
+  for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set moved 0
     set worst 0.0
@@ -466,6 +490,9 @@ proc refine_feeds {} {
       set miss [expr {$measured - $target}]
       if {abs($miss) > $worst} {
         set worst [expr {abs($miss)}]
+      }
+      if {![dict exists $best $name] || abs($miss) < [lindex [dict get $best $name] 0]} {
+        dict set best $name [list [expr {abs($miss)}] [[$feed findITerm A] getNet] [$feed getLocation]]
       }
       set correction [expr {$correction + $measured - $predicted}]
       if {abs($miss) > 10.0} {
@@ -485,6 +512,29 @@ proc refine_feeds {} {
     set feeds $updated
     puts [format "cts: feed round %d, worst miss %.1f ps, %d feeds moved" $round $worst $moved]
     if {!$moved} break
+  }
+
+  # Go back to each feed's best source if the last moves made it worse
+  # Each move changes the load on the sources of other feeds, so the rounds
+  # need not converge: the top's worst miss rose from 33.7 ps to 217.9 ps
+  # between its sixth and seventh rounds. The partitions keep their three
+  # rounds as they were signed off.
+  if {$moved && $level eq "inhassoro_sca"} {
+    estimate_parasitics -placement
+    set restored 0
+    foreach entry $feeds {
+      lassign $entry feed pins name
+      set miss [expr {abs([fed_arrival $pins] - [lindex $entry 5])}]
+      lassign [dict get $best $name] best_miss best_net best_location
+      if {$miss > $best_miss + 5.0} {
+        set input [$feed findITerm A]
+        $input disconnect
+        $input connect $best_net
+        $feed setLocation {*}$best_location
+        incr restored
+      }
+    }
+    puts "cts: $restored feeds back on their best sources"
   }
 }
 

@@ -50,6 +50,17 @@ if {$level eq "inhassoro_sca"} {
 estimate_parasitics -global_routing
 report_corners "global route"
 
+# Keep the top's routed state before repair, with its worst paths
+# The repairs below are capped at the top; this database and these paths
+# show what they started from.
+if {$level eq "inhassoro_sca"} {
+  report_clock_tree $build/reports/groute_clock_before_repair.txt
+  report_checks -path_delay max -scenes ss -group_path_count 3 -fields {fanout cap slew}
+  report_checks -path_delay min -scenes ff -group_path_count 3 -fields {fanout cap slew}
+  report_checks -path_delay min -scenes ff -format end -group_path_count 30
+  save_stage 13_groute_raw
+}
+
 # Repair what the routed wires broke
 # The margins cover what detailed routing adds: the lane's first sign-off
 # run found 35 read-net pins over the 320 ps slew limit and a 3 ps hold miss
@@ -59,14 +70,17 @@ report_corners "global route"
 # minutes (3,964 endpoints, -284.1 ps).
 repair_design -slew_margin 20 -cap_margin 10
 
-# Bound the top's repairs here
-# The top's fourth routed run took 25 minutes over 2,735 setup iterations,
-# and its hold repair had not finished its first pass over 3,031 endpoints
-# (-71.7 ps at FF, the lanes' count words into the decision strip) after
-# 45 minutes, so the top caps setup repair and leaves hold to the tree
-# stage's repair, and its misses to sign-off.
+# Bound the top's setup repair
+# The top's fourth routed run took 25 minutes over 2,735 setup iterations.
+# Its hold repair had not finished its first pass over 3,031 endpoints
+# (-71.7 ps at FF) after 45 minutes, with a tree that global route made
+# 110 ps slower than the tree stage's estimate. Since the tree is driven
+# from the core_clk pin, global route reads hold at -22.6 ps, and the top
+# repairs it here with a smaller margin than the partitions.
 if {$level eq "inhassoro_sca"} {
   repair_timing -setup -repair_tns 100 -max_iterations 600
+  free_hold_cells
+  repair_timing -hold -hold_margin 5
 } else {
   repair_timing -setup -repair_tns 100
   free_hold_cells
@@ -84,12 +98,18 @@ repair_design -slew_margin 40 -cap_margin 20
 # Legalize and route the changed nets
 # The top's own changes follow the start of incremental routing, which
 # tracks only the nets changed after it.
-global_route -start_incremental
+# The top keeps the overflow that its global route left. Each call of
+# global_route sets the router's congestion allowance from its own flags,
+# and without it the end of an incremental route rips up and routes again
+# every net through an overflowed region, in up to 31 rounds with a
+# legalization each: the fourth top run had not ended it after 25 minutes.
+set allowance [expr {$level eq "inhassoro_sca" ? "-allow_congestion" : ""}]
+global_route -start_incremental {*}$allowance
 top_step after_groute_repair
 top_step adopt_new_cells
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+global_route -end_incremental {*}$allowance -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corners "after repair"
 report_clock_tree $build/reports/groute_clock.txt

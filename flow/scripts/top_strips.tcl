@@ -255,7 +255,34 @@ proc before_groute {} {
 proc before_tree {} {
   set stats [[[block] findInst u_stats] getBBox]
   set core [[block] getCoreArea]
-  set net [[[block] findBTerm core_clk] getNet]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+
+  # Drive the tree from a buffer at the core_clk pin
+  # The tree builder put its first buffer at the centre of its sinks, 145 um
+  # from the pin, so the port's own driver ran that wire: 238 ps to the first
+  # buffer's output at global route (166 ps in this stage's estimate), ahead
+  # of every flop and partition pin.
+  set port_net [[[block] findBTerm core_clk] getNet]
+  set pin_box [[lindex [[[block] findBTerm core_clk] getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create [block] $master clkroot_port]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - 1000}] [expr {[$core yMin] + 540}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create [block] clknet_port_root]
+  $net setSigType CLOCK
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "top: [llength $loads] clock sinks moved to clkroot_port at the core_clk pin"
+
   set movers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -267,13 +294,12 @@ proc before_tree {} {
   if {![llength $movers]} {
     return
   }
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
   set buffer [odb::dbInst_create [block] $master clkroot_input]
   $buffer setLocation [expr {[$core xMin] + 2000}] [expr {[$core yMin] + 540}]
   $buffer setPlacementStatus PLACED
   set root [odb::dbNet_create [block] clknet_input_root]
   $root setSigType CLOCK
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $root
   foreach iterm $movers {
     $iterm disconnect
@@ -292,7 +318,7 @@ proc before_tree {} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[$inst getName] eq "clkroot_input"} continue
+    if {[$inst getName] in {clkroot_input clkroot_port}} continue
     if {[[$inst getBBox] xMin] > $east} {
       lappend movers $iterm
     }
@@ -303,7 +329,7 @@ proc before_tree {} {
     $buffer setPlacementStatus PLACED
     set root [odb::dbNet_create [block] clknet_decision_root]
     $root setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $root
     foreach iterm $movers {
       $iterm disconnect
@@ -359,7 +385,7 @@ proc after_tree {} {
     set x1 [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {[$core yMin] + 540}]
     set count [expr {max(1, int(ceil(abs($x1 - $x0) / 35000.0)))}]
-    set source [$port getNet]
+    set source [[[[block] findInst clkroot_port] findITerm Y] getNet]
     for {set i 1} {$i <= $count} {incr i} {
       set chain [odb::dbInst_create [block] $buffer_master clkchain_stats_$i]
       $chain setLocation [expr {int($x0 + ($x1 - $x0) * $i / ($count + 1))}] $y
@@ -369,9 +395,21 @@ proc after_tree {} {
       $source setSigType CLOCK
       [$chain findITerm Y] connect $source
     }
+    set old_net [$input getNet]
     $input disconnect
     $input connect $source
     $feed setLocation [expr {int($x1)}] $y
+
+    # Remove the head buffer that fed the pin before
+    set sinks 0
+    set head ""
+    foreach other [$old_net getITerms] {
+      if {[$other isOutputSignal]} { set head [$other getInst] } else { incr sinks }
+    }
+    if {!$sinks && $head ne ""} {
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $old_net
+    }
     estimate_parasitics -placement
     set arrival [pin_arrival $pin ss core_clk]
     puts [format "top: u_stats/core_clk at %.1f ps through %d chain buffers" $arrival $count]
