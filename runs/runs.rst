@@ -271,6 +271,46 @@ macros.
      -
      -
      - *Fourth routing pass*
+   * - Top on the fourth pass's tree, incremental route with congestion allowed (not kept)
+     - ``inhassoro_sca``
+     - global route
+     - -235.7
+     - -5,858
+     - -71.7 FF (not repaired)
+     - 77
+     -
+     -
+     - *Fifth routing pass*
+   * - Trial: tree driven from the clock pin, head buffers on the feeds (not kept)
+     - ``inhassoro_sca``
+     - global route, before repair
+     - -758.6
+     - -92,750
+     - -90.1 FF
+     - 84
+     -
+     -
+     - *Fifth routing pass*
+   * - Trial: ``u_sets`` moved into the decision strip (not kept)
+     - ``inhassoro_sca``
+     - global route, before repair
+     - -3,467.1
+     - -535,387
+     - -583.8
+     - 382
+     -
+     -
+     - *Fifth routing pass*
+   * - Top, tree from the clock pin with strip roots beside it (commit 16fbbb3)
+     - ``inhassoro_sca``
+     - GDS and sign-off
+     - -189.5 (after ECO)
+     - -6,127
+     - -26.8 FF (after ECO)
+     - 85
+     - 0
+     - 5,165.3
+     - *Fifth routing pass*
 
 .. toctree::
 
@@ -281,3 +321,4 @@ macros.
    pass2
    pass3
    pass4
+   pass5

@@ -12,18 +12,16 @@ levels: the top `inhassoro_sca` and the hardened partitions `sca_hash_lane`
 
 The design is not signed off. Both partitions are: `sca_hash_lane` and
 `sca_stats` pass every check of a whole `signoff` run at commit f6c6087
-(SIGNOFF PASS, see `runs/pass4.rst`). The top's last whole run (0ee886b,
-on the partitions of 3f3adad) passes equivalence, rtl, gate simulation,
-bench, coverage, mutants, crossings and grid; one M6 short at the edge of
-`u_lane3` fails routing, lvs and drc; static drop is 2.66% and 3.41%
-against 2.0%; the reset pins miss a bound that the locked limits make
-impossible in shift mode, and hold misses by up to 8 ps; 41 pins miss the
-slew limit and one clock pin its slew. A top run on the signed-off
-partitions, with a denser mesh and clock roots of their own for the input
-and decision strips (3fe395a), reached the repairs at global route in this
-pass and was stopped there for time. Clock skew across
-the levels, the throughput and the latency targets are missed too. Every
-miss is listed in `signoff/pending`.
+(SIGNOFF PASS, see `runs/pass4.rst`). The top's latest whole run (16fbbb3,
+on those partitions, `runs/pass5.rst`) is clean in routing, lvs and drc and
+passes equivalence, rtl, gate simulation, bench, coverage, mutants,
+crossings, grid and levels. Open there: static drop 2.18% and 2.30%
+against 2.0% at the tree macros; setup -189.5 ps at 60 endpoints, all
+through the walk scheduler `u_sets`, and FF hold -26.8 ps at 153; the reset
+pins miss a bound that the locked limits make impossible in shift mode;
+14 pins miss the slew limit at SS, two FIFO clock pins their slew and one
+port register its skew. The throughput and latency targets are missed too.
+Every miss is listed in `signoff/pending`.
 
 RTL freeze: the RTL was frozen at commit ddd38c1 (lane `NUM_BANKS` = 4). The
 48% starting utilization of the partitions gives the top an outline of
@@ -39,18 +37,18 @@ sign-off summaries in `runs/signoff/` (by level and commit).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 1.0 GHz at SS | lane setup +4.1 ps, hold +8.3 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps (both at f6c6087); top setup -39.3 ps (func, reset pins first, 54 endpoints) and -2.54 ns (shift, reset pins), hold -8.0 ps SS, -6.6 ps FF | `signoff run` of the partitions at f6c6087 (`runs/pass4.rst`) and of the top at 0ee886b (`runs/pass3.rst`) |
+| Clock | 1.0 GHz at SS | lane setup +4.1 ps, hold +8.3 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps (both at f6c6087); top setup -189.5 ps (func, 60 endpoints through `u_sets`) and -2.49 ns (shift, reset pins), hold -26.8 ps FF | `signoff run` of the partitions at f6c6087 (`runs/pass4.rst`) and of the top at 16fbbb3 (`runs/pass5.rst`) |
 | Flat timing across the levels | setup and hold met in both modes | func SS setup -65.1 ps, hold -8.0 ps; func FF hold -6.6 ps; shift setup -2.57 ns (reset pins) | `make flat-timing` on the top's run of 0ee886b |
 | Cells | 40,000 lane, 42,000 `sca_stats`, 24,000 top (planned) | lane 23,698 and `sca_stats` 41,051 at synthesis, 26,761 and 45,268 after routing (f6c6087); top 25,979 at synthesis and 37,494 after routing (0ee886b) | sign-off runs of those commits |
-| SLVT share | at most 35% of cells | lane 28.9%, `sca_stats` 23.0% of routed cells (f6c6087); top 20.3% (0ee886b); 25.8% of the whole chip with four lanes | `make cell-report` on those databases |
+| SLVT share | at most 35% of cells | lane 28.9%, `sca_stats` 23.0% of routed cells (f6c6087); top 26.8% of 32,775 (16fbbb3); 27.1% of the whole chip with four lanes | `make cell-report` on those databases |
 | Partition utilization | 48% at start | lane 60.6%, `sca_stats` 58.6% of the free core after routing | `make cell-report` on the databases of f6c6087 |
 | Outline | twice as wide as tall | 373.68 x 186.84 um | placement, `runs/placement.rst` |
 | Throughput | at most 400 cycles per CTU | 525 | bench `+test=workload`, `runs/lane_throughput.rst` |
 | Latency | at most 340 cycles | 310 workload, 363 worst (`collide`) | bench, all runs |
 | Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 269.9 ps, skew 81.9 to 82.1 ps in the four copies; `sca_stats` up to 275.8 ps, 44.9 ps, at SS | `make clock-tree` on the top's run of 0ee886b |
 | Clock insertion and skew across levels | 595 ps, 100 ps | top flops 445.2 to 574.3 ps, lane flops up to 590.9 ps; 145.7 ps of skew across the levels at SS | same |
-| Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86% (worst rail); top 2.66%, 3.41% (9.5% and 8.0% with the first mesh); the new mesh is estimated at 1.44% and 1.43%, not yet measured by sign-off | `signoff run` of the partitions at f6c6087 and of the top at 0ee886b; estimate in `runs/pass4.rst` |
-| Scan shift, every chain | pattern out equals pattern in | pass on the routed lane (4,123 flops) and `sca_stats` (6,307) at f6c6087; the whole chip with the partitions of 3f3adad: all seven chains pass (3,259 s) | `scripts/scan_shift.py --stage final` (`--with-partitions` at the top) on the databases of f6c6087 and 0ee886b |
+| Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86% (worst rail); top 2.18% VDD, 2.30% VSS at the tree macros (2.66% and 3.41% with the former mesh) | `signoff run` of the partitions at f6c6087 and of the top at 16fbbb3 |
+| Scan shift, every chain | pattern out equals pattern in | pass on the routed lane (4,123 flops) and `sca_stats` (6,307) at f6c6087; the whole chip with those partitions: all seven chains pass (2,540 s) | `scripts/scan_shift.py --stage final` (`--with-partitions` at the top) on the databases of f6c6087 and 16fbbb3 |
 | Four-state reset | no control output unknown | pass, power-up and each reset alone | `make four-state` on the RTL of f6c6087 |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 and 19 (0ee886b), `sca_stats` 28 and 18, lane 27 and 18 (f6c6087) | mutants check of each level's sign-off run |
 | Coverage, lines and branches | 90% each at every level | lane 100% and 100%, `sca_stats` 100% and 100%, top 100% and 99.8% | `make coverage` (CI) |
