@@ -190,9 +190,36 @@ Sign-off's figures, from ``runs/signoff/inhassoro_sca_16fbbb3.txt``:
 
 The cell report gives the top 26.8% SLVT (27.1% for the whole chip) and
 34.4% of its free core. Scan shift through all seven chains of the whole
-chip passes on this database (2,540 s). Flat timing and the clock report
-across the levels were started on this run's extraction but had not ended
-when this record was written, so their figures remain those of 0ee886b.
+chip passes on this database (2,540 s). ``make flat-timing`` and
+``make clock-tree`` on this run's extraction give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Flat setup, func
+     - -212.0 ps
+     - +71.2 ps
+   * - Flat hold, func
+     - -10.2 ps
+     - -57.5 ps (TNS -9.1 ns)
+   * - Flat setup, shift
+     - -2.49 ns (reset pins)
+     - -2.33 ns
+   * - Latest flop, any level
+     - 508.5 ps (limit 595)
+     -
+   * - Skew across all levels
+     - 124.6 ps (limit 100)
+     - 123.4 ps
+   * - Skew inside a lane, insertion from its pin
+     - 72.6 ps, 266.8 ps
+     -
+
+Flat hold at FF is worse than the top's own sign-off (-26.8 ps) at the
+partitions' boundaries, and is not repaired.
 
 Not done: the hold misses at FF were not repaired after routing, the slow
 nets of the counts were not buffered again, and ``u_sets`` still stands

@@ -38,15 +38,15 @@ sign-off summaries in `runs/signoff/` (by level and commit).
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Clock | 1.0 GHz at SS | lane setup +4.1 ps, hold +8.3 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps (both at f6c6087); top setup -189.5 ps (func, 60 endpoints through `u_sets`) and -2.49 ns (shift, reset pins), hold -26.8 ps FF | `signoff run` of the partitions at f6c6087 (`runs/pass4.rst`) and of the top at 16fbbb3 (`runs/pass5.rst`) |
-| Flat timing across the levels | setup and hold met in both modes | func SS setup -65.1 ps, hold -8.0 ps; func FF hold -6.6 ps; shift setup -2.57 ns (reset pins) | `make flat-timing` on the top's run of 0ee886b |
+| Flat timing across the levels | setup and hold met in both modes | func SS setup -212.0 ps, hold -10.2 ps; func FF hold -57.5 ps; shift setup -2.49 ns (reset pins) | `make flat-timing` on the top's run of 16fbbb3 |
 | Cells | 40,000 lane, 42,000 `sca_stats`, 24,000 top (planned) | lane 23,698 and `sca_stats` 41,051 at synthesis, 26,761 and 45,268 after routing (f6c6087); top 25,979 at synthesis and 37,494 after routing (0ee886b) | sign-off runs of those commits |
 | SLVT share | at most 35% of cells | lane 28.9%, `sca_stats` 23.0% of routed cells (f6c6087); top 26.8% of 32,775 (16fbbb3); 27.1% of the whole chip with four lanes | `make cell-report` on those databases |
 | Partition utilization | 48% at start | lane 60.6%, `sca_stats` 58.6% of the free core after routing | `make cell-report` on the databases of f6c6087 |
 | Outline | twice as wide as tall | 373.68 x 186.84 um | placement, `runs/placement.rst` |
 | Throughput | at most 400 cycles per CTU | 525 | bench `+test=workload`, `runs/lane_throughput.rst` |
 | Latency | at most 340 cycles | 310 workload, 363 worst (`collide`) | bench, all runs |
-| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 269.9 ps, skew 81.9 to 82.1 ps in the four copies; `sca_stats` up to 275.8 ps, 44.9 ps, at SS | `make clock-tree` on the top's run of 0ee886b |
-| Clock insertion and skew across levels | 595 ps, 100 ps | top flops 445.2 to 574.3 ps, lane flops up to 590.9 ps; 145.7 ps of skew across the levels at SS | same |
+| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 266.8 ps, skew 72.6 to 72.7 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` on the top's run of 16fbbb3 |
+| Clock insertion and skew across levels | 595 ps, 100 ps | top flops 393.7 to 505.0 ps, lane flops up to 508.5 ps; 124.6 ps of skew across the levels at SS | `make clock-tree` on the top's run of 16fbbb3 |
 | Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86% (worst rail); top 2.18% VDD, 2.30% VSS at the tree macros (2.66% and 3.41% with the former mesh) | `signoff run` of the partitions at f6c6087 and of the top at 16fbbb3 |
 | Scan shift, every chain | pattern out equals pattern in | pass on the routed lane (4,123 flops) and `sca_stats` (6,307) at f6c6087; the whole chip with those partitions: all seven chains pass (2,540 s) | `scripts/scan_shift.py --stage final` (`--with-partitions` at the top) on the databases of f6c6087 and 16fbbb3 |
 | Four-state reset | no control output unknown | pass, power-up and each reset alone | `make four-state` on the RTL of f6c6087 |
