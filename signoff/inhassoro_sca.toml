@@ -48,8 +48,8 @@ lib = { slow = "build/views/sca_stats_ss.lib", typical = "build/views/sca_stats_
 # Written by 'make power-sources' (flow/scripts/power_sources.tcl) from the
 # top's power grid: VDD has 61 M9 straps and 28 bumps; VSS has 62 M9 straps and 28 bumps.
 [power]
-sources.VDD = [["M9", 7.864, 37.000], ["M9", 7.864, 41.000], ["M9", 7.864, 45.000], ["M9", 7.864, 49.000], ["M9", 7.864, 53.000], ["M9", 13.864, 37.000], ["M9", 13.864, 41.000], ["M9", 13.864, 45.000], ["M9", 13.864, 49.000], ["M9", 13.864, 53.000], ["M9", 7.864, 87.000], ["M9", 7.864, 91.000], ["M9", 7.864, 95.000], ["M9", 7.864, 99.000], ["M9", 7.864, 103.000], ["M9", 13.864, 87.000], ["M9", 13.864, 91.000], ["M9", 13.864, 95.000], ["M9", 13.864, 99.000], ["M9", 13.864, 103.000], ["M9", 7.864, 137.000], ["M9", 7.864, 141.000], ["M9", 7.864, 145.000], ["M9", 7.864, 149.000], ["M9", 7.864, 153.000], ["M9", 13.864, 137.000], ["M9", 13.864, 141.000], ["M9", 13.864, 145.000], ["M9", 13.864, 149.000], ["M9", 13.864, 153.000], ["M9", 49.864, 12.000], ["M9", 49.864, 16.000], ["M9", 49.864, 20.000], ["M9", 49.864, 24.000], ["M9", 49.864, 28.000], ["M9", 55.864, 12.000], ["M9", 55.864, 16.000], ["M9", 55.864, 20.000], ["M9", 55.864, 24.000], ["M9", 55.864, 28.000], ["M9", 61.864, 12.000], ["M9", 61.864, 16.000], ["M9", 61.864, 20.000], ["M9", 61.864, 24.000], ["M9", 61.864, 28.000], ["M9", 49.864, 62.000], ["M9", 49.864, 66.000], ["M9", 49.864, 70.000], ["M9", 49.864, 74.000], ["M9", 49.864, 78.000], ["M9", 55.864, 62.000], ["M9", 55.864, 66.000], ["M9", 55.864, 70.000], ["M9", 55.864, 74.000], ["M9", 55.864, 78.000], ["M9", 61.864, 62.000], ["M9", 61.864, 66.000], ["M9", 61.864, 70.000], ["M9", 61.864, 74.000], ["M9", 61.864, 78.000], ["M9", 49.864, 112.000], ["M9", 49.864, 116.000], ["M9", 49.864, 120.000], ["M9", 49.864, 124.000], ["M9", 49.864, 128.000], ["M9", 55.864, 112.000], ["M9", 55.864, 116.000], ["M9", 55.864, 120.000], ["M9", 55.864, 124.000], ["M9", 55.864, 128.000], ["M9", 61.864, 112.000], ["M9", 61.864, 116.000], ["M9", 61.864, 120.000], ["M9", 61.864, 124.000], ["M9", 61.864, 128.000], ["M9", 49.864, 162.000], ["M9", 49.864, 166.000], ["M9", 49.864, 170.000], ["M9", 49.864, 174.000], ["M9", 49.864, 178.000], ["M9", 55.864, 162.000], ["M9", 55.864, 166.000], ["M9", 55.864, 170.000], ["M9", 55.864, 174.000], ["M9", 55.864, 178.000], ["M9", 61.864, 162.000], ["M9", 61.864, 166.000], ["M9", 61.864, 170.000], ["M9", 61.864, 174.000], ["M9", 61.864, 178.000], ["M9", 97.864, 37.000], ["M9", 97.864, 41.000], ["M9", 97.864, 45.000], ["M9", 97.864, 49.000], ["M9", 97.864, 53.000], ["M9", 103.864, 37.000], ["M9", 103.864, 41.000], ["M9", 103.864, 45.000], ["M9", 103.864, 49.000], ["M9", 103.864, 53.000], ["M9", 109.864, 37.000], ["M9", 109.864, 41.000], ["M9", 109.864, 45.000], ["M9", 109.864, 49.000], ["M9", 109.864, 53.000], ["M9", 97.864, 87.000], ["M9", 97.864, 91.000], ["M9", 97.864, 95.000], ["M9", 97.864, 99.000], ["M9", 97.864, 103.000], ["M9", 103.864, 87.000], ["M9", 103.864, 91.000], ["M9", 103.864, 95.000], ["M9", 103.864, 99.000], ["M9", 103.864, 103.000], ["M9", 109.864, 87.000], ["M9", 109.864, 91.000], ["M9", 109.864, 95.000], ["M9", 109.864, 99.000], ["M9", 109.864, 103.000], ["M9", 97.864, 137.000], ["M9", 97.864, 141.000], ["M9", 97.864, 145.000], ["M9", 97.864, 149.000], ["M9", 97.864, 153.000], ["M9", 103.864, 137.000], ["M9", 103.864, 141.000], ["M9", 103.864, 145.000], ["M9", 103.864, 149.000], ["M9", 103.864, 153.000], ["M9", 109.864, 137.000], ["M9", 109.864, 141.000], ["M9", 109.864, 145.000], ["M9", 109.864, 149.000], ["M9", 109.864, 153.000], ["M9", 145.864, 12.000], ["M9", 145.864, 16.000], ["M9", 145.864, 20.000], ["M9", 145.864, 24.000], ["M9", 145.864, 28.000], ["M9", 151.864, 12.000], ["M9", 151.864, 16.000], ["M9", 151.864, 20.000], ["M9", 151.864, 24.000], ["M9", 151.864, 28.000], ["M9", 157.864, 12.000], ["M9", 157.864, 16.000], ["M9", 157.864, 20.000], ["M9", 157.864, 24.000], ["M9", 157.864, 28.000], ["M9", 145.864, 62.000], ["M9", 145.864, 66.000], ["M9", 145.864, 70.000], ["M9", 145.864, 74.000], ["M9", 145.864, 78.000], ["M9", 151.864, 62.000], ["M9", 151.864, 66.000], ["M9", 151.864, 70.000], ["M9", 151.864, 74.000], ["M9", 151.864, 78.000], ["M9", 157.864, 62.000], ["M9", 157.864, 66.000], ["M9", 157.864, 70.000], ["M9", 157.864, 74.000], ["M9", 157.864, 78.000], ["M9", 145.864, 112.000], ["M9", 145.864, 116.000], ["M9", 145.864, 120.000], ["M9", 145.864, 124.000], ["M9", 145.864, 128.000], ["M9", 151.864, 112.000], ["M9", 151.864, 116.000], ["M9", 151.864, 120.000], ["M9", 151.864, 124.000], ["M9", 151.864, 128.000], ["M9", 157.864, 112.000], ["M9", 157.864, 116.000], ["M9", 157.864, 120.000], ["M9", 157.864, 124.000], ["M9", 157.864, 128.000], ["M9", 145.864, 162.000], ["M9", 145.864, 166.000], ["M9", 145.864, 170.000], ["M9", 145.864, 174.000], ["M9", 145.864, 178.000], ["M9", 151.864, 162.000], ["M9", 151.864, 166.000], ["M9", 151.864, 170.000], ["M9", 151.864, 174.000], ["M9", 151.864, 178.000], ["M9", 157.864, 162.000], ["M9", 157.864, 166.000], ["M9", 157.864, 170.000], ["M9", 157.864, 174.000], ["M9", 157.864, 178.000], ["M9", 193.864, 37.000], ["M9", 193.864, 41.000], ["M9", 193.864, 45.000], ["M9", 193.864, 49.000], ["M9", 193.864, 53.000], ["M9", 199.864, 37.000], ["M9", 199.864, 41.000], ["M9", 199.864, 45.000], ["M9", 199.864, 49.000], ["M9", 199.864, 53.000], ["M9", 205.864, 37.000], ["M9", 205.864, 41.000], ["M9", 205.864, 45.000], ["M9", 205.864, 49.000], ["M9", 205.864, 53.000], ["M9", 193.864, 87.000], ["M9", 193.864, 91.000], ["M9", 193.864, 95.000], ["M9", 193.864, 99.000], ["M9", 193.864, 103.000], ["M9", 199.864, 87.000], ["M9", 199.864, 91.000], ["M9", 199.864, 95.000], ["M9", 199.864, 99.000], ["M9", 199.864, 103.000], ["M9", 205.864, 87.000], ["M9", 205.864, 91.000], ["M9", 205.864, 95.000], ["M9", 205.864, 99.000], ["M9", 205.864, 103.000], ["M9", 193.864, 137.000], ["M9", 193.864, 141.000], ["M9", 193.864, 145.000], ["M9", 193.864, 149.000], ["M9", 193.864, 153.000], ["M9", 199.864, 137.000], ["M9", 199.864, 141.000], ["M9", 199.864, 145.000], ["M9", 199.864, 149.000], ["M9", 199.864, 153.000], ["M9", 205.864, 137.000], ["M9", 205.864, 141.000], ["M9", 205.864, 145.000], ["M9", 205.864, 149.000], ["M9", 205.864, 153.000], ["M9", 241.864, 12.000], ["M9", 241.864, 16.000], ["M9", 241.864, 20.000], ["M9", 241.864, 24.000], ["M9", 241.864, 28.000], ["M9", 247.864, 12.000], ["M9", 247.864, 16.000], ["M9", 247.864, 20.000], ["M9", 247.864, 24.000], ["M9", 247.864, 28.000], ["M9", 253.864, 12.000], ["M9", 253.864, 16.000], ["M9", 253.864, 20.000], ["M9", 253.864, 24.000], ["M9", 253.864, 28.000], ["M9", 241.864, 62.000], ["M9", 241.864, 66.000], ["M9", 241.864, 70.000], ["M9", 241.864, 74.000], ["M9", 241.864, 78.000], ["M9", 247.864, 62.000], ["M9", 247.864, 66.000], ["M9", 247.864, 70.000], ["M9", 247.864, 74.000], ["M9", 247.864, 78.000], ["M9", 253.864, 62.000], ["M9", 253.864, 66.000], ["M9", 253.864, 70.000], ["M9", 253.864, 74.000], ["M9", 253.864, 78.000], ["M9", 241.864, 112.000], ["M9", 241.864, 116.000], ["M9", 241.864, 120.000], ["M9", 241.864, 124.000], ["M9", 241.864, 128.000], ["M9", 247.864, 112.000], ["M9", 247.864, 116.000], ["M9", 247.864, 120.000], ["M9", 247.864, 124.000], ["M9", 247.864, 128.000], ["M9", 253.864, 112.000], ["M9", 253.864, 116.000], ["M9", 253.864, 120.000], ["M9", 253.864, 124.000], ["M9", 253.864, 128.000], ["M9", 241.864, 162.000], ["M9", 241.864, 166.000], ["M9", 241.864, 170.000], ["M9", 241.864, 174.000], ["M9", 241.864, 178.000], ["M9", 247.864, 162.000], ["M9", 247.864, 166.000], ["M9", 247.864, 170.000], ["M9", 247.864, 174.000], ["M9", 247.864, 178.000], ["M9", 253.864, 162.000], ["M9", 253.864, 166.000], ["M9", 253.864, 170.000], ["M9", 253.864, 174.000], ["M9", 253.864, 178.000], ["M9", 289.864, 37.000], ["M9", 289.864, 41.000], ["M9", 289.864, 45.000], ["M9", 289.864, 49.000], ["M9", 289.864, 53.000], ["M9", 295.864, 37.000], ["M9", 295.864, 41.000], ["M9", 295.864, 45.000], ["M9", 295.864, 49.000], ["M9", 295.864, 53.000], ["M9", 301.864, 37.000], ["M9", 301.864, 41.000], ["M9", 301.864, 45.000], ["M9", 301.864, 49.000], ["M9", 301.864, 53.000], ["M9", 289.864, 87.000], ["M9", 289.864, 91.000], ["M9", 289.864, 95.000], ["M9", 289.864, 99.000], ["M9", 289.864, 103.000], ["M9", 295.864, 87.000], ["M9", 295.864, 91.000], ["M9", 295.864, 95.000], ["M9", 295.864, 99.000], ["M9", 295.864, 103.000], ["M9", 301.864, 87.000], ["M9", 301.864, 91.000], ["M9", 301.864, 95.000], ["M9", 301.864, 99.000], ["M9", 301.864, 103.000], ["M9", 289.864, 137.000], ["M9", 289.864, 141.000], ["M9", 289.864, 145.000], ["M9", 289.864, 149.000], ["M9", 289.864, 153.000], ["M9", 295.864, 137.000], ["M9", 295.864, 141.000], ["M9", 295.864, 145.000], ["M9", 295.864, 149.000], ["M9", 295.864, 153.000], ["M9", 301.864, 137.000], ["M9", 301.864, 141.000], ["M9", 301.864, 145.000], ["M9", 301.864, 149.000], ["M9", 301.864, 153.000], ["M9", 337.864, 12.000], ["M9", 337.864, 16.000], ["M9", 337.864, 20.000], ["M9", 337.864, 24.000], ["M9", 337.864, 28.000], ["M9", 343.864, 12.000], ["M9", 343.864, 16.000], ["M9", 343.864, 20.000], ["M9", 343.864, 24.000], ["M9", 343.864, 28.000], ["M9", 349.864, 12.000], ["M9", 349.864, 16.000], ["M9", 349.864, 20.000], ["M9", 349.864, 24.000], ["M9", 349.864, 28.000], ["M9", 337.864, 62.000], ["M9", 337.864, 66.000], ["M9", 337.864, 70.000], ["M9", 337.864, 74.000], ["M9", 337.864, 78.000], ["M9", 343.864, 62.000], ["M9", 343.864, 66.000], ["M9", 343.864, 70.000], ["M9", 343.864, 74.000], ["M9", 343.864, 78.000], ["M9", 349.864, 62.000], ["M9", 349.864, 66.000], ["M9", 349.864, 70.000], ["M9", 349.864, 74.000], ["M9", 349.864, 78.000], ["M9", 337.864, 112.000], ["M9", 337.864, 116.000], ["M9", 337.864, 120.000], ["M9", 337.864, 124.000], ["M9", 337.864, 128.000], ["M9", 343.864, 112.000], ["M9", 343.864, 116.000], ["M9", 343.864, 120.000], ["M9", 343.864, 124.000], ["M9", 343.864, 128.000], ["M9", 349.864, 112.000], ["M9", 349.864, 116.000], ["M9", 349.864, 120.000], ["M9", 349.864, 124.000], ["M9", 349.864, 128.000], ["M9", 337.864, 162.000], ["M9", 337.864, 166.000], ["M9", 337.864, 170.000], ["M9", 337.864, 174.000], ["M9", 337.864, 178.000], ["M9", 343.864, 162.000], ["M9", 343.864, 166.000], ["M9", 343.864, 170.000], ["M9", 343.864, 174.000], ["M9", 343.864, 178.000], ["M9", 349.864, 162.000], ["M9", 349.864, 166.000], ["M9", 349.864, 170.000], ["M9", 349.864, 174.000], ["M9", 349.864, 178.000]]
-sources.VSS = [["M9", 4.864, 12.000], ["M9", 4.864, 16.000], ["M9", 4.864, 20.000], ["M9", 4.864, 24.000], ["M9", 4.864, 28.000], ["M9", 10.864, 12.000], ["M9", 10.864, 16.000], ["M9", 10.864, 20.000], ["M9", 10.864, 24.000], ["M9", 10.864, 28.000], ["M9", 4.864, 62.000], ["M9", 4.864, 66.000], ["M9", 4.864, 70.000], ["M9", 4.864, 74.000], ["M9", 4.864, 78.000], ["M9", 10.864, 62.000], ["M9", 10.864, 66.000], ["M9", 10.864, 70.000], ["M9", 10.864, 74.000], ["M9", 10.864, 78.000], ["M9", 4.864, 112.000], ["M9", 4.864, 116.000], ["M9", 4.864, 120.000], ["M9", 4.864, 124.000], ["M9", 4.864, 128.000], ["M9", 10.864, 112.000], ["M9", 10.864, 116.000], ["M9", 10.864, 120.000], ["M9", 10.864, 124.000], ["M9", 10.864, 128.000], ["M9", 4.864, 162.000], ["M9", 4.864, 166.000], ["M9", 4.864, 170.000], ["M9", 4.864, 174.000], ["M9", 4.864, 178.000], ["M9", 10.864, 162.000], ["M9", 10.864, 166.000], ["M9", 10.864, 170.000], ["M9", 10.864, 174.000], ["M9", 10.864, 178.000], ["M9", 46.864, 37.000], ["M9", 46.864, 41.000], ["M9", 46.864, 45.000], ["M9", 46.864, 49.000], ["M9", 46.864, 53.000], ["M9", 52.864, 37.000], ["M9", 52.864, 41.000], ["M9", 52.864, 45.000], ["M9", 52.864, 49.000], ["M9", 52.864, 53.000], ["M9", 58.864, 37.000], ["M9", 58.864, 41.000], ["M9", 58.864, 45.000], ["M9", 58.864, 49.000], ["M9", 58.864, 53.000], ["M9", 46.864, 87.000], ["M9", 46.864, 91.000], ["M9", 46.864, 95.000], ["M9", 46.864, 99.000], ["M9", 46.864, 103.000], ["M9", 52.864, 87.000], ["M9", 52.864, 91.000], ["M9", 52.864, 95.000], ["M9", 52.864, 99.000], ["M9", 52.864, 103.000], ["M9", 58.864, 87.000], ["M9", 58.864, 91.000], ["M9", 58.864, 95.000], ["M9", 58.864, 99.000], ["M9", 58.864, 103.000], ["M9", 46.864, 137.000], ["M9", 46.864, 141.000], ["M9", 46.864, 145.000], ["M9", 46.864, 149.000], ["M9", 46.864, 153.000], ["M9", 52.864, 137.000], ["M9", 52.864, 141.000], ["M9", 52.864, 145.000], ["M9", 52.864, 149.000], ["M9", 52.864, 153.000], ["M9", 58.864, 137.000], ["M9", 58.864, 141.000], ["M9", 58.864, 145.000], ["M9", 58.864, 149.000], ["M9", 58.864, 153.000], ["M9", 94.864, 12.000], ["M9", 94.864, 16.000], ["M9", 94.864, 20.000], ["M9", 94.864, 24.000], ["M9", 94.864, 28.000], ["M9", 100.864, 12.000], ["M9", 100.864, 16.000], ["M9", 100.864, 20.000], ["M9", 100.864, 24.000], ["M9", 100.864, 28.000], ["M9", 106.864, 12.000], ["M9", 106.864, 16.000], ["M9", 106.864, 20.000], ["M9", 106.864, 24.000], ["M9", 106.864, 28.000], ["M9", 94.864, 62.000], ["M9", 94.864, 66.000], ["M9", 94.864, 70.000], ["M9", 94.864, 74.000], ["M9", 94.864, 78.000], ["M9", 100.864, 62.000], ["M9", 100.864, 66.000], ["M9", 100.864, 70.000], ["M9", 100.864, 74.000], ["M9", 100.864, 78.000], ["M9", 106.864, 62.000], ["M9", 106.864, 66.000], ["M9", 106.864, 70.000], ["M9", 106.864, 74.000], ["M9", 106.864, 78.000], ["M9", 94.864, 112.000], ["M9", 94.864, 116.000], ["M9", 94.864, 120.000], ["M9", 94.864, 124.000], ["M9", 94.864, 128.000], ["M9", 100.864, 112.000], ["M9", 100.864, 116.000], ["M9", 100.864, 120.000], ["M9", 100.864, 124.000], ["M9", 100.864, 128.000], ["M9", 106.864, 112.000], ["M9", 106.864, 116.000], ["M9", 106.864, 120.000], ["M9", 106.864, 124.000], ["M9", 106.864, 128.000], ["M9", 94.864, 162.000], ["M9", 94.864, 166.000], ["M9", 94.864, 170.000], ["M9", 94.864, 174.000], ["M9", 94.864, 178.000], ["M9", 100.864, 162.000], ["M9", 100.864, 166.000], ["M9", 100.864, 170.000], ["M9", 100.864, 174.000], ["M9", 100.864, 178.000], ["M9", 106.864, 162.000], ["M9", 106.864, 166.000], ["M9", 106.864, 170.000], ["M9", 106.864, 174.000], ["M9", 106.864, 178.000], ["M9", 142.864, 37.000], ["M9", 142.864, 41.000], ["M9", 142.864, 45.000], ["M9", 142.864, 49.000], ["M9", 142.864, 53.000], ["M9", 148.864, 37.000], ["M9", 148.864, 41.000], ["M9", 148.864, 45.000], ["M9", 148.864, 49.000], ["M9", 148.864, 53.000], ["M9", 154.864, 37.000], ["M9", 154.864, 41.000], ["M9", 154.864, 45.000], ["M9", 154.864, 49.000], ["M9", 154.864, 53.000], ["M9", 142.864, 87.000], ["M9", 142.864, 91.000], ["M9", 142.864, 95.000], ["M9", 142.864, 99.000], ["M9", 142.864, 103.000], ["M9", 148.864, 87.000], ["M9", 148.864, 91.000], ["M9", 148.864, 95.000], ["M9", 148.864, 99.000], ["M9", 148.864, 103.000], ["M9", 154.864, 87.000], ["M9", 154.864, 91.000], ["M9", 154.864, 95.000], ["M9", 154.864, 99.000], ["M9", 154.864, 103.000], ["M9", 142.864, 137.000], ["M9", 142.864, 141.000], ["M9", 142.864, 145.000], ["M9", 142.864, 149.000], ["M9", 142.864, 153.000], ["M9", 148.864, 137.000], ["M9", 148.864, 141.000], ["M9", 148.864, 145.000], ["M9", 148.864, 149.000], ["M9", 148.864, 153.000], ["M9", 154.864, 137.000], ["M9", 154.864, 141.000], ["M9", 154.864, 145.000], ["M9", 154.864, 149.000], ["M9", 154.864, 153.000], ["M9", 190.864, 12.000], ["M9", 190.864, 16.000], ["M9", 190.864, 20.000], ["M9", 190.864, 24.000], ["M9", 190.864, 28.000], ["M9", 196.864, 12.000], ["M9", 196.864, 16.000], ["M9", 196.864, 20.000], ["M9", 196.864, 24.000], ["M9", 196.864, 28.000], ["M9", 202.864, 12.000], ["M9", 202.864, 16.000], ["M9", 202.864, 20.000], ["M9", 202.864, 24.000], ["M9", 202.864, 28.000], ["M9", 190.864, 62.000], ["M9", 190.864, 66.000], ["M9", 190.864, 70.000], ["M9", 190.864, 74.000], ["M9", 190.864, 78.000], ["M9", 196.864, 62.000], ["M9", 196.864, 66.000], ["M9", 196.864, 70.000], ["M9", 196.864, 74.000], ["M9", 196.864, 78.000], ["M9", 202.864, 62.000], ["M9", 202.864, 66.000], ["M9", 202.864, 70.000], ["M9", 202.864, 74.000], ["M9", 202.864, 78.000], ["M9", 190.864, 112.000], ["M9", 190.864, 116.000], ["M9", 190.864, 120.000], ["M9", 190.864, 124.000], ["M9", 190.864, 128.000], ["M9", 196.864, 112.000], ["M9", 196.864, 116.000], ["M9", 196.864, 120.000], ["M9", 196.864, 124.000], ["M9", 196.864, 128.000], ["M9", 202.864, 112.000], ["M9", 202.864, 116.000], ["M9", 202.864, 120.000], ["M9", 202.864, 124.000], ["M9", 202.864, 128.000], ["M9", 190.864, 162.000], ["M9", 190.864, 166.000], ["M9", 190.864, 170.000], ["M9", 190.864, 174.000], ["M9", 190.864, 178.000], ["M9", 196.864, 162.000], ["M9", 196.864, 166.000], ["M9", 196.864, 170.000], ["M9", 196.864, 174.000], ["M9", 196.864, 178.000], ["M9", 202.864, 162.000], ["M9", 202.864, 166.000], ["M9", 202.864, 170.000], ["M9", 202.864, 174.000], ["M9", 202.864, 178.000], ["M9", 238.864, 37.000], ["M9", 238.864, 41.000], ["M9", 238.864, 45.000], ["M9", 238.864, 49.000], ["M9", 238.864, 53.000], ["M9", 244.864, 37.000], ["M9", 244.864, 41.000], ["M9", 244.864, 45.000], ["M9", 244.864, 49.000], ["M9", 244.864, 53.000], ["M9", 250.864, 37.000], ["M9", 250.864, 41.000], ["M9", 250.864, 45.000], ["M9", 250.864, 49.000], ["M9", 250.864, 53.000], ["M9", 238.864, 87.000], ["M9", 238.864, 91.000], ["M9", 238.864, 95.000], ["M9", 238.864, 99.000], ["M9", 238.864, 103.000], ["M9", 244.864, 87.000], ["M9", 244.864, 91.000], ["M9", 244.864, 95.000], ["M9", 244.864, 99.000], ["M9", 244.864, 103.000], ["M9", 250.864, 87.000], ["M9", 250.864, 91.000], ["M9", 250.864, 95.000], ["M9", 250.864, 99.000], ["M9", 250.864, 103.000], ["M9", 238.864, 137.000], ["M9", 238.864, 141.000], ["M9", 238.864, 145.000], ["M9", 238.864, 149.000], ["M9", 238.864, 153.000], ["M9", 244.864, 137.000], ["M9", 244.864, 141.000], ["M9", 244.864, 145.000], ["M9", 244.864, 149.000], ["M9", 244.864, 153.000], ["M9", 250.864, 137.000], ["M9", 250.864, 141.000], ["M9", 250.864, 145.000], ["M9", 250.864, 149.000], ["M9", 250.864, 153.000], ["M9", 286.864, 12.000], ["M9", 286.864, 16.000], ["M9", 286.864, 20.000], ["M9", 286.864, 24.000], ["M9", 286.864, 28.000], ["M9", 292.864, 12.000], ["M9", 292.864, 16.000], ["M9", 292.864, 20.000], ["M9", 292.864, 24.000], ["M9", 292.864, 28.000], ["M9", 298.864, 12.000], ["M9", 298.864, 16.000], ["M9", 298.864, 20.000], ["M9", 298.864, 24.000], ["M9", 298.864, 28.000], ["M9", 286.864, 62.000], ["M9", 286.864, 66.000], ["M9", 286.864, 70.000], ["M9", 286.864, 74.000], ["M9", 286.864, 78.000], ["M9", 292.864, 62.000], ["M9", 292.864, 66.000], ["M9", 292.864, 70.000], ["M9", 292.864, 74.000], ["M9", 292.864, 78.000], ["M9", 298.864, 62.000], ["M9", 298.864, 66.000], ["M9", 298.864, 70.000], ["M9", 298.864, 74.000], ["M9", 298.864, 78.000], ["M9", 286.864, 112.000], ["M9", 286.864, 116.000], ["M9", 286.864, 120.000], ["M9", 286.864, 124.000], ["M9", 286.864, 128.000], ["M9", 292.864, 112.000], ["M9", 292.864, 116.000], ["M9", 292.864, 120.000], ["M9", 292.864, 124.000], ["M9", 292.864, 128.000], ["M9", 298.864, 112.000], ["M9", 298.864, 116.000], ["M9", 298.864, 120.000], ["M9", 298.864, 124.000], ["M9", 298.864, 128.000], ["M9", 286.864, 162.000], ["M9", 286.864, 166.000], ["M9", 286.864, 170.000], ["M9", 286.864, 174.000], ["M9", 286.864, 178.000], ["M9", 292.864, 162.000], ["M9", 292.864, 166.000], ["M9", 292.864, 170.000], ["M9", 292.864, 174.000], ["M9", 292.864, 178.000], ["M9", 298.864, 162.000], ["M9", 298.864, 166.000], ["M9", 298.864, 170.000], ["M9", 298.864, 174.000], ["M9", 298.864, 178.000], ["M9", 334.864, 37.000], ["M9", 334.864, 41.000], ["M9", 334.864, 45.000], ["M9", 334.864, 49.000], ["M9", 334.864, 53.000], ["M9", 340.864, 37.000], ["M9", 340.864, 41.000], ["M9", 340.864, 45.000], ["M9", 340.864, 49.000], ["M9", 340.864, 53.000], ["M9", 346.864, 37.000], ["M9", 346.864, 41.000], ["M9", 346.864, 45.000], ["M9", 346.864, 49.000], ["M9", 346.864, 53.000], ["M9", 334.864, 87.000], ["M9", 334.864, 91.000], ["M9", 334.864, 95.000], ["M9", 334.864, 99.000], ["M9", 334.864, 103.000], ["M9", 340.864, 87.000], ["M9", 340.864, 91.000], ["M9", 340.864, 95.000], ["M9", 340.864, 99.000], ["M9", 340.864, 103.000], ["M9", 346.864, 87.000], ["M9", 346.864, 91.000], ["M9", 346.864, 95.000], ["M9", 346.864, 99.000], ["M9", 346.864, 103.000], ["M9", 334.864, 137.000], ["M9", 334.864, 141.000], ["M9", 334.864, 145.000], ["M9", 334.864, 149.000], ["M9", 334.864, 153.000], ["M9", 340.864, 137.000], ["M9", 340.864, 141.000], ["M9", 340.864, 145.000], ["M9", 340.864, 149.000], ["M9", 340.864, 153.000], ["M9", 346.864, 137.000], ["M9", 346.864, 141.000], ["M9", 346.864, 145.000], ["M9", 346.864, 149.000], ["M9", 346.864, 153.000]]
+sources.VDD = [["M9", 19.864, 37.000], ["M9", 19.864, 41.000], ["M9", 19.864, 45.000], ["M9", 19.864, 49.000], ["M9", 19.864, 53.000], ["M9", 25.864, 37.000], ["M9", 25.864, 41.000], ["M9", 25.864, 45.000], ["M9", 25.864, 49.000], ["M9", 25.864, 53.000], ["M9", 31.864, 37.000], ["M9", 31.864, 41.000], ["M9", 31.864, 45.000], ["M9", 31.864, 49.000], ["M9", 31.864, 53.000], ["M9", 19.864, 87.000], ["M9", 19.864, 91.000], ["M9", 19.864, 95.000], ["M9", 19.864, 99.000], ["M9", 19.864, 103.000], ["M9", 25.864, 87.000], ["M9", 25.864, 91.000], ["M9", 25.864, 95.000], ["M9", 25.864, 99.000], ["M9", 25.864, 103.000], ["M9", 31.864, 87.000], ["M9", 31.864, 91.000], ["M9", 31.864, 95.000], ["M9", 31.864, 99.000], ["M9", 31.864, 103.000], ["M9", 19.864, 137.000], ["M9", 19.864, 141.000], ["M9", 19.864, 145.000], ["M9", 19.864, 149.000], ["M9", 19.864, 153.000], ["M9", 25.864, 137.000], ["M9", 25.864, 141.000], ["M9", 25.864, 145.000], ["M9", 25.864, 149.000], ["M9", 25.864, 153.000], ["M9", 31.864, 137.000], ["M9", 31.864, 141.000], ["M9", 31.864, 145.000], ["M9", 31.864, 149.000], ["M9", 31.864, 153.000], ["M9", 67.864, 12.000], ["M9", 67.864, 16.000], ["M9", 67.864, 20.000], ["M9", 67.864, 24.000], ["M9", 67.864, 28.000], ["M9", 73.864, 12.000], ["M9", 73.864, 16.000], ["M9", 73.864, 20.000], ["M9", 73.864, 24.000], ["M9", 73.864, 28.000], ["M9", 79.864, 12.000], ["M9", 79.864, 16.000], ["M9", 79.864, 20.000], ["M9", 79.864, 24.000], ["M9", 79.864, 28.000], ["M9", 67.864, 62.000], ["M9", 67.864, 66.000], ["M9", 67.864, 70.000], ["M9", 67.864, 74.000], ["M9", 67.864, 78.000], ["M9", 73.864, 62.000], ["M9", 73.864, 66.000], ["M9", 73.864, 70.000], ["M9", 73.864, 74.000], ["M9", 73.864, 78.000], ["M9", 79.864, 62.000], ["M9", 79.864, 66.000], ["M9", 79.864, 70.000], ["M9", 79.864, 74.000], ["M9", 79.864, 78.000], ["M9", 67.864, 112.000], ["M9", 67.864, 116.000], ["M9", 67.864, 120.000], ["M9", 67.864, 124.000], ["M9", 67.864, 128.000], ["M9", 73.864, 112.000], ["M9", 73.864, 116.000], ["M9", 73.864, 120.000], ["M9", 73.864, 124.000], ["M9", 73.864, 128.000], ["M9", 79.864, 112.000], ["M9", 79.864, 116.000], ["M9", 79.864, 120.000], ["M9", 79.864, 124.000], ["M9", 79.864, 128.000], ["M9", 67.864, 162.000], ["M9", 67.864, 166.000], ["M9", 67.864, 170.000], ["M9", 67.864, 174.000], ["M9", 67.864, 178.000], ["M9", 73.864, 162.000], ["M9", 73.864, 166.000], ["M9", 73.864, 170.000], ["M9", 73.864, 174.000], ["M9", 73.864, 178.000], ["M9", 79.864, 162.000], ["M9", 79.864, 166.000], ["M9", 79.864, 170.000], ["M9", 79.864, 174.000], ["M9", 79.864, 178.000], ["M9", 115.864, 37.000], ["M9", 115.864, 41.000], ["M9", 115.864, 45.000], ["M9", 115.864, 49.000], ["M9", 115.864, 53.000], ["M9", 121.864, 37.000], ["M9", 121.864, 41.000], ["M9", 121.864, 45.000], ["M9", 121.864, 49.000], ["M9", 121.864, 53.000], ["M9", 127.864, 37.000], ["M9", 127.864, 41.000], ["M9", 127.864, 45.000], ["M9", 127.864, 49.000], ["M9", 127.864, 53.000], ["M9", 115.864, 87.000], ["M9", 115.864, 91.000], ["M9", 115.864, 95.000], ["M9", 115.864, 99.000], ["M9", 115.864, 103.000], ["M9", 121.864, 87.000], ["M9", 121.864, 91.000], ["M9", 121.864, 95.000], ["M9", 121.864, 99.000], ["M9", 121.864, 103.000], ["M9", 127.864, 87.000], ["M9", 127.864, 91.000], ["M9", 127.864, 95.000], ["M9", 127.864, 99.000], ["M9", 127.864, 103.000], ["M9", 115.864, 137.000], ["M9", 115.864, 141.000], ["M9", 115.864, 145.000], ["M9", 115.864, 149.000], ["M9", 115.864, 153.000], ["M9", 121.864, 137.000], ["M9", 121.864, 141.000], ["M9", 121.864, 145.000], ["M9", 121.864, 149.000], ["M9", 121.864, 153.000], ["M9", 127.864, 137.000], ["M9", 127.864, 141.000], ["M9", 127.864, 145.000], ["M9", 127.864, 149.000], ["M9", 127.864, 153.000], ["M9", 163.864, 12.000], ["M9", 163.864, 16.000], ["M9", 163.864, 20.000], ["M9", 163.864, 24.000], ["M9", 163.864, 28.000], ["M9", 169.864, 12.000], ["M9", 169.864, 16.000], ["M9", 169.864, 20.000], ["M9", 169.864, 24.000], ["M9", 169.864, 28.000], ["M9", 175.864, 12.000], ["M9", 175.864, 16.000], ["M9", 175.864, 20.000], ["M9", 175.864, 24.000], ["M9", 175.864, 28.000], ["M9", 163.864, 62.000], ["M9", 163.864, 66.000], ["M9", 163.864, 70.000], ["M9", 163.864, 74.000], ["M9", 163.864, 78.000], ["M9", 169.864, 62.000], ["M9", 169.864, 66.000], ["M9", 169.864, 70.000], ["M9", 169.864, 74.000], ["M9", 169.864, 78.000], ["M9", 175.864, 62.000], ["M9", 175.864, 66.000], ["M9", 175.864, 70.000], ["M9", 175.864, 74.000], ["M9", 175.864, 78.000], ["M9", 163.864, 112.000], ["M9", 163.864, 116.000], ["M9", 163.864, 120.000], ["M9", 163.864, 124.000], ["M9", 163.864, 128.000], ["M9", 169.864, 112.000], ["M9", 169.864, 116.000], ["M9", 169.864, 120.000], ["M9", 169.864, 124.000], ["M9", 169.864, 128.000], ["M9", 175.864, 112.000], ["M9", 175.864, 116.000], ["M9", 175.864, 120.000], ["M9", 175.864, 124.000], ["M9", 175.864, 128.000], ["M9", 163.864, 162.000], ["M9", 163.864, 166.000], ["M9", 163.864, 170.000], ["M9", 163.864, 174.000], ["M9", 163.864, 178.000], ["M9", 169.864, 162.000], ["M9", 169.864, 166.000], ["M9", 169.864, 170.000], ["M9", 169.864, 174.000], ["M9", 169.864, 178.000], ["M9", 175.864, 162.000], ["M9", 175.864, 166.000], ["M9", 175.864, 170.000], ["M9", 175.864, 174.000], ["M9", 175.864, 178.000], ["M9", 211.864, 37.000], ["M9", 211.864, 41.000], ["M9", 211.864, 45.000], ["M9", 211.864, 49.000], ["M9", 211.864, 53.000], ["M9", 217.864, 37.000], ["M9", 217.864, 41.000], ["M9", 217.864, 45.000], ["M9", 217.864, 49.000], ["M9", 217.864, 53.000], ["M9", 223.864, 37.000], ["M9", 223.864, 41.000], ["M9", 223.864, 45.000], ["M9", 223.864, 49.000], ["M9", 223.864, 53.000], ["M9", 211.864, 87.000], ["M9", 211.864, 91.000], ["M9", 211.864, 95.000], ["M9", 211.864, 99.000], ["M9", 211.864, 103.000], ["M9", 217.864, 87.000], ["M9", 217.864, 91.000], ["M9", 217.864, 95.000], ["M9", 217.864, 99.000], ["M9", 217.864, 103.000], ["M9", 223.864, 87.000], ["M9", 223.864, 91.000], ["M9", 223.864, 95.000], ["M9", 223.864, 99.000], ["M9", 223.864, 103.000], ["M9", 211.864, 137.000], ["M9", 211.864, 141.000], ["M9", 211.864, 145.000], ["M9", 211.864, 149.000], ["M9", 211.864, 153.000], ["M9", 217.864, 137.000], ["M9", 217.864, 141.000], ["M9", 217.864, 145.000], ["M9", 217.864, 149.000], ["M9", 217.864, 153.000], ["M9", 223.864, 137.000], ["M9", 223.864, 141.000], ["M9", 223.864, 145.000], ["M9", 223.864, 149.000], ["M9", 223.864, 153.000], ["M9", 259.864, 12.000], ["M9", 259.864, 16.000], ["M9", 259.864, 20.000], ["M9", 259.864, 24.000], ["M9", 259.864, 28.000], ["M9", 265.864, 12.000], ["M9", 265.864, 16.000], ["M9", 265.864, 20.000], ["M9", 265.864, 24.000], ["M9", 265.864, 28.000], ["M9", 271.864, 12.000], ["M9", 271.864, 16.000], ["M9", 271.864, 20.000], ["M9", 271.864, 24.000], ["M9", 271.864, 28.000], ["M9", 259.864, 62.000], ["M9", 259.864, 66.000], ["M9", 259.864, 70.000], ["M9", 259.864, 74.000], ["M9", 259.864, 78.000], ["M9", 265.864, 62.000], ["M9", 265.864, 66.000], ["M9", 265.864, 70.000], ["M9", 265.864, 74.000], ["M9", 265.864, 78.000], ["M9", 271.864, 62.000], ["M9", 271.864, 66.000], ["M9", 271.864, 70.000], ["M9", 271.864, 74.000], ["M9", 271.864, 78.000], ["M9", 259.864, 112.000], ["M9", 259.864, 116.000], ["M9", 259.864, 120.000], ["M9", 259.864, 124.000], ["M9", 259.864, 128.000], ["M9", 265.864, 112.000], ["M9", 265.864, 116.000], ["M9", 265.864, 120.000], ["M9", 265.864, 124.000], ["M9", 265.864, 128.000], ["M9", 271.864, 112.000], ["M9", 271.864, 116.000], ["M9", 271.864, 120.000], ["M9", 271.864, 124.000], ["M9", 271.864, 128.000], ["M9", 259.864, 162.000], ["M9", 259.864, 166.000], ["M9", 259.864, 170.000], ["M9", 259.864, 174.000], ["M9", 259.864, 178.000], ["M9", 265.864, 162.000], ["M9", 265.864, 166.000], ["M9", 265.864, 170.000], ["M9", 265.864, 174.000], ["M9", 265.864, 178.000], ["M9", 271.864, 162.000], ["M9", 271.864, 166.000], ["M9", 271.864, 170.000], ["M9", 271.864, 174.000], ["M9", 271.864, 178.000], ["M9", 307.864, 37.000], ["M9", 307.864, 41.000], ["M9", 307.864, 45.000], ["M9", 307.864, 49.000], ["M9", 307.864, 53.000], ["M9", 313.864, 37.000], ["M9", 313.864, 41.000], ["M9", 313.864, 45.000], ["M9", 313.864, 49.000], ["M9", 313.864, 53.000], ["M9", 319.864, 37.000], ["M9", 319.864, 41.000], ["M9", 319.864, 45.000], ["M9", 319.864, 49.000], ["M9", 319.864, 53.000], ["M9", 307.864, 87.000], ["M9", 307.864, 91.000], ["M9", 307.864, 95.000], ["M9", 307.864, 99.000], ["M9", 307.864, 103.000], ["M9", 313.864, 87.000], ["M9", 313.864, 91.000], ["M9", 313.864, 95.000], ["M9", 313.864, 99.000], ["M9", 313.864, 103.000], ["M9", 319.864, 87.000], ["M9", 319.864, 91.000], ["M9", 319.864, 95.000], ["M9", 319.864, 99.000], ["M9", 319.864, 103.000], ["M9", 307.864, 137.000], ["M9", 307.864, 141.000], ["M9", 307.864, 145.000], ["M9", 307.864, 149.000], ["M9", 307.864, 153.000], ["M9", 313.864, 137.000], ["M9", 313.864, 141.000], ["M9", 313.864, 145.000], ["M9", 313.864, 149.000], ["M9", 313.864, 153.000], ["M9", 319.864, 137.000], ["M9", 319.864, 141.000], ["M9", 319.864, 145.000], ["M9", 319.864, 149.000], ["M9", 319.864, 153.000], ["M9", 355.864, 12.000], ["M9", 355.864, 16.000], ["M9", 355.864, 20.000], ["M9", 355.864, 24.000], ["M9", 355.864, 28.000], ["M9", 361.864, 12.000], ["M9", 361.864, 16.000], ["M9", 361.864, 20.000], ["M9", 361.864, 24.000], ["M9", 361.864, 28.000], ["M9", 367.864, 12.000], ["M9", 367.864, 16.000], ["M9", 367.864, 20.000], ["M9", 367.864, 24.000], ["M9", 367.864, 28.000], ["M9", 355.864, 62.000], ["M9", 355.864, 66.000], ["M9", 355.864, 70.000], ["M9", 355.864, 74.000], ["M9", 355.864, 78.000], ["M9", 361.864, 62.000], ["M9", 361.864, 66.000], ["M9", 361.864, 70.000], ["M9", 361.864, 74.000], ["M9", 361.864, 78.000], ["M9", 367.864, 62.000], ["M9", 367.864, 66.000], ["M9", 367.864, 70.000], ["M9", 367.864, 74.000], ["M9", 367.864, 78.000], ["M9", 355.864, 112.000], ["M9", 355.864, 116.000], ["M9", 355.864, 120.000], ["M9", 355.864, 124.000], ["M9", 355.864, 128.000], ["M9", 361.864, 112.000], ["M9", 361.864, 116.000], ["M9", 361.864, 120.000], ["M9", 361.864, 124.000], ["M9", 361.864, 128.000], ["M9", 367.864, 112.000], ["M9", 367.864, 116.000], ["M9", 367.864, 120.000], ["M9", 367.864, 124.000], ["M9", 367.864, 128.000], ["M9", 355.864, 162.000], ["M9", 355.864, 166.000], ["M9", 355.864, 170.000], ["M9", 355.864, 174.000], ["M9", 355.864, 178.000], ["M9", 361.864, 162.000], ["M9", 361.864, 166.000], ["M9", 361.864, 170.000], ["M9", 361.864, 174.000], ["M9", 361.864, 178.000], ["M9", 367.864, 162.000], ["M9", 367.864, 166.000], ["M9", 367.864, 170.000], ["M9", 367.864, 174.000], ["M9", 367.864, 178.000]]
+sources.VSS = [["M9", 22.864, 12.000], ["M9", 22.864, 16.000], ["M9", 22.864, 20.000], ["M9", 22.864, 24.000], ["M9", 22.864, 28.000], ["M9", 28.864, 12.000], ["M9", 28.864, 16.000], ["M9", 28.864, 20.000], ["M9", 28.864, 24.000], ["M9", 28.864, 28.000], ["M9", 34.864, 12.000], ["M9", 34.864, 16.000], ["M9", 34.864, 20.000], ["M9", 34.864, 24.000], ["M9", 34.864, 28.000], ["M9", 22.864, 62.000], ["M9", 22.864, 66.000], ["M9", 22.864, 70.000], ["M9", 22.864, 74.000], ["M9", 22.864, 78.000], ["M9", 28.864, 62.000], ["M9", 28.864, 66.000], ["M9", 28.864, 70.000], ["M9", 28.864, 74.000], ["M9", 28.864, 78.000], ["M9", 34.864, 62.000], ["M9", 34.864, 66.000], ["M9", 34.864, 70.000], ["M9", 34.864, 74.000], ["M9", 34.864, 78.000], ["M9", 22.864, 112.000], ["M9", 22.864, 116.000], ["M9", 22.864, 120.000], ["M9", 22.864, 124.000], ["M9", 22.864, 128.000], ["M9", 28.864, 112.000], ["M9", 28.864, 116.000], ["M9", 28.864, 120.000], ["M9", 28.864, 124.000], ["M9", 28.864, 128.000], ["M9", 34.864, 112.000], ["M9", 34.864, 116.000], ["M9", 34.864, 120.000], ["M9", 34.864, 124.000], ["M9", 34.864, 128.000], ["M9", 22.864, 162.000], ["M9", 22.864, 166.000], ["M9", 22.864, 170.000], ["M9", 22.864, 174.000], ["M9", 22.864, 178.000], ["M9", 28.864, 162.000], ["M9", 28.864, 166.000], ["M9", 28.864, 170.000], ["M9", 28.864, 174.000], ["M9", 28.864, 178.000], ["M9", 34.864, 162.000], ["M9", 34.864, 166.000], ["M9", 34.864, 170.000], ["M9", 34.864, 174.000], ["M9", 34.864, 178.000], ["M9", 70.864, 37.000], ["M9", 70.864, 41.000], ["M9", 70.864, 45.000], ["M9", 70.864, 49.000], ["M9", 70.864, 53.000], ["M9", 76.864, 37.000], ["M9", 76.864, 41.000], ["M9", 76.864, 45.000], ["M9", 76.864, 49.000], ["M9", 76.864, 53.000], ["M9", 82.864, 37.000], ["M9", 82.864, 41.000], ["M9", 82.864, 45.000], ["M9", 82.864, 49.000], ["M9", 82.864, 53.000], ["M9", 70.864, 87.000], ["M9", 70.864, 91.000], ["M9", 70.864, 95.000], ["M9", 70.864, 99.000], ["M9", 70.864, 103.000], ["M9", 76.864, 87.000], ["M9", 76.864, 91.000], ["M9", 76.864, 95.000], ["M9", 76.864, 99.000], ["M9", 76.864, 103.000], ["M9", 82.864, 87.000], ["M9", 82.864, 91.000], ["M9", 82.864, 95.000], ["M9", 82.864, 99.000], ["M9", 82.864, 103.000], ["M9", 70.864, 137.000], ["M9", 70.864, 141.000], ["M9", 70.864, 145.000], ["M9", 70.864, 149.000], ["M9", 70.864, 153.000], ["M9", 76.864, 137.000], ["M9", 76.864, 141.000], ["M9", 76.864, 145.000], ["M9", 76.864, 149.000], ["M9", 76.864, 153.000], ["M9", 82.864, 137.000], ["M9", 82.864, 141.000], ["M9", 82.864, 145.000], ["M9", 82.864, 149.000], ["M9", 82.864, 153.000], ["M9", 118.864, 12.000], ["M9", 118.864, 16.000], ["M9", 118.864, 20.000], ["M9", 118.864, 24.000], ["M9", 118.864, 28.000], ["M9", 124.864, 12.000], ["M9", 124.864, 16.000], ["M9", 124.864, 20.000], ["M9", 124.864, 24.000], ["M9", 124.864, 28.000], ["M9", 130.864, 12.000], ["M9", 130.864, 16.000], ["M9", 130.864, 20.000], ["M9", 130.864, 24.000], ["M9", 130.864, 28.000], ["M9", 118.864, 62.000], ["M9", 118.864, 66.000], ["M9", 118.864, 70.000], ["M9", 118.864, 74.000], ["M9", 118.864, 78.000], ["M9", 124.864, 62.000], ["M9", 124.864, 66.000], ["M9", 124.864, 70.000], ["M9", 124.864, 74.000], ["M9", 124.864, 78.000], ["M9", 130.864, 62.000], ["M9", 130.864, 66.000], ["M9", 130.864, 70.000], ["M9", 130.864, 74.000], ["M9", 130.864, 78.000], ["M9", 118.864, 112.000], ["M9", 118.864, 116.000], ["M9", 118.864, 120.000], ["M9", 118.864, 124.000], ["M9", 118.864, 128.000], ["M9", 124.864, 112.000], ["M9", 124.864, 116.000], ["M9", 124.864, 120.000], ["M9", 124.864, 124.000], ["M9", 124.864, 128.000], ["M9", 130.864, 112.000], ["M9", 130.864, 116.000], ["M9", 130.864, 120.000], ["M9", 130.864, 124.000], ["M9", 130.864, 128.000], ["M9", 118.864, 162.000], ["M9", 118.864, 166.000], ["M9", 118.864, 170.000], ["M9", 118.864, 174.000], ["M9", 118.864, 178.000], ["M9", 124.864, 162.000], ["M9", 124.864, 166.000], ["M9", 124.864, 170.000], ["M9", 124.864, 174.000], ["M9", 124.864, 178.000], ["M9", 130.864, 162.000], ["M9", 130.864, 166.000], ["M9", 130.864, 170.000], ["M9", 130.864, 174.000], ["M9", 130.864, 178.000], ["M9", 166.864, 37.000], ["M9", 166.864, 41.000], ["M9", 166.864, 45.000], ["M9", 166.864, 49.000], ["M9", 166.864, 53.000], ["M9", 172.864, 37.000], ["M9", 172.864, 41.000], ["M9", 172.864, 45.000], ["M9", 172.864, 49.000], ["M9", 172.864, 53.000], ["M9", 178.864, 37.000], ["M9", 178.864, 41.000], ["M9", 178.864, 45.000], ["M9", 178.864, 49.000], ["M9", 178.864, 53.000], ["M9", 166.864, 87.000], ["M9", 166.864, 91.000], ["M9", 166.864, 95.000], ["M9", 166.864, 99.000], ["M9", 166.864, 103.000], ["M9", 172.864, 87.000], ["M9", 172.864, 91.000], ["M9", 172.864, 95.000], ["M9", 172.864, 99.000], ["M9", 172.864, 103.000], ["M9", 178.864, 87.000], ["M9", 178.864, 91.000], ["M9", 178.864, 95.000], ["M9", 178.864, 99.000], ["M9", 178.864, 103.000], ["M9", 166.864, 137.000], ["M9", 166.864, 141.000], ["M9", 166.864, 145.000], ["M9", 166.864, 149.000], ["M9", 166.864, 153.000], ["M9", 172.864, 137.000], ["M9", 172.864, 141.000], ["M9", 172.864, 145.000], ["M9", 172.864, 149.000], ["M9", 172.864, 153.000], ["M9", 178.864, 137.000], ["M9", 178.864, 141.000], ["M9", 178.864, 145.000], ["M9", 178.864, 149.000], ["M9", 178.864, 153.000], ["M9", 214.864, 12.000], ["M9", 214.864, 16.000], ["M9", 214.864, 20.000], ["M9", 214.864, 24.000], ["M9", 214.864, 28.000], ["M9", 220.864, 12.000], ["M9", 220.864, 16.000], ["M9", 220.864, 20.000], ["M9", 220.864, 24.000], ["M9", 220.864, 28.000], ["M9", 226.864, 12.000], ["M9", 226.864, 16.000], ["M9", 226.864, 20.000], ["M9", 226.864, 24.000], ["M9", 226.864, 28.000], ["M9", 214.864, 62.000], ["M9", 214.864, 66.000], ["M9", 214.864, 70.000], ["M9", 214.864, 74.000], ["M9", 214.864, 78.000], ["M9", 220.864, 62.000], ["M9", 220.864, 66.000], ["M9", 220.864, 70.000], ["M9", 220.864, 74.000], ["M9", 220.864, 78.000], ["M9", 226.864, 62.000], ["M9", 226.864, 66.000], ["M9", 226.864, 70.000], ["M9", 226.864, 74.000], ["M9", 226.864, 78.000], ["M9", 214.864, 112.000], ["M9", 214.864, 116.000], ["M9", 214.864, 120.000], ["M9", 214.864, 124.000], ["M9", 214.864, 128.000], ["M9", 220.864, 112.000], ["M9", 220.864, 116.000], ["M9", 220.864, 120.000], ["M9", 220.864, 124.000], ["M9", 220.864, 128.000], ["M9", 226.864, 112.000], ["M9", 226.864, 116.000], ["M9", 226.864, 120.000], ["M9", 226.864, 124.000], ["M9", 226.864, 128.000], ["M9", 214.864, 162.000], ["M9", 214.864, 166.000], ["M9", 214.864, 170.000], ["M9", 214.864, 174.000], ["M9", 214.864, 178.000], ["M9", 220.864, 162.000], ["M9", 220.864, 166.000], ["M9", 220.864, 170.000], ["M9", 220.864, 174.000], ["M9", 220.864, 178.000], ["M9", 226.864, 162.000], ["M9", 226.864, 166.000], ["M9", 226.864, 170.000], ["M9", 226.864, 174.000], ["M9", 226.864, 178.000], ["M9", 262.864, 37.000], ["M9", 262.864, 41.000], ["M9", 262.864, 45.000], ["M9", 262.864, 49.000], ["M9", 262.864, 53.000], ["M9", 268.864, 37.000], ["M9", 268.864, 41.000], ["M9", 268.864, 45.000], ["M9", 268.864, 49.000], ["M9", 268.864, 53.000], ["M9", 274.864, 37.000], ["M9", 274.864, 41.000], ["M9", 274.864, 45.000], ["M9", 274.864, 49.000], ["M9", 274.864, 53.000], ["M9", 262.864, 87.000], ["M9", 262.864, 91.000], ["M9", 262.864, 95.000], ["M9", 262.864, 99.000], ["M9", 262.864, 103.000], ["M9", 268.864, 87.000], ["M9", 268.864, 91.000], ["M9", 268.864, 95.000], ["M9", 268.864, 99.000], ["M9", 268.864, 103.000], ["M9", 274.864, 87.000], ["M9", 274.864, 91.000], ["M9", 274.864, 95.000], ["M9", 274.864, 99.000], ["M9", 274.864, 103.000], ["M9", 262.864, 137.000], ["M9", 262.864, 141.000], ["M9", 262.864, 145.000], ["M9", 262.864, 149.000], ["M9", 262.864, 153.000], ["M9", 268.864, 137.000], ["M9", 268.864, 141.000], ["M9", 268.864, 145.000], ["M9", 268.864, 149.000], ["M9", 268.864, 153.000], ["M9", 274.864, 137.000], ["M9", 274.864, 141.000], ["M9", 274.864, 145.000], ["M9", 274.864, 149.000], ["M9", 274.864, 153.000], ["M9", 310.864, 12.000], ["M9", 310.864, 16.000], ["M9", 310.864, 20.000], ["M9", 310.864, 24.000], ["M9", 310.864, 28.000], ["M9", 316.864, 12.000], ["M9", 316.864, 16.000], ["M9", 316.864, 20.000], ["M9", 316.864, 24.000], ["M9", 316.864, 28.000], ["M9", 322.864, 12.000], ["M9", 322.864, 16.000], ["M9", 322.864, 20.000], ["M9", 322.864, 24.000], ["M9", 322.864, 28.000], ["M9", 310.864, 62.000], ["M9", 310.864, 66.000], ["M9", 310.864, 70.000], ["M9", 310.864, 74.000], ["M9", 310.864, 78.000], ["M9", 316.864, 62.000], ["M9", 316.864, 66.000], ["M9", 316.864, 70.000], ["M9", 316.864, 74.000], ["M9", 316.864, 78.000], ["M9", 322.864, 62.000], ["M9", 322.864, 66.000], ["M9", 322.864, 70.000], ["M9", 322.864, 74.000], ["M9", 322.864, 78.000], ["M9", 310.864, 112.000], ["M9", 310.864, 116.000], ["M9", 310.864, 120.000], ["M9", 310.864, 124.000], ["M9", 310.864, 128.000], ["M9", 316.864, 112.000], ["M9", 316.864, 116.000], ["M9", 316.864, 120.000], ["M9", 316.864, 124.000], ["M9", 316.864, 128.000], ["M9", 322.864, 112.000], ["M9", 322.864, 116.000], ["M9", 322.864, 120.000], ["M9", 322.864, 124.000], ["M9", 322.864, 128.000], ["M9", 310.864, 162.000], ["M9", 310.864, 166.000], ["M9", 310.864, 170.000], ["M9", 310.864, 174.000], ["M9", 310.864, 178.000], ["M9", 316.864, 162.000], ["M9", 316.864, 166.000], ["M9", 316.864, 170.000], ["M9", 316.864, 174.000], ["M9", 316.864, 178.000], ["M9", 322.864, 162.000], ["M9", 322.864, 166.000], ["M9", 322.864, 170.000], ["M9", 322.864, 174.000], ["M9", 322.864, 178.000], ["M9", 358.864, 37.000], ["M9", 358.864, 41.000], ["M9", 358.864, 45.000], ["M9", 358.864, 49.000], ["M9", 358.864, 53.000], ["M9", 364.864, 37.000], ["M9", 364.864, 41.000], ["M9", 364.864, 45.000], ["M9", 364.864, 49.000], ["M9", 364.864, 53.000], ["M9", 370.864, 37.000], ["M9", 370.864, 41.000], ["M9", 370.864, 45.000], ["M9", 370.864, 49.000], ["M9", 370.864, 53.000], ["M9", 358.864, 87.000], ["M9", 358.864, 91.000], ["M9", 358.864, 95.000], ["M9", 358.864, 99.000], ["M9", 358.864, 103.000], ["M9", 364.864, 87.000], ["M9", 364.864, 91.000], ["M9", 364.864, 95.000], ["M9", 364.864, 99.000], ["M9", 364.864, 103.000], ["M9", 370.864, 87.000], ["M9", 370.864, 91.000], ["M9", 370.864, 95.000], ["M9", 370.864, 99.000], ["M9", 370.864, 103.000], ["M9", 358.864, 137.000], ["M9", 358.864, 141.000], ["M9", 358.864, 145.000], ["M9", 358.864, 149.000], ["M9", 358.864, 153.000], ["M9", 364.864, 137.000], ["M9", 364.864, 141.000], ["M9", 364.864, 145.000], ["M9", 364.864, 149.000], ["M9", 364.864, 153.000], ["M9", 370.864, 137.000], ["M9", 370.864, 141.000], ["M9", 370.864, 145.000], ["M9", 370.864, 149.000], ["M9", 370.864, 153.000]]
 
 # Clock-domain crossings of the output FIFO and the reset pins
 # core_clk and enc_clk are asynchronous (set_max_delay of one core_clk period

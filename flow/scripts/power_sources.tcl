@@ -44,10 +44,21 @@ foreach rail {VDD VSS} first_rows {{45.0 20.0} {20.0 45.0}} {
   if {[llength $centres] < $strap_step} {
     error "sources: $rail has only [llength $centres] M9 straps"
   }
+  # Shift the columns east
+  # Starting at each rail's first strap left 8 um at the west edge and 29 um
+  # at the east edge, where the walkers' tree macros stand: the top's run of
+  # 16fbbb3 read its worst drop there (2.18% on VDD, 2.30% on VSS). Each
+  # rail's first column is the strap given below, which keeps eight columns.
+  # Sign-off's ir check on that routed top read, for the first column at
+  # strap 0 to 4 (6 um apart), 2.18, 2.09, 2.01, 1.99 and 2.01% on VDD (the
+  # tree macros worst at every offset), and 2.30, 2.17, 2.06, 2.04 and 1.91%
+  # on VSS (u_lane3 worst at straps 2 to 4); strap 5 read 1.90% on VSS, and
+  # strap 6, with seven columns, 2.60%. runs/pass6.rst has the table.
+  set first [dict get {VDD 3 VSS 4} $rail]
   set points {}
   set bumps 0
   set column 0
-  for {set index 0} {$index < [llength $centres]} {incr index $strap_step} {
+  for {set index $first} {$index < [llength $centres]} {incr index $strap_step} {
     set x [lindex $centres $index]
     set start [lindex $first_rows [expr {$column % 2}]]
     incr column
@@ -68,7 +79,7 @@ foreach rail {VDD VSS} first_rows {{45.0 20.0} {20.0 45.0}} {
       incr bumps
     }
   }
-  puts stderr "sources: $rail has [llength $centres] M9 straps and $bumps bumps"
+  puts stderr [format "sources: %s has %d M9 straps and %d bumps, columns from x = %.3f um" $rail [llength $centres] $bumps [lindex $centres $first]]
   puts $table "sources.$rail = \[[join $points {, }]\]"
   flush $table
 }
