@@ -42,4 +42,7 @@ if {$level eq "inhassoro_sca"} {
   global_placement -timing_driven -density $density
 }
 
+# Bring split modules of the top to their side of u_stats (top_strips.tcl)
+top_step gather_east
+
 save_stage 8_gpl

@@ -76,11 +76,31 @@ repair_design -slew_margin 20 -cap_margin 10
 # (-71.7 ps at FF) after 45 minutes, with a tree that global route made
 # 110 ps slower than the tree stage's estimate. Since the tree is driven
 # from the core_clk pin, global route reads hold at -22.6 ps, and the top
-# repairs it here with a smaller margin than the partitions.
+# repairs it here with a 5 ps margin. Its run of 16fbbb3 ended this stage at
+# -2.9 ps at FF after the slew repair below, so hold is repaired once more
+# after it. A margin of 25 ps took 7,345 endpoints into hold repair, almost
+# every flop of the top, and was stopped.
+# The partitions' timing views hold one delay for each arc, from the slow
+# side of the analysis: u_stats's FF view gives 229 ps from its clock pin to
+# fwd_data[155], where the same routed partition reads 200 ps in the flat
+# timing of the whole chip (make flat-timing on 16fbbb3, -57.5 ps of hold at
+# FF against -26.8 ps in sign-off with the views). For its hold repair the
+# top derates the partitions' early delays by that ratio as well (0.83, that
+# is 0.87 on top of the constraints' 0.95), so that it repairs the hold that
+# flat timing reads; the reports, sign-off and setup keep the views as
+# written.
+set top_hold_margin 5
 if {$level eq "inhassoro_sca"} {
   repair_timing -setup -repair_tns 100 -max_iterations 600
   free_hold_cells
-  repair_timing -hold -hold_margin 5
+  set partition_cells {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partition_cells [$inst getName]
+    }
+  }
+  set_timing_derate -early -cell_delay 0.83 [get_cells $partition_cells]
+  repair_timing -hold -hold_margin $top_hold_margin
 } else {
   repair_timing -setup -repair_tns 100
   free_hold_cells
@@ -94,6 +114,11 @@ if {$level eq "inhassoro_sca"} {
 # 506 ps) and the first routed top 52 (up to 597 ps), where the detailed
 # route outgrew the global route's estimate.
 repair_design -slew_margin 40 -cap_margin 20
+if {$level eq "inhassoro_sca"} {
+  repair_timing -hold -hold_margin $top_hold_margin
+  # Back to the constraints' derate for the reports
+  set_timing_derate -early -cell_delay 0.95 [get_cells $partition_cells]
+}
 
 # Legalize and route the changed nets
 # The top's own changes follow the start of incremental routing, which

@@ -59,6 +59,67 @@ proc release_steering {} {
   puts "steer: $removed steering blockages removed"
 }
 
+# Bring the western cells of the top's eastern modules to the east of u_stats
+# The global placer balances a module's pulls from both sides of u_stats and
+# left some cells of u_sets over u_stats or in the input strip (24 of 194 in
+# the run of 16fbbb3), which legalization then put on the west side. Every
+# path through such a cell crosses u_stats twice, each time by an edge
+# channel: u_sets's walk start logic ran from its flops beside u_stats to
+# an OR4 in the input strip and back (0.45 ns of the 1.1 ns path) before
+# the die-wide wire to the counts, and its 60 worst setup endpoints missed
+# by up to 189.5 ps. A module with at least 85% of its cells east of
+# u_stats's centre, counting the cells level with u_stats, gets its western
+# cells moved to the channel east of u_stats, at the mean height of its
+# eastern cells there. Modules of the input strip are left alone: their
+# eastern cells feed the tree queue and the sets beside u_stats.
+proc gather_east {} {
+  set stats [[[block] findInst u_stats] getBBox]
+  set centre [expr {([$stats xMin] + [$stats xMax]) / 2}]
+  set halo 1000
+  set by_module [dict create]
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set name [$inst getName]
+    set slash [string first / $name]
+    if {$slash < 0} continue
+    set module [string range $name 0 [expr {$slash - 1}]]
+    set box [$inst getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y < [$stats yMin] || $y > [$stats yMax]} continue
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    dict lappend by_module $module [list $inst $x $y]
+  }
+  set moved 0
+  dict for {module cells} $by_module {
+    set west {}
+    set east_y {}
+    foreach cell $cells {
+      lassign $cell inst x y
+      if {$x < $centre} {
+        lappend west $inst
+      } elseif {$x > [$stats xMax]} {
+        lappend east_y $y
+      }
+    }
+    set share [expr {1.0 - [llength $west] / double([llength $cells])}]
+    if {![llength $west] || $share < 0.85 || ![llength $east_y]} continue
+    set y0 [expr {int([tcl::mathop::+ {*}$east_y] / double([llength $east_y]))}]
+    set x0 [expr {[$stats xMax] + 2 * $halo}]
+    set index 0
+    foreach inst $west {
+      # A small grid of starting points; legalization packs them
+      set x [expr {$x0 + ($index % 4) * 1000}]
+      set y [expr {$y0 + ($index / 4 - [llength $west] / 8) * 270}]
+      $inst setLocation $x $y
+      incr index
+    }
+    puts [format "top: %d of %d cells of %s moved east of u_stats to (%.1f, %.1f)" \
+            [llength $west] [llength $cells] $module [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]]
+    incr moved [llength $west]
+  }
+  puts "top: $moved cells moved east of u_stats"
+}
+
 # Order flops column by column, west to east, up one column and down the next
 # The top has no east-west layer over a partition, so a chain that runs in
 # bands across the whole die crosses u_stats and the lanes at every band (a
@@ -87,12 +148,20 @@ proc serpentine_columns {flops band cuts} {
 }
 
 # Scan order of the top's flops, column by column between the partitions
+# The decision strip east of the lanes is cut in two halves, so that the
+# chain runs up its west half and down its east half and ends at the south
+# edge, where scan_out stands beside scan_in. Ending at the north end of the
+# strip, the core_clk chain of the run of 16fbbb3 reached scan_out[5] from a
+# walker flop at y = 156 um through ten buffers and missed its 0.5 ns output
+# budget in func mode by 60 ps.
 proc top_scan_order {flops band} {
   set cuts {}
   foreach partition {u_stats u_lane0 u_lane1} {
     set box [[[block] findInst $partition] getBBox]
     lappend cuts [$box xMin] [$box xMax]
   }
+  set lane1 [[[block] findInst u_lane1] getBBox]
+  lappend cuts [expr {([$lane1 xMax] + [[[block] getCoreArea] xMax]) / 2}]
   return [serpentine_columns $flops $band [lsort -integer -unique $cuts]]
 }
 
