@@ -80,11 +80,12 @@ repair_design -slew_margin 20 -cap_margin 10
 # -2.9 ps at FF after the slew repair below, so hold is repaired once more
 # after it. A margin of 25 ps took 7,345 endpoints into hold repair, almost
 # every flop of the top, and was stopped.
-# The partitions' timing views hold one delay for each arc, from the slow
-# side of the analysis: u_stats's FF view gives 229 ps from its clock pin to
+# The partitions' timing views read slower than the partitions themselves
+# on the hold side: u_stats's FF view gives 229 ps from its clock pin to
 # fwd_data[155], where the same routed partition reads 200 ps in the flat
-# timing of the whole chip (make flat-timing on 16fbbb3, -57.5 ps of hold at
-# FF against -26.8 ps in sign-off with the views). For its hold repair the
+# timing of the whole chip, before derates (make flat-timing on 16fbbb3,
+# -57.5 ps of hold at FF against -26.8 ps in sign-off with the views; the
+# cause inside the view was not traced). For its hold repair the
 # top derates the partitions' early delays by that ratio as well (0.83, that
 # is 0.87 on top of the constraints' 0.95), so that it repairs the hold that
 # flat timing reads; the reports, sign-off and setup keep the views as
