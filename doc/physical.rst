@@ -247,9 +247,16 @@ every fence's free area as negative and diverged (GPL-0302, GPL-0305). So
   edge channel at the far end of ``u_stats`` from its driver, and the far
   sinks move to it, before repair, before each legalization and before
   global routing, since repair and tree buffers also land on either side;
+* after global placement, a module with 85% or more of its cells east of
+  ``u_stats``'s centre has its western cells moved to the channel east of
+  ``u_stats``, since every path through such a cell crosses ``u_stats``
+  twice by an edge channel (the walk scheduler ``u_sets`` had 24 of its
+  194 cells there, and its paths missed setup by up to 189.5 ps);
 * the top's scan chains run column by column between the partitions' west
   and east edges, up one column and down the next, so they cross from one
-  column to the next through an edge channel instead of at every band.
+  column to the next through an edge channel instead of at every band; the
+  decision strip counts as two columns, so that the chain ends at the
+  south edge beside ``scan_out``.
 
 With these the top's global route ended with no overflow.
 
@@ -359,7 +366,12 @@ the rows of neighbouring columns are offset by half a row, so that bumps of
 one rail stand 50 um apart along a column and 54 um diagonally. Each bump
 feeds every strap of its rail under its 16 um pad (three straps) at five
 points along each strap. ``make power-sources`` writes the ``[power]`` table
-of the top's configuration.
+of the top's configuration. The first VDD column stands at the fourth VDD
+strap from the west edge and the first VSS column at the fifth VSS strap,
+which leaves the last columns within about 4 um of the walkers' tree macros
+at the east edge; with both at the first strap the top read 2.18% and 2.30%
+at those macros, and 1.99% and 1.91% with these offsets (runs record *Sixth
+routing pass*, which lists the offsets tried).
 
 The top's first sign-off run, with a 1.6 um M8 and M9 mesh at 21.6 um, read
 9.5% on VDD and 8.0% on VSS against 2.0%: the die draws about 330 mW on

@@ -311,6 +311,26 @@ macros.
      - 0
      - 5,165.3
      - *Fifth routing pass*
+   * - Top, first global route with a 25 ps hold margin (commit 7101084's flow before its last edit)
+     - ``inhassoro_sca``
+     - global route, stopped in hold repair (7,345 endpoints)
+     - -125.0 (after setup repair)
+     -
+     -
+     - 75
+     -
+     -
+     - *Sixth routing pass*
+   * - Top, u_sets gathered east of u_stats, partitions' early delays derated for hold repair (commit 7101084)
+     - ``inhassoro_sca``
+     - GDS and sign-off
+     - -14.6 (after ECO)
+     - -110
+     - -13.2 FF (after ECO)
+     - 75
+     - 0
+     - 5,208.6
+     - *Sixth routing pass*
 
 .. toctree::
 
@@ -322,3 +342,4 @@ macros.
    pass3
    pass4
    pass5
+   pass6

@@ -12,16 +12,18 @@ levels: the top `inhassoro_sca` and the hardened partitions `sca_hash_lane`
 
 The design is not signed off. Both partitions are: `sca_hash_lane` and
 `sca_stats` pass every check of a whole `signoff` run at commit f6c6087
-(SIGNOFF PASS, see `runs/pass4.rst`). The top's latest whole run (16fbbb3,
-on those partitions, `runs/pass5.rst`) is clean in routing, lvs and drc and
-passes equivalence, rtl, gate simulation, bench, coverage, mutants,
-crossings, grid and levels. Open there: static drop 2.18% and 2.30%
-against 2.0% at the tree macros; setup -189.5 ps at 60 endpoints, all
-through the walk scheduler `u_sets`, and FF hold -26.8 ps at 153; the reset
-pins miss a bound that the locked limits make impossible in shift mode;
-14 pins miss the slew limit at SS, two FIFO clock pins their slew and one
-port register its skew. The throughput and latency targets are missed too.
-Every miss is listed in `signoff/pending`.
+(SIGNOFF PASS, see `runs/pass4.rst`). The top's latest whole run (7101084,
+on those partitions, `runs/pass6.rst`) is clean in routing, lvs, drc and
+static IR drop (1.99% VDD, 1.91% VSS against 2.0%) and passes equivalence,
+rtl, gate simulation, bench, coverage, mutants, crossings, grid and levels.
+Open there: setup -14.6 ps at 11 endpoints, all from the walk scheduler's
+`walk_set` flop, and FF hold -13.2 ps at 72; the reset pins miss a bound
+that the locked limits make impossible in shift mode; 18 pins miss the slew
+limit at SS, nine FIFO clock pins their slew and 97 port registers their
+skew. Flat timing across the levels reads worse than the top's sign-off
+with the partitions' views (setup -133.4 ps into `u_stats`, FF hold
+-38.7 ps). The throughput and latency targets are missed too. Every miss is
+listed in `signoff/pending`.
 
 RTL freeze: the RTL was frozen at commit ddd38c1 (lane `NUM_BANKS` = 4). The
 48% starting utilization of the partitions gives the top an outline of
@@ -37,18 +39,18 @@ sign-off summaries in `runs/signoff/` (by level and commit).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 1.0 GHz at SS | lane setup +4.1 ps, hold +8.3 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps (both at f6c6087); top setup -189.5 ps (func, 60 endpoints through `u_sets`) and -2.49 ns (shift, reset pins), hold -26.8 ps FF | `signoff run` of the partitions at f6c6087 (`runs/pass4.rst`) and of the top at 16fbbb3 (`runs/pass5.rst`) |
-| Flat timing across the levels | setup and hold met in both modes | func SS setup -212.0 ps, hold -10.2 ps; func FF hold -57.5 ps; shift setup -2.49 ns (reset pins) | `make flat-timing` on the top's run of 16fbbb3 |
+| Clock | 1.0 GHz at SS | lane setup +4.1 ps, hold +8.3 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps (both at f6c6087); top setup -14.6 ps (func, 11 endpoints from `u_sets/walk_set`) and -2.49 ns (shift, reset pins), hold -13.2 ps FF | `signoff run` of the partitions at f6c6087 (`runs/pass4.rst`) and of the top at 7101084 (`runs/pass6.rst`) |
+| Flat timing across the levels | setup and hold met in both modes | func SS setup -133.4 ps (a walker into `u_stats`), hold +14.6 ps; func FF hold -38.7 ps; shift setup -2.50 ns (reset pins) | `make flat-timing` on the top's run of 7101084 |
 | Cells | 40,000 lane, 42,000 `sca_stats`, 24,000 top (planned) | lane 23,698 and `sca_stats` 41,051 at synthesis, 26,761 and 45,268 after routing (f6c6087); top 25,979 at synthesis and 37,494 after routing (0ee886b) | sign-off runs of those commits |
-| SLVT share | at most 35% of cells | lane 28.9%, `sca_stats` 23.0% of routed cells (f6c6087); top 26.8% of 32,775 (16fbbb3); 27.1% of the whole chip with four lanes | `make cell-report` on those databases |
+| SLVT share | at most 35% of cells | lane 28.9%, `sca_stats` 23.0% of routed cells (f6c6087); top 25.4% of 33,164 (7101084); 26.8% of the whole chip with four lanes | `make cell-report` on those databases |
 | Partition utilization | 48% at start | lane 60.6%, `sca_stats` 58.6% of the free core after routing | `make cell-report` on the databases of f6c6087 |
 | Outline | twice as wide as tall | 373.68 x 186.84 um | placement, `runs/placement.rst` |
 | Throughput | at most 400 cycles per CTU | 525 | bench `+test=workload`, `runs/lane_throughput.rst` |
 | Latency | at most 340 cycles | 310 workload, 363 worst (`collide`) | bench, all runs |
-| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 266.8 ps, skew 72.6 to 72.7 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` on the top's run of 16fbbb3 |
-| Clock insertion and skew across levels | 595 ps, 100 ps | top flops 393.7 to 505.0 ps, lane flops up to 508.5 ps; 124.6 ps of skew across the levels at SS | `make clock-tree` on the top's run of 16fbbb3 |
-| Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86% (worst rail); top 2.18% VDD, 2.30% VSS at the tree macros (2.66% and 3.41% with the former mesh) | `signoff run` of the partitions at f6c6087 and of the top at 16fbbb3 |
-| Scan shift, every chain | pattern out equals pattern in | pass on the routed lane (4,123 flops) and `sca_stats` (6,307) at f6c6087; the whole chip with those partitions: all seven chains pass (2,540 s) | `scripts/scan_shift.py --stage final` (`--with-partitions` at the top) on the databases of f6c6087 and 16fbbb3 |
+| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 266.7 ps, skew 72.6 to 72.7 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` on the top's run of 7101084 |
+| Clock insertion and skew across levels | 595 ps, 100 ps | top flops 395.4 to 520.7 ps, lane flops up to 525.4 ps; 130.0 ps of skew across the levels at SS (125.3 ps among the top's flops) | `make clock-tree` on the top's run of 7101084 |
+| Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86% (worst rail); top 1.99% VDD (tree macro), 1.91% VSS (`u_lane3`), with the bump columns shifted east (2.18% and 2.30% before) | `signoff run` of the partitions at f6c6087 and of the top at 7101084 |
+| Scan shift, every chain | pattern out equals pattern in | pass on the routed lane (4,123 flops) and `sca_stats` (6,307) at f6c6087; the whole chip with those partitions: all seven chains pass (2,479 s) | `scripts/scan_shift.py --stage final` (`--with-partitions` at the top) on the databases of f6c6087 and 7101084 |
 | Four-state reset | no control output unknown | pass, power-up and each reset alone | `make four-state` on the RTL of f6c6087 |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 and 19 (0ee886b), `sca_stats` 28 and 18, lane 27 and 18 (f6c6087) | mutants check of each level's sign-off run |
 | Coverage, lines and branches | 90% each at every level | lane 100% and 100%, `sca_stats` 100% and 100%, top 100% and 99.8% | `make coverage` (CI) |
@@ -109,10 +111,11 @@ partitions' views, the scan shift simulation through every chain of the
 routed partitions and of the whole chip, the four-state reset check, flat
 timing, the clock report across the levels and the cell report.
 
-Open, each listed in `signoff/pending`: throughput and latency, the top's
-M6 short at `u_lane3` (routing, lvs, drc), its static drop, its one clock
-pin's slew, the reset pins' bound (impossible in shift mode under the
-locked limits), the top's slew and hold, clock insertion and skew across the
-levels, and flat timing, all from the top's run of 0ee886b. The top has not
-been through sign-off on the partitions of f6c6087 or with the mesh of
-3fe395a.
+Open, each listed in `signoff/pending`, from the top's run of 7101084 on
+the partitions of f6c6087: throughput and latency; the top's setup
+(-14.6 ps) and FF hold (-13.2 ps); the reset pins' bound (impossible in
+shift mode under the locked limits); the top's data slew, FIFO clock slew
+and port register skew; skew across the levels (130.0 ps against 100 ps);
+and flat timing, which reads worse than the top's sign-off with the
+partitions' views. The top's routing, lvs, drc and static drop are
+closed.
