@@ -197,7 +197,26 @@ flavour in the ECO stage (hold buffers and launching flops, on the same
 layout) found nothing to gain: its first round left the worst FF hold at
 -13.2 ps and was undone. It is not in the flow.
 
+Slew limit at the partitions' inputs (trial, not kept)
+------------------------------------------------------
+
+Flat timing's -133.4 ps path carries 1,064 ps of slew at ``u_stats``'s
+input: the top's net from ``wire808`` (BUFx16f) to ``u_stats/ft1_valid``
+has 86.5 fF and no repeater. The views carry no ``max_transition``, so
+neither the top's slew repair nor sign-off's slew check sees a limit at a
+partition's pins. A trial wrote the views with the cells' 320 ps as
+``default_max_transition`` and built the top again from the tree stage on
+the flow of 7101084. Global route then found 437 slew violations (1,157
+buffers) and the routed top read 289.7 ps at ``u_stats/ft1_valid``, with
+no partition pin over the limit; but setup came out at -69.0 ps after
+global route's repair and -136.6 ps after detailed routing (11 endpoints
+at -14.6 ps on 7101084), again from ``u_sets/walk_set`` into the counts,
+and the ECO stage undid its first round for hold (FF hold -6.0 ps). The
+run was stopped before its finish stage, for lack of time to sign it off,
+and the change to the views is not in the flow.
+
 Not done: the hold and setup misses above were not repaired after routing
 (only threshold-voltage swaps run on the routed database), the input
-strip's clock was not delayed for the port registers, and the slow nets of
-the counts were not buffered again.
+strip's clock was not delayed for the port registers, the slow nets of the
+counts were not buffered again, and the views still carry no slew limit at
+the partitions' pins.

@@ -331,6 +331,16 @@ macros.
      - 0
      - 5,208.6
      - *Sixth routing pass*
+   * - Top, views with a 320 ps input slew limit (trial on 7101084's flow)
+     - ``inhassoro_sca``
+     - detailed route and ECO, stopped before finish
+     - -136.6 (after ECO)
+     - -4,247
+     - -6.0 FF
+     - 75
+     - 0
+     -
+     - *Sixth routing pass*
 
 .. toctree::
 
