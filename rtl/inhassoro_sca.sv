@@ -306,7 +306,7 @@ module inhassoro_sca (
   // Sets and walk scheduling
   logic       walk_start;
   logic       walking;
-  logic       walk_set;
+  logic       walk_set_east;
   logic [5:0] walk_ctu_id;
   logic       walk_finished;
   logic [3:0] retired_count;
@@ -330,7 +330,7 @@ module inhassoro_sca (
     .walk_finished  (walk_finished),
     .walk_start     (walk_start),
     .walking        (walking),
-    .walk_set       (walk_set),
+    .walk_set_east  (walk_set_east),
     .walk_ctu_id    (walk_ctu_id),
     .retired_count  (retired_count),
     .started_count  (started_count)
@@ -395,7 +395,7 @@ module inhassoro_sca (
     .lane_done     (lane_done),
     .lane_done_set (lane_done_set),
     .walk_start    (walk_start),
-    .walk_set      (walk_set),
+    .walk_set      (walk_set_east),
     .read_node     (read_node),
     .read_count    (read_count),
     .read_sat      (read_sat),
@@ -417,7 +417,7 @@ module inhassoro_sca (
       .core_clk         (core_clk),
       .rst_n            (core_reset_n),
       .start            (walk_start),
-      .set              (walk_set),
+      .set              (walk_set_east),
       .ft_valid         (ft_valid[walker]),
       .ft_node          (ft_node[walker]),
       .ft_set           (ft_set[walker]),

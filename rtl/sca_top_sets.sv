@@ -21,7 +21,7 @@ module sca_top_sets (
   input  logic       walk_finished,
   output logic       walk_start,
   output logic       walking,
-  output logic       walk_set,
+  output logic       walk_set_east,
   output logic [5:0] walk_ctu_id,
   output logic [3:0] retired_count,
   output logic [3:0] started_count
@@ -29,6 +29,7 @@ module sca_top_sets (
 
   logic       next_set;
   logic       current_set;
+  logic       walk_set;
   logic [1:0] busy;
   logic [1:0] discard;
   logic [5:0] set_ctu_id [2];
@@ -136,5 +137,23 @@ module sca_top_sets (
       end
     end
   end
+
+  // A second register of the walk set for the count banks and the walkers.
+  // It is reset and toggled exactly as walk_set, so the two always hold the
+  // same value; being its own flop, it can stand beside those readers at the
+  // far side of the die, where one flop driving both this logic and the
+  // readers cost the path its whole wire delay. Keep stops synthesis from
+  // merging the two.
+  (* keep *) logic walk_set_copy;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      walk_set_copy <= 1'b0;
+    end else if (retire) begin
+      walk_set_copy <= !walk_set_copy;
+    end
+  end
+
+  assign walk_set_east = walk_set_copy;
 
 endmodule
