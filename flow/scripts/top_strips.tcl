@@ -308,6 +308,104 @@ proc before_groute {} {
   lead_round route
   detailed_placement
   check_placement -verbose
+  widen_hold_margin
+}
+
+# A wider hold margin where detailed routing has taken hold furthest
+# On the run of 7101084 the flops of u_forward, which take u_stats's forward
+# data, went from +0.3 ps of FF hold at global route to -13.2 ps after
+# detailed routing (48 of the 72 endpoints that missed), and the tree
+# queue's gated entries with them, since their capturing clock leaves came
+# out slower than the global route's estimate (120 ps for 10.4 fF at the
+# worst). Their clock pins get 15 ps more hold uncertainty than the clock
+# for this stage's repairs; after_groute_repair sets the clock's value again
+# for the reports and the saved stage. A margin of 25 ps on every endpoint
+# took 7,345 endpoints into hold repair and was stopped.
+set hold_extra_modules {u_forward u_tree_queue}
+set hold_extra_ps 15.0
+set clock_hold_uncertainty_ps 8.0
+
+proc hold_extra_pins {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+    set name [get_full_name $pin]
+    foreach module $::hold_extra_modules {
+      if {[string match "$module/*" $name]} {
+        lappend pins $pin
+        break
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "top: no register clock pin in $::hold_extra_modules"
+  }
+  return $pins
+}
+
+proc widen_hold_margin {} {
+  set pins [hold_extra_pins]
+  set_clock_uncertainty -hold [expr {$::clock_hold_uncertainty_ps + $::hold_extra_ps}] $pins
+  puts [format "top: %d clock pins of %s take %.1f ps of hold uncertainty for repair" \
+          [llength $pins] [join $::hold_extra_modules {, }] [expr {$::clock_hold_uncertainty_ps + $::hold_extra_ps}]]
+}
+
+proc after_groute_repair {} {
+  # Repair slew after the last hold repair, and hold once more
+  # The run of 7101084 signed off with 18 pins over the 320 ps slew limit
+  # at SS, up to 1.182 ns on the walkers' read_node[7] net, after a hold
+  # repair that came after the last slew repair.
+  repair_design -slew_margin 40 -cap_margin 20
+  set_timing_derate -early -cell_delay 0.83 [get_cells $::partition_cells]
+  repair_timing -hold -hold_margin $::top_hold_margin
+  set_timing_derate -early -cell_delay 0.95 [get_cells $::partition_cells]
+
+  set pins [hold_extra_pins]
+  set_clock_uncertainty -hold $::clock_hold_uncertainty_ps $pins
+  puts "top: [llength $pins] clock pins back to the clock's hold uncertainty"
+}
+
+# Split the top's clock gates to fewer flops
+# The tree stage splits gates into clones of at most 24 flops. On the run of
+# 7101084 nine flop clock pins of the output FIFO behind such clones reached
+# 72.4 ps of slew at TT against the 60 ps limit, so the top's gates are
+# split again, by the same halving by location, into groups of at most
+# limit flops.
+proc split_top_gates {limit} {
+  global gate_master
+  set added 0
+  foreach gate [instances_of ICGx4_ASAP7_75t_*] {
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $gate || ![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] <= $limit} continue
+    set groups [split_sinks $sinks $limit]
+    lassign [centre [lindex $groups 0]] x y
+    $gate setLocation $x $y
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set clone [odb::dbInst_create [block] $gate_master "[$gate getName]_split$index"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create [block] "[$output getName]_split$index"]
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lassign [centre $group] x y
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "top: $added clock gates added to hold at most $limit flops each"
 }
 
 # Give the input strip and the decision strip clock roots of their own
@@ -322,6 +420,7 @@ proc before_groute {} {
 # 148 um took 511 um of route, 437 ps to its leaf buffers, and hold read
 # -304 ps at FF).
 proc before_tree {} {
+  split_top_gates 16
   set stats [[[block] findInst u_stats] getBBox]
   set core [[block] getCoreArea]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
@@ -507,6 +606,86 @@ proc after_tree {} {
   }
   puts [format "top: u_stats/core_clk at %.1f ps after %d chain and %d delay buffers, wanted at %.1f ps" \
           $arrival $count $extra $target]
+  balance_input_strip
+}
+
+# Bring the input strip's flops to the flops' mean
+# The input strip's own root at the core_clk pin reaches its flops early: on
+# the run of 7101084 u_skid's port registers were clocked at 377 ps at SS
+# against a mean of 436.5 ps over the top's flops, and 97 of the 986 port
+# registers stood more than the 50 ps port skew bound from it. Delay buffers
+# go in front of clkroot_input until the strip's mean is within 10 ps of the
+# mean of the other flops.
+proc balance_input_strip {} {
+  global buffer_master
+  set root [[block] findInst clkroot_input]
+  if {$root eq "NULL"} {
+    puts "top: no input strip root to balance"
+    return
+  }
+  set stats [[[block] findInst u_stats] getBBox]
+  set strip {}
+  set others {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+    set cell [get_property [$pin instance] ref_name]
+    if {$cell in $::macro_masters || $cell in $::partitions} continue
+    set inst [[block] findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL"} {
+      error "top: no instance for [get_full_name $pin]"
+    }
+    if {[[$inst getBBox] xMax] < [$stats xMin]} {
+      lappend strip $pin
+    } else {
+      lappend others $pin
+    }
+  }
+  if {![llength $strip] || ![llength $others]} {
+    error "top: input strip balance found [llength $strip] strip and [llength $others] other flops"
+  }
+  set input [$root findITerm A]
+  lassign [$root getLocation] x y
+  set extra 0
+  while 1 {
+    set strip_mean [mean_pin_arrival $strip]
+    set others_mean [mean_pin_arrival $others]
+    if {$strip_mean >= $others_mean - 10.0 || $extra >= 8} break
+    incr extra
+    set source [$input getNet]
+    set delay [odb::dbInst_create [block] $buffer_master clkroot_input_delay_$extra]
+    $delay setLocation [expr {$x + 2000 * $extra}] $y
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $source
+    set net [odb::dbNet_create [block] clknet_input_delay_$extra]
+    $net setSigType CLOCK
+    [$delay findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+  }
+  if {$extra} {
+    detailed_placement
+    estimate_parasitics -placement
+    set strip_mean [mean_pin_arrival $strip]
+    set others_mean [mean_pin_arrival $others]
+  }
+  puts [format "top: input strip flops (%d) at %.1f ps after %d delay buffers, the other flops (%d) at %.1f ps" \
+          [llength $strip] $strip_mean $extra [llength $others] $others_mean]
+}
+
+# Mean SS arrival of core_clk at a list of clock pins
+proc mean_pin_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set time [pin_arrival $pin ss core_clk]
+    if {$time eq ""} continue
+    set total [expr {$total + $time}]
+    incr count
+  }
+  if {!$count} {
+    error "top: no core_clk arrival at [llength $pins] clock pins"
+  }
+  return [expr {$total / $count}]
 }
 
 # After detailed routing, route again the nets that it left in violation

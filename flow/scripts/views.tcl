@@ -29,6 +29,22 @@ puts [format "views: mean flop insertion %.1f ps" $insertion]
 # Write the view of this corner
 set view $view_dir/${level}_[string tolower $corner].lib
 write_timing_model -library_name ${level}_[string tolower $corner] $view
+
+# Give the view the cells' slew limit at its pins
+# write_timing_model writes no max_transition, so that without one neither
+# the top's slew repair nor a slew check sees a limit at a partition's input
+# (flat timing found 1,064 ps at a pin of sca_stats on the run of 7101084).
+# The limit is the one of the standard cells, 320 ps.
+set handle [open $view r]
+set text [read $handle]
+close $handle
+if {![regsub {(\n\s*library\s*\([^)]*\)\s*\{[^\n]*\n)} "\n$text" \
+        "\\1  default_max_transition : 320 ;\n" text]} {
+  error "views: no library header in $view"
+}
+set handle [open $view w]
+puts -nonewline $handle [string range $text 1 end]
+close $handle
 puts "wrote $view"
 
 # Write the abstract once, with the slow view
