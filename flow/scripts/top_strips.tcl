@@ -118,6 +118,134 @@ proc gather_east {} {
     incr moved [llength $west]
   }
   puts "top: $moved cells moved east of u_stats"
+  move_to_readers u_sets/walk_set_east*
+  separate_ties
+}
+
+# Give every load of a tie cell a tie cell of its own
+# On the run of 5ca75c3 a walker's TIELO drove 45 fF of wire across the die
+# to a buffer beside the counts (470 ps of slew at SS, the worst of 24 pins
+# over the limit), and on 7101084 the buffer's net of a constant bit of the
+# walkers' read_node reached 1.182 ns: slew repair does not buffer a tie
+# cell's net. Each load now gets its own tie cell beside it.
+proc separate_ties {} {
+  set masters [dict create]
+  foreach inst [[block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^TIE(HI|LO)} $name -> kind]} {
+      dict set masters $name [expr {$kind eq "HI" ? "H" : "L"}]
+    }
+  }
+  dict for {master port} $masters {
+    set pins [get_lib_pins */$master/$port]
+    if {![llength $pins]} {
+      error "top: no Liberty pin $master/$port"
+    }
+    repair_tie_fanout -separation 0.5 [lindex $pins 0]
+  }
+  puts "top: tie cells separated for [join [dict keys $masters] {, }]"
+}
+
+# Move a register to the readers of its output
+# The second walk_set register (u_sets/walk_set_east) exists to stand beside
+# its readers in the decision strip, but the global placer put it with the
+# rest of u_sets in the channel east of u_stats, since its few small nets
+# there outweigh its one net of many pins: on the run of 5ca75c3 setup at
+# global route missed by 90.5 ps from it across the die into the walkers'
+# x_info. Moving all of u_sets into the strip instead made the tree queue's
+# hold logic beside u_stats a round trip (-70.7 ps at placement). So the
+# register alone, with the cells that drive only it and a lone inverter or
+# buffer on its output, goes to the centre of the loads, and legalization
+# packs it there.
+proc leaf_loads {inst depth} {
+  if {$depth > 20 || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+    return 1
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  set total 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [$load getInst] ne $inst} {
+      incr total [leaf_loads [$load getInst] [expr {$depth + 1}]]
+    }
+  }
+  return [expr {max(1, $total)}]
+}
+
+proc move_to_readers {pattern} {
+  set found 0
+  foreach inst [[block] getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    incr found
+    set x 0.0
+    set y 0.0
+    set count 0
+    set group [list $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[$iterm isOutputSignal]} {
+        # Follow a lone inverter or buffer on the output, which moves too
+        set loads {}
+        while 1 {
+          set loads {}
+          foreach load [$net getITerms] {
+            if {[$load getInst] ne $inst && [$load isInputSignal]} {
+              lappend loads $load
+            }
+          }
+          if {[llength $loads] != 1} break
+          set next [[lindex $loads 0] getInst]
+          if {![regexp {^(INV|BUF)} [[$next getMaster] getName]]} break
+          lappend group $next
+          set net [[$next findITerm Y] getNet]
+          if {$net eq "NULL"} break
+        }
+        # Each load counts with the sinks behind it, through buffers and
+        # inverters, so that the counts' selects outweigh the walkers' few
+        # flops of ft_set beside u_stats
+        foreach load $loads {
+          set weight [leaf_loads [$load getInst] 0]
+          lassign [[$load getInst] getLocation] load_x load_y
+          set x [expr {$x + $weight * $load_x}]
+          set y [expr {$y + $weight * $load_y}]
+          incr count $weight
+        }
+      } elseif {[$iterm isInputSignal]} {
+        # A driver whose output goes only to this register moves with it
+        set driver ""
+        set others 0
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          } elseif {[$other getInst] ne $inst} {
+            incr others
+          }
+        }
+        if {$driver ne "" && !$others && ![[$driver getMaster] isBlock] &&
+            [string match {u_sets/*} [$driver getName]]} {
+          lappend group $driver
+        }
+      }
+    }
+    if {!$count} {
+      error "top: [$inst getName] drives no load"
+    }
+    set x [expr {int($x / $count)}]
+    set y [expr {int($y / $count)}]
+    set index 0
+    foreach cell $group {
+      $cell setLocation [expr {$x + 1000 * $index}] $y
+      incr index
+    }
+    puts [format "top: %s and %d driver cells moved to the centre of its %d sinks at (%.1f, %.1f)" \
+            [$inst getName] [expr {[llength $group] - 1}] $count [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  if {!$found} {
+    error "top: no instance matches $pattern"
+  }
 }
 
 # Order flops column by column, west to east, up one column and down the next
@@ -317,11 +445,14 @@ proc before_groute {} {
 # detailed routing (48 of the 72 endpoints that missed), and the tree
 # queue's gated entries with them, since their capturing clock leaves came
 # out slower than the global route's estimate (120 ps for 10.4 fF at the
-# worst). Their clock pins get 15 ps more hold uncertainty than the clock
+# worst). On the run of 5ca75c3 the walkers came next: detailed routing
+# took their flops from +1.9 ps at global route to -32.0 ps, between the
+# walker's flops beside u_stats and those in the decision strip (92 ps of
+# skew at FF). Their clock pins get 15 ps more hold uncertainty than the clock
 # for this stage's repairs; after_groute_repair sets the clock's value again
 # for the reports and the saved stage. A margin of 25 ps on every endpoint
 # took 7,345 endpoints into hold repair and was stopped.
-set hold_extra_modules {u_forward u_tree_queue}
+set hold_extra_modules {u_forward u_tree_queue g_walker[0].u_walker g_walker[1].u_walker}
 set hold_extra_ps 15.0
 set clock_hold_uncertainty_ps 8.0
 
@@ -330,7 +461,7 @@ proc hold_extra_pins {} {
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
     set name [get_full_name $pin]
     foreach module $::hold_extra_modules {
-      if {[string match "$module/*" $name]} {
+      if {[string first "$module/" $name] == 0} {
         lappend pins $pin
         break
       }
@@ -629,8 +760,8 @@ proc balance_input_strip {} {
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
     set cell [get_property [$pin instance] ref_name]
     if {$cell in $::macro_masters || $cell in $::partitions} continue
-    set inst [[block] findInst [get_full_name [$pin instance]]]
-    if {$inst eq "NULL"} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || $inst eq ""} {
       error "top: no instance for [get_full_name $pin]"
     }
     if {[[$inst getBBox] xMax] < [$stats xMin]} {
