@@ -88,6 +88,17 @@ The lane then came out 0.864 um wider (119.232 x 81.0 um) and ``sca_stats``
 29.5 um. The throughput and latency misses (see ``signoff/pending``) remain
 reasons for a further change, which is open.
 
+A third change followed in commit eed04e0, called for by the top's sign-off
+run of 7101084, whose setup missed at 11 endpoints, all from
+``u_sets/walk_set``: that flop stands beside ``u_stats`` with the rest of
+the walk scheduler and selected the set in the counts and walkers across
+the die. A second register, reset and toggled on retire exactly as
+``walk_set``, now feeds the counts and walkers, and the placement stage
+moves it to the centre of its sinks in the decision strip
+(``move_to_readers`` in ``flow/scripts/top_strips.tcl``). The partitions'
+outlines do not change: a lane floorplan written again after the change is
+the same database byte for byte.
+
 Floorplan
 ---------
 

@@ -342,6 +342,67 @@ macros.
      -
      - *Sixth routing pass*
 
+   * - Partitions rebuilt from synthesis on a new machine (commit 5ca75c3)
+     - ``sca_hash_lane``, ``sca_stats``
+     - GDS and sign-off (SIGNOFF PASS)
+     - +4.1 and +5.2
+     - 0
+     - +8.3 and +6.3
+     - 0
+     - 0
+     - 4,029.9 and 6,502.7
+     - *Seventh routing pass*
+   * - Top, walk set copy and views with a slew limit (commit 5ca75c3's flow)
+     - ``inhassoro_sca``
+     - GDS, clocks and electrical checks only
+     - -167.8 (after ECO)
+     - -4,576
+     - -32.0 FF (after ECO)
+     - 0
+     - 0
+     -
+     - *Seventh routing pass*
+   * - Top, copy moved to its sinks, walkers' hold margin (trial)
+     - ``inhassoro_sca``
+     - ECO
+     - +16.0 (after ECO)
+     - 0
+     - -12.4 FF (after ECO)
+     - 0
+     - 0
+     -
+     - *Seventh routing pass*
+   * - Top, tie cells per load as well (commit 2f11768)
+     - ``inhassoro_sca``
+     - GDS and sign-off
+     - +14.3 (sign-off)
+     - 0
+     - -8.1 FF (sign-off)
+     - 0
+     - 0
+     - 5,529.1
+     - *Seventh routing pass*
+   * - Top, 8 ps more hold uncertainty on every register (trial on 2f11768's flow)
+     - ``inhassoro_sca``
+     - global route, stopped
+     - -218.8 (after repair)
+     - -943
+     - -11.1 FF
+     - 0
+     -
+     -
+     - *Seventh routing pass*
+   * - Top, setup repair after the last hold repair (three trials)
+     - ``inhassoro_sca``
+     - global route, stopped
+     - -481.8 to -1,118.6 (after repair)
+     -
+     -
+     -
+     -
+     -
+     - *Seventh routing pass*
+
 .. toctree::
 
    placement
@@ -353,3 +414,4 @@ macros.
    pass4
    pass5
    pass6
+   pass7

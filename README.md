@@ -11,26 +11,29 @@ levels: the top `inhassoro_sca` and the hardened partitions `sca_hash_lane`
 ![sca_stats after detailed routing](runs/pictures/sca_stats_routed.png)
 
 The design is not signed off. Both partitions are: `sca_hash_lane` and
-`sca_stats` pass every check of a whole `signoff` run at commit f6c6087
-(SIGNOFF PASS, see `runs/pass4.rst`). The top's latest whole run (7101084,
-on those partitions, `runs/pass6.rst`) is clean in routing, lvs, drc and
-static IR drop (1.99% VDD, 1.91% VSS against 2.0%) and passes equivalence,
+`sca_stats` pass every check of a whole `signoff` run (SIGNOFF PASS at
+f6c6087, `runs/pass4.rst`, and again with the same figures at 5ca75c3 after
+a rebuild from synthesis, `runs/pass7.rst`). The top's latest whole run
+(2f11768, on those partitions, `runs/pass7.rst`) meets setup in func mode
+at every corner (+14.3 ps at SS) and passes routing, lvs, drc, static IR
+drop (1.99% VDD, 1.91% VSS against 2.0%), port register skew, equivalence,
 rtl, gate simulation, bench, coverage, mutants, crossings, grid and levels.
-Open there: setup -14.6 ps at 11 endpoints, all from the walk scheduler's
-`walk_set` flop, and FF hold -13.2 ps at 72; the reset pins miss a bound
-that the locked limits make impossible in shift mode; 18 pins miss the slew
-limit at SS, nine FIFO clock pins their slew and 97 port registers their
-skew. Flat timing across the levels reads worse than the top's sign-off
-with the partitions' views (setup -133.4 ps into `u_stats`, FF hold
--38.7 ps). The throughput and latency targets are missed too. Every miss is
-listed in `signoff/pending`.
+Open there: FF hold -8.1 ps at three scan paths between output FIFO words;
+the reset pins miss a bound that the locked limits make impossible in
+shift mode; 37 pins miss the slew limit at SS (worst 395.3 ps) and five
+FIFO clock pins their slew at TT (69.0 ps). The throughput and latency
+targets are missed too. Every miss is listed in `signoff/pending`.
 
 RTL freeze: the RTL was frozen at commit ddd38c1 (lane `NUM_BANKS` = 4). The
 48% starting utilization of the partitions gives the top an outline of
 373.68 um by 186.84 um, a die of 69,818 um2. Two changes followed at
 f6c6087, each called for by a sign-off report: the lane's parked-color
 enables and `sca_stats`'s line buffer names (`doc/physical.rst`, section
-"RTL freeze"); the top keeps its outline.
+"RTL freeze"); the top keeps its outline. One more top change followed at
+eed04e0, called for by the top's sign-off run of 7101084 (setup at 11
+endpoints, all from `u_sets/walk_set` across the die): a second walk set
+register for the counts and walkers (`runs/pass7.rst`). The partitions'
+floorplans are unchanged by it.
 
 ## Targets
 
@@ -39,20 +42,20 @@ sign-off summaries in `runs/signoff/` (by level and commit).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 1.0 GHz at SS | lane setup +4.1 ps, hold +8.3 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps (both at f6c6087); top setup -14.6 ps (func, 11 endpoints from `u_sets/walk_set`) and -2.49 ns (shift, reset pins), hold -13.2 ps FF | `signoff run` of the partitions at f6c6087 (`runs/pass4.rst`) and of the top at 7101084 (`runs/pass6.rst`) |
-| Flat timing across the levels | setup and hold met in both modes | func SS setup -133.4 ps (a walker into `u_stats`), hold +14.6 ps; func FF hold -38.7 ps; shift setup -2.50 ns (reset pins) | `make flat-timing` on the top's run of 7101084 |
-| Cells | 40,000 lane, 42,000 `sca_stats`, 24,000 top (planned) | lane 23,698 and `sca_stats` 41,051 at synthesis, 26,761 and 45,268 after routing (f6c6087); top 25,979 at synthesis and 37,494 after routing (0ee886b) | sign-off runs of those commits |
-| SLVT share | at most 35% of cells | lane 28.9%, `sca_stats` 23.0% of routed cells (f6c6087); top 25.4% of 33,164 (7101084); 26.8% of the whole chip with four lanes | `make cell-report` on those databases |
+| Clock | 1.0 GHz at SS | lane setup +4.1 ps, hold +8.3 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps (f6c6087, and the same at 5ca75c3); top func setup +14.3 ps at SS, hold -8.1 ps at FF (three scan paths of the output FIFO), shift setup -2.49 ns (reset pins) | `signoff run` of the partitions (`runs/pass4.rst`, `runs/pass7.rst`) and of the top at 2f11768 (`runs/pass7.rst`) |
+| Flat timing across the levels | setup and hold met in both modes | func SS setup +15.3 ps, hold +7.7 ps; func FF hold -20.5 ps (`u_stats` into `u_forward`, TNS -629.5 ps); shift setup -2.49 ns (reset pins) | `make flat-timing` on the top's run of 2f11768 |
+| Cells | 40,000 lane, 42,000 `sca_stats`, 24,000 top (planned) | lane 23,698 and `sca_stats` 41,051 at synthesis, 26,761 and 45,268 after routing (f6c6087, 5ca75c3); top 25,989 at synthesis and 35,824 after routing (2f11768) | sign-off runs of those commits |
+| SLVT share | at most 35% of cells | lane 28.9%, `sca_stats` 23.0% of routed cells (f6c6087, 5ca75c3); top 21.0% of 35,824 (2f11768); 26.0% of the whole chip with four lanes | `make cell-report` on those databases |
 | Partition utilization | 48% at start | lane 60.6%, `sca_stats` 58.6% of the free core after routing | `make cell-report` on the databases of f6c6087 |
 | Outline | twice as wide as tall | 373.68 x 186.84 um | placement, `runs/placement.rst` |
 | Throughput | at most 400 cycles per CTU | 525 | bench `+test=workload`, `runs/lane_throughput.rst` |
 | Latency | at most 340 cycles | 310 workload, 363 worst (`collide`) | bench, all runs |
-| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 266.7 ps, skew 72.6 to 72.7 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` on the top's run of 7101084 |
-| Clock insertion and skew across levels | 595 ps, 100 ps | top flops 395.4 to 520.7 ps, lane flops up to 525.4 ps; 130.0 ps of skew across the levels at SS (125.3 ps among the top's flops) | `make clock-tree` on the top's run of 7101084 |
-| Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86% (worst rail); top 1.99% VDD (tree macro), 1.91% VSS (`u_lane3`), with the bump columns shifted east (2.18% and 2.30% before) | `signoff run` of the partitions at f6c6087 and of the top at 7101084 |
-| Scan shift, every chain | pattern out equals pattern in | pass on the routed lane (4,123 flops) and `sca_stats` (6,307) at f6c6087; the whole chip with those partitions: all seven chains pass (2,479 s) | `scripts/scan_shift.py --stage final` (`--with-partitions` at the top) on the databases of f6c6087 and 7101084 |
+| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 265.8 ps, skew 72.6 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` on the top's run of 2f11768 |
+| Clock insertion and skew across levels | 595 ps, 100 ps | top flops 393.2 to 522.8 ps, lane flops up to 500.9 ps; 129.6 ps of skew across the levels and among the top's flops at SS (131.7 ps across the levels at FF) | `make clock-tree` on the top's run of 2f11768 |
+| Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86% (worst rail); top 1.99% VDD (13.9 mV at a tree macro), 1.91% VSS (`u_lane3`) | `signoff run` of the partitions at f6c6087 and of the top at 2f11768 |
+| Scan shift, every chain | pattern out equals pattern in | pass on the routed lane (4,123 flops) and `sca_stats` (6,307) at f6c6087; the whole chip with those partitions: all seven chains pass (2,169 s) | `scripts/scan_shift.py --stage final` (`--with-partitions` at the top) on the databases of f6c6087 and 2f11768 |
 | Four-state reset | no control output unknown | pass, power-up and each reset alone | `make four-state` on the RTL of f6c6087 |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 and 19 (0ee886b), `sca_stats` 28 and 18, lane 27 and 18 (f6c6087) | mutants check of each level's sign-off run |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 and 19 (2f11768), `sca_stats` 28 and 18 (f6c6087, 5ca75c3), lane 27 and 18 (f6c6087) and 28 and 18 (5ca75c3) | mutants check of each level's sign-off run |
 | Coverage, lines and branches | 90% each at every level | lane 100% and 100%, `sca_stats` 100% and 100%, top 100% and 99.8% | `make coverage` (CI) |
 
 ## Using the repository
@@ -102,20 +105,22 @@ ports is in `doc/interface.rst`.
 ## Status
 
 Closed: the specification and interface, the reference model and cases, the
-full-size RTL of every level (frozen at ddd38c1, two changes at f6c6087), the testbench, mutants and
-line and branch coverage at every level (in CI), Murphi models of the lane
-pipeline, SDC by mode, every level placed on its designed floorplan with
-scan chains stitched, every level routed to GDS and through a whole
-sign-off run, both partitions signed off (SIGNOFF PASS at f6c6087), the
-partitions' views, the scan shift simulation through every chain of the
-routed partitions and of the whole chip, the four-state reset check, flat
-timing, the clock report across the levels and the cell report.
+full-size RTL of every level (frozen at ddd38c1, two changes at f6c6087 and
+one at eed04e0), the testbench, mutants and line and branch coverage at
+every level (in CI), Murphi models of the lane pipeline, SDC by mode, every
+level placed on its designed floorplan with scan chains stitched, every
+level routed to GDS and through a whole sign-off run, both partitions
+signed off (SIGNOFF PASS at f6c6087 and again at 5ca75c3), the partitions'
+views, the scan shift simulation through every chain of the routed
+partitions and of the whole chip, the four-state reset check, flat timing,
+the clock report across the levels and the cell report. At the top:
+func setup at every corner, routing, lvs, drc, static drop and port
+register skew.
 
-Open, each listed in `signoff/pending`, from the top's run of 7101084 on
-the partitions of f6c6087: throughput and latency; the top's setup
-(-14.6 ps) and FF hold (-13.2 ps); the reset pins' bound (impossible in
-shift mode under the locked limits); the top's data slew, FIFO clock slew
-and port register skew; skew across the levels (130.0 ps against 100 ps);
-and flat timing, which reads worse than the top's sign-off with the
-partitions' views. The top's routing, lvs, drc and static drop are
-closed.
+Open, each listed in `signoff/pending`, from the top's run of 2f11768 on
+the partitions of f6c6087: throughput and latency; the top's FF hold
+(-8.1 ps at three output FIFO scan paths); the reset pins' bound
+(impossible in shift mode under the locked limits); the top's data slew
+(37 pins at SS) and FIFO clock slew (five pins at TT); skew across the
+levels (129.6 ps against 100 ps); and flat FF hold (-20.5 ps), which reads
+worse than the top's sign-off with the partitions' views.
