@@ -6,7 +6,8 @@
 # cells in it, and then whole. A first version that resized and buffered on
 # the routed database and routed the freed nets again ended its detailed
 # route at 908,680 violations on the lane, so sizing and buffering stay in
-# the stages before routing.
+# the stages before routing. The top alone repairs hold and slew here once
+# more and routes the changed nets again (route_eco in top_strips.tcl).
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
@@ -121,4 +122,6 @@ puts [format "eco: %d cells swapped to SL, setup %.1f ps, hold %.1f ps" $swapped
 report_corners "after eco"
 report_checks -path_delay max -scenes ss -format end -group_path_count 5
 report_checks -path_delay min -scenes ff -format end -group_path_count 5
+top_step route_eco
 save_stage 14_eco
+top_step after_eco_save

@@ -495,6 +495,26 @@ proc after_groute_repair {} {
   puts "top: [llength $pins] clock pins back to the clock's hold uncertainty"
 }
 
+# A tree buffer at x y, fed from source, driving a new clock net
+proc clock_buffer {name net_name x y source} {
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $source
+  set net [odb::dbNet_create [block] $net_name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Move pins onto a net
+proc move_pins {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 # Split the top's clock gates to fewer flops
 # The tree stage splits gates into clones of at most 24 flops. On the run of
 # 7101084 nine flop clock pins of the output FIFO behind such clones reached
@@ -525,11 +545,7 @@ proc split_top_gates {limit} {
       }
       set net [odb::dbNet_create [block] "[$output getName]_split$index"]
       [$clone findITerm GCLK] connect $net
-      foreach sink $group {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
+      move_pins [lmap sink $group {lindex $sink 0}] $net
       lassign [centre $group] x y
       $clone setLocation $x $y
       $clone setPlacementStatus PLACED
@@ -554,7 +570,6 @@ proc before_tree {} {
   split_top_gates 16
   set stats [[[block] findInst u_stats] getBBox]
   set core [[block] getCoreArea]
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 
   # Drive the tree from a buffer at the core_clk pin
   # The tree builder put its first buffer at the centre of its sinks, 145 um
@@ -563,23 +578,15 @@ proc before_tree {} {
   # of every flop and partition pin.
   set port_net [[[block] findBTerm core_clk] getNet]
   set pin_box [[lindex [[[block] findBTerm core_clk] getBPins] 0] getBBox]
-  set buffer [odb::dbInst_create [block] $master clkroot_port]
-  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - 1000}] [expr {[$core yMin] + 540}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create [block] clknet_port_root]
-  $net setSigType CLOCK
   set loads {}
   foreach iterm [$port_net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads $iterm
     }
   }
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  set net [clock_buffer clkroot_port clknet_port_root \
+             [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - 1000}] [expr {[$core yMin] + 540}] $port_net]
+  move_pins $loads $net
   puts "top: [llength $loads] clock sinks moved to clkroot_port at the core_clk pin"
 
   set movers {}
@@ -593,17 +600,8 @@ proc before_tree {} {
   if {![llength $movers]} {
     return
   }
-  set buffer [odb::dbInst_create [block] $master clkroot_input]
-  $buffer setLocation [expr {[$core xMin] + 2000}] [expr {[$core yMin] + 540}]
-  $buffer setPlacementStatus PLACED
-  set root [odb::dbNet_create [block] clknet_input_root]
-  $root setSigType CLOCK
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $root
-  foreach iterm $movers {
-    $iterm disconnect
-    $iterm connect $root
-  }
+  move_pins $movers [clock_buffer clkroot_input clknet_input_root \
+                       [expr {[$core xMin] + 2000}] [expr {[$core yMin] + 540}] $port_net]
   puts "top: [llength $movers] clock sinks of the input strip moved to clkroot_input"
 
   # Move the sinks east of the partitions to the decision strip's root
@@ -623,17 +621,8 @@ proc before_tree {} {
     }
   }
   if {[llength $movers]} {
-    set buffer [odb::dbInst_create [block] $master clkroot_decision]
-    $buffer setLocation [expr {$east + 2000}] [expr {[$core yMin] + 540}]
-    $buffer setPlacementStatus PLACED
-    set root [odb::dbNet_create [block] clknet_decision_root]
-    $root setSigType CLOCK
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $root
-    foreach iterm $movers {
-      $iterm disconnect
-      $iterm connect $root
-    }
+    move_pins $movers [clock_buffer clkroot_decision clknet_decision_root \
+                         [expr {$east + 2000}] [expr {[$core yMin] + 540}] $port_net]
     puts "top: [llength $movers] clock sinks of the decision strip moved to clkroot_decision"
   }
   detailed_placement
@@ -650,7 +639,9 @@ proc before_tree {} {
 # comes early, gets delay buffers in front of its feed until the arrival is
 # within 15 ps of the target.
 proc after_tree {} {
-  global buffer_master
+  relay_slow_clock_nets 200.0 30000
+  split_wide_leaves 40000
+  estimate_parasitics -placement
   set stats_inst [[block] findInst u_stats]
   set core [[block] getCoreArea]
   set iterm [$stats_inst findITerm core_clk]
@@ -686,17 +677,11 @@ proc after_tree {} {
     set count [expr {max(1, int(ceil(abs($x1 - $x0) / 35000.0)))}]
     set source [[[[block] findInst clkroot_port] findITerm Y] getNet]
     for {set i 1} {$i <= $count} {incr i} {
-      set chain [odb::dbInst_create [block] $buffer_master clkchain_stats_$i]
-      $chain setLocation [expr {int($x0 + ($x1 - $x0) * $i / ($count + 1))}] $y
-      $chain setPlacementStatus PLACED
-      [$chain findITerm A] connect $source
-      set source [odb::dbNet_create [block] clknet_chain_stats_$i]
-      $source setSigType CLOCK
-      [$chain findITerm Y] connect $source
+      set source [clock_buffer clkchain_stats_$i clknet_chain_stats_$i \
+                    [expr {int($x0 + ($x1 - $x0) * $i / ($count + 1))}] $y $source]
     }
     set old_net [$input getNet]
-    $input disconnect
-    $input connect $source
+    move_pins [list $input] $source
     $feed setLocation [expr {int($x1)}] $y
 
     # Remove the head buffer that fed the pin before
@@ -718,15 +703,9 @@ proc after_tree {} {
   set extra 0
   while {$arrival < $target - 15.0 && $extra < 8} {
     incr extra
-    set chain [odb::dbInst_create [block] $buffer_master clkchain_stats_delay_$extra]
-    $chain setLocation [expr {int($x1) - 2000 * $extra}] $y
-    $chain setPlacementStatus PLACED
-    [$chain findITerm A] connect $source
-    set source [odb::dbNet_create [block] clknet_chain_stats_delay_$extra]
-    $source setSigType CLOCK
-    [$chain findITerm Y] connect $source
-    $input disconnect
-    $input connect $source
+    set source [clock_buffer clkchain_stats_delay_$extra clknet_chain_stats_delay_$extra \
+                  [expr {int($x1) - 2000 * $extra}] $y $source]
+    move_pins [list $input] $source
     estimate_parasitics -placement
     set arrival [pin_arrival $pin ss core_clk]
   }
@@ -738,6 +717,7 @@ proc after_tree {} {
   puts [format "top: u_stats/core_clk at %.1f ps after %d chain and %d delay buffers, wanted at %.1f ps" \
           $arrival $count $extra $target]
   balance_input_strip
+  raise_early_leaves 50.0
 }
 
 # Bring the input strip's flops to the flops' mean
@@ -748,7 +728,6 @@ proc after_tree {} {
 # go in front of clkroot_input until the strip's mean is within 10 ps of the
 # mean of the other flops.
 proc balance_input_strip {} {
-  global buffer_master
   set root [[block] findInst clkroot_input]
   if {$root eq "NULL"} {
     puts "top: no input strip root to balance"
@@ -781,16 +760,8 @@ proc balance_input_strip {} {
     set others_mean [mean_pin_arrival $others]
     if {$strip_mean >= $others_mean - 10.0 || $extra >= 8} break
     incr extra
-    set source [$input getNet]
-    set delay [odb::dbInst_create [block] $buffer_master clkroot_input_delay_$extra]
-    $delay setLocation [expr {$x + 2000 * $extra}] $y
-    $delay setPlacementStatus PLACED
-    [$delay findITerm A] connect $source
-    set net [odb::dbNet_create [block] clknet_input_delay_$extra]
-    $net setSigType CLOCK
-    [$delay findITerm Y] connect $net
-    $input disconnect
-    $input connect $net
+    move_pins [list $input] [clock_buffer clkroot_input_delay_$extra clknet_input_delay_$extra \
+                               [expr {$x + 2000 * $extra}] $y [$input getNet]]
     estimate_parasitics -placement
   }
   if {$extra} {
@@ -801,6 +772,169 @@ proc balance_input_strip {} {
   }
   puts [format "top: input strip flops (%d) at %.1f ps after %d delay buffers, the other flops (%d) at %.1f ps" \
           [llength $strip] $strip_mean $extra [llength $others] $others_mean]
+}
+
+# Relay the loads of slow tree nets
+# On the run of 2f11768 two nets of the port registers' tree ran from their
+# buffer at x = 208 um to ten and thirteen leaf buffers at the west edge,
+# 120 um away and spread over 64 um: this stage estimated 263 to 307 ps of
+# slew at their leaf buffers, sign-off read up to 348 ps (over the 320 ps
+# limit at 19 pins), and the 238 flops behind them were clocked at 510 to
+# 523 ps at SS, against 455 ps for most flops (129.6 ps of skew). The loads
+# of such a net that stand more than far um from its driver move to a new
+# buffer at their centre, so that one wire runs out to them.
+proc relay_slow_clock_nets {limit_ps far} {
+  global buffer_master
+  set relays 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne [$buffer_master getName]} continue
+    # The feeds of partitions and macros keep their tuned wires
+    set fed 0
+    foreach iterm $loads {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set fed 1
+      }
+    }
+    if {$fed} continue
+    set worst 0.0
+    foreach iterm $loads {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= $limit_ps} continue
+    lassign [$driver getLocation] dx dy
+    set group {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > $far} {
+        lappend group [list $iterm $x $y]
+      }
+    }
+    if {![llength $group]} continue
+    lassign [centre $group] x y
+    move_pins [lmap sink $group {lindex $sink 0}] [clock_buffer clkrelay_$relays clknet_relay_$relays $x $y $net]
+    puts [format "top: %s at %.1f ps of slew, %d of %d loads relayed at (%.1f, %.1f)" \
+            [$net getName] $worst [llength $group] [llength $loads] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr relays
+  }
+  puts "top: $relays relay buffers on slow tree nets"
+}
+
+# Split leaf nets whose flops stand far apart
+# On the run of 2f11768 five flops of output FIFO word 20 reached 69.0 ps of
+# clock slew at TT against 60 ps: their leaf buffer drove five flops 23 um
+# to its south and two 24 um to its north. A leaf net whose registers span
+# more than span um (width plus height) is halved by location, the second
+# half on a new buffer from the same source, each buffer at its half's centre.
+proc split_wide_leaves {span} {
+  global buffer_master
+  set added 0
+  foreach inst [instances_of [$buffer_master getName]] {
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set sinks {}
+    set buffers 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master getName] eq [$buffer_master getName]} {
+        incr buffers
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {$buffers || [llength $sinks] < 2} continue
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set extent [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    if {$extent <= $span} continue
+    set half [expr {([llength $sinks] + 1) / 2}]
+    lassign [split_sinks $sinks $half] first second
+    lassign [centre $second] x y
+    move_pins [lmap sink $second {lindex $sink 0}] \
+      [clock_buffer "[$inst getName]_wide" "[$output getName]_wide" $x $y [[$inst findITerm A] getNet]]
+    lassign [centre $first] x y
+    $inst setLocation $x $y
+    incr added
+  }
+  puts "top: $added leaf buffers added for leaf nets over [expr {$span / 1000}] um"
+}
+
+# Delay the leaves that clock their flops far ahead of the others
+# On the run of 2f11768 this stage put 217 flops of the port registers' tree
+# at 370 to 395 ps against a median of 470 ps; routed, they stood at 393 to
+# 405 ps and set the low end of the skew. Each leaf buffer whose earliest
+# flop comes more than below ps ahead of the top flops' median gets buffers
+# in front of its input, about 15 ps each, at most three.
+proc leaf_sink_pins {inst} {
+  set pins {}
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return $pins
+  }
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      return {}
+    }
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  return $pins
+}
+
+proc raise_early_leaves {below} {
+  global buffer_master
+  set times {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+    set cell [get_property [$pin instance] ref_name]
+    if {$cell in $::macro_masters || $cell in $::partitions} continue
+    set time [pin_arrival $pin ss core_clk]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  set times [lsort -real $times]
+  set median [lindex $times [expr {[llength $times] / 2}]]
+  set floor [expr {$median - $below}]
+  set added 0
+  set leaves 0
+  foreach inst [instances_of [$buffer_master getName]] {
+    set pins [leaf_sink_pins $inst]
+    if {![llength $pins]} continue
+    set earliest 1e9
+    foreach pin $pins {
+      set time [pin_arrival $pin ss core_clk]
+      if {$time ne "" && $time < $earliest} {
+        set earliest $time
+      }
+    }
+    if {$earliest >= $floor} continue
+    set stages [expr {min(3, int(ceil(($floor - $earliest) / 15.0)))}]
+    set input [$inst findITerm A]
+    lassign [$inst getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      move_pins [list $input] [clock_buffer clkleaf_delay_$added clknet_leaf_delay_$added \
+                                 [expr {$x - 1500 * ($stage + 1)}] $y [$input getNet]]
+      incr added
+    }
+    incr leaves
+  }
+  estimate_parasitics -placement
+  puts [format "top: %d delay buffers before %d leaves earlier than %.1f ps (median %.1f ps)" \
+          $added $leaves $floor $median]
 }
 
 # Mean SS arrival of core_clk at a list of clock pins
@@ -859,4 +993,288 @@ proc after_droute {} {
   puts "top: [llength $names] nets routed again: [join $names {, }]"
   file rename -force $report $::build/reports/route_drc_first.rpt
   detailed_route -output_drc $report -verbose 1 -droute_end_iter 10
+}
+
+# Hold and slew repairs on the routed database
+# The ECO stage calls this after its threshold swaps, on the detailed
+# route's parasitics. On the run of 2f11768 sign-off found 3 FF hold misses
+# (-8.1 ps, output FIFO scan paths) and 37 pins over the 320 ps slew limit
+# (up to 395 ps on long wires and high-fanout data nets) that detailed
+# routing had made after global route's repairs, while only threshold
+# swaps ran after routing. Here the slew and hold repairs run once more;
+# the new and resized cells are legalized with every other cell locked,
+# the nets whose pins changed or moved lose their wires, and the
+# incremental global and detailed routes wire them again.
+set eco_hold_margin_ps 5.0
+set eco_slew_margin 10
+set eco_slew_bound_ps 290.0
+
+# The pins of a net, as a sorted list of instance and pin names
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "port/[$bterm getName]"
+  }
+  return [lsort $pins]
+}
+
+proc eco_snapshot {} {
+  set cells [dict create]
+  foreach inst [[block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  set nets [dict create]
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] [net_signature $net]
+  }
+  return [list $cells $nets]
+}
+
+# Instances that are new or have another master than in the snapshot
+proc eco_changed_cells {cells} {
+  set changed {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Signal nets worse than the ECO's hold margin at the fast corner
+proc eco_hold_endpoints {margin} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max [expr {$margin / 1000.0}] -sort_by_slack] {
+    lappend pins [[$path_end path] pin]
+  }
+  return $pins
+}
+
+# Pins over a slew bound at the slow corner, from the violator report
+proc slew_violators {bound_ps} {
+  set_max_transition $bound_ps [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $text] {
+    lappend pins $name
+  }
+  return [lsort -unique $pins]
+}
+
+# The next stronger cell of the same kind, or empty
+# A cell's kind is its name without the drive (INVx1_ASAP7_75t_R: INV and
+# _ASAP7_75t_R); the barred drives (x1p*, xp*) are left out.
+proc stronger_cell {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> kind drive flavour suffix]} {
+    return ""
+  }
+  # The weakest drive of at least twice this one, else the strongest there is
+  set best ""
+  set best_drive 1e9
+  set strongest ""
+  set strongest_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} [$other getName] -> other_kind other_drive other_flavour other_suffix]} continue
+      if {$other_kind ne $kind || $other_suffix ne $suffix || $other_drive <= $drive} continue
+      if {$other_drive >= 2 * $drive && $other_drive < $best_drive} {
+        set best $other
+        set best_drive $other_drive
+      }
+      if {$other_drive > $strongest_drive} {
+        set strongest $other
+        set strongest_drive $other_drive
+      }
+    }
+  }
+  return [expr {$best ne "" ? $best : $strongest}]
+}
+
+# Mend the slew that the routed wires give
+# repair_design on the routed database found 12 nets over its margin and
+# resized 3 cells, and left the rest: it judges its own wire estimate, not the
+# extracted wires. Here each driver of a pin over the bound takes the next
+# stronger cell of its kind, and a driver that has none gets a buffer halfway
+# to its farthest load. Clock nets are left to the tree stage, and partition
+# outputs to the partitions.
+proc eco_fix_slew {bound_ps rounds} {
+  set sized 0
+  set buffered 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set drivers [dict create]
+    foreach name [slew_violators $bound_ps] {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      if {$net eq ""} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net getSigType] eq "CLOCK"} continue
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [$db_net getName] $iterm
+        }
+      }
+    }
+    if {![dict size $drivers]} break
+    dict for {net_name iterm} $drivers {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set stronger [stronger_cell [$inst getMaster]]
+      if {$stronger ne ""} {
+        $inst swapMaster $stronger
+        incr sized
+        continue
+      }
+      # Halfway between the driver and its farthest load
+      set net [$iterm getNet]
+      lassign [$inst getLocation] dx dy
+      set far 0
+      set fx $dx
+      set fy $dy
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        if {abs($x - $dx) + abs($y - $dy) > $far} {
+          set far [expr {abs($x - $dx) + abs($y - $dy)}]
+          set fx $x
+          set fy $y
+        }
+      }
+      incr buffered
+      insert_buffer -net [get_full_name [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]] \
+        -buffer_cell BUFx12f_ASAP7_75t_R \
+        -location [list [expr {($dx + $fx) / 2000.0}] [expr {($dy + $fy) / 2000.0}]] \
+        -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
+    }
+    puts "top: eco slew round $round, [dict size $drivers] drivers, $sized resized and $buffered buffers in all"
+  }
+  set left [slew_violators $bound_ps]
+  puts "top: eco slew left [llength $left] pins over $bound_ps ps"
+  set_max_transition 320 [current_design]
+}
+
+proc route_eco {} {
+  global dont_use_cells top_layer build
+  lassign [eco_snapshot] cells nets
+  set_dont_use $dont_use_cells
+  free_hold_cells
+
+  # The global route's layers and adjustments, as its stage sets them
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  foreach {layer adjustment} {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.20} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental -allow_congestion
+
+  # Slew on the routed wires
+  repair_design -slew_margin $::eco_slew_margin -cap_margin 10
+  eco_fix_slew $::eco_slew_bound_ps 3
+  puts "top: eco slew repair changed [llength [eco_changed_cells $cells]] cells"
+
+  # Hold, with the partitions' early delays derated as in global route
+  set partition_cells {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partition_cells [$inst getName]
+    }
+  }
+  set before [llength [eco_changed_cells $cells]]
+  set_timing_derate -early -cell_delay 0.83 [get_cells $partition_cells]
+  repair_timing -hold -hold_margin $::eco_hold_margin_ps
+  # Endpoints that hold repair left get a delay cell at the pin
+  set index 0
+  foreach pin [eco_hold_endpoints 0.0] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} continue
+    incr index
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  }
+  set_timing_derate -early -cell_delay 0.95 [get_cells $partition_cells]
+  puts "top: eco hold repair changed [expr {[llength [eco_changed_cells $cells]] - $before}] cells, $index delay cells at pins"
+
+  # Legalize the new and resized cells, every other cell held in place
+  set changed [dict create]
+  foreach inst [eco_changed_cells $cells] {
+    dict set changed [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {[dict exists $changed [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets with new, resized or moved pins lose their wires
+  set moved [dict create]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      dict set moved $name 1
+      continue
+    }
+    lassign [dict get $cells $name] master location
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+      dict set moved $name 1
+    }
+  }
+  set rerouted 0
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set redo [expr {![dict exists $nets $name] || [dict get $nets $name] ne [net_signature $net]}]
+    if {!$redo} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
+          set redo 1
+          break
+        }
+      }
+    }
+    if {!$redo} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "top: eco changed [dict size $changed] cells ([dict size $moved] new, resized or moved); $rerouted nets lose their wires"
+
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+  set report $build/reports/route_drc.rpt
+  file rename -force $report $build/reports/route_drc_before_eco.rpt
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter 20
+  after_droute
+  set handle [open $report]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  puts "top: eco route left $violations DRC violations"
+}
+
+# Time the saved ECO database on its own extracted wires
+proc after_eco_save {} {
+  global build platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/14_eco.spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $build/14_eco.spef
+  }
+  report_corners "after route eco"
+  report_checks -path_delay min -scenes ff -format end -group_path_count 10
+  report_check_types -max_slew -max_capacitance -violators
 }
