@@ -737,9 +737,10 @@ report that they share.
      - ``detail_route.tcl``
      - ``14_route.odb``, ``14_route.spef``
      - ``route-LEVEL``
-   * - Threshold-voltage ECO on the routed database
+   * - Threshold-voltage ECO on the routed database; at the top also slew
+       and hold repair with the changed nets routed again
      - ``eco.tcl``
-     - ``14_eco.odb``
+     - ``14_eco.odb`` (and ``14_eco.spef`` at the top)
      - ``eco-LEVEL``
    * - Fill, final database, DEF and netlist
      - ``finish.tcl``
@@ -871,7 +872,24 @@ up to half its instance count. The steps of the top alone are in
   from the clock port, and an early one delay buffers in front of its feed,
   until it lies within 15 ps of the target. The tree stage's estimate of
   0.12 ps/um for a feed's wire is far too low for a long wire, and the pin
-  once came 182 ps late.
+  once came 182 ps late;
+* after the tree, before ``u_stats``'s pin is set, a tree net whose
+  estimated slew at a load exceeds 200 ps hands its loads more than 30 um
+  from its driver to a relay buffer at their centre. Two nets of the port
+  registers' tree ran from their buffer at x = 208 um to leaf buffers at the
+  west edge 120 um away: the tree stage estimated 263 to 307 ps of slew
+  there, sign-off read up to 348 ps (19 pins over the 320 ps limit), and
+  their 238 flops were clocked 55 to 65 ps after most others;
+* then a leaf net whose registers span more than 40 um (width plus height)
+  is halved by location onto a second buffer from the same source, each
+  buffer at its half's centre: five flops of an output FIFO word reached
+  69.0 ps of clock slew at TT (limit 60 ps) behind a leaf buffer that drove
+  five flops 23 um to its south and two 24 um to its north;
+* last, each leaf buffer whose earliest flop comes more than 50 ps ahead of
+  the median of the top's flops gets up to three buffers in front of its
+  input (about 15 ps each): the tree stage had put 217 flops of the port
+  registers' tree 80 to 100 ps ahead of the median, and routed they set the
+  low end of the skew.
 
 The specification allows 350 ps of insertion delay and 80 ps of skew inside
 a partition. The stages measure insertion from the clock port to the clock
@@ -927,8 +945,8 @@ cells placed after routing can break spacing to the routed wires. Detailed
 routing stops after 30 iterations, so that a level that does not converge
 still reaches its GDS and sign-off with its markers reported.
 
-A repair stage on the routed database that resized and buffered was tried
-twice and dropped: ``repair_timing`` with the extracted parasitics crashed
+In a partition, a repair stage on the routed database that resized and
+buffered was tried twice and dropped: ``repair_timing`` with the extracted parasitics crashed
 in the global router (see *Partition clock trees and routing* in ``runs/``),
 and a later version that freed and routed the changed nets ended its
 detailed route at 908,680 violations on the lane. The ECO stage instead
@@ -940,6 +958,22 @@ undone for its delay cells and then whole. It reads the detailed route's
 parasitics rather than extracting again, because extraction drops the
 router's patch wires from the database that it saves (a first version left
 3,357 corner-spacing markers in the lane's sign-off run).
+
+The top's ECO stage goes on after the swaps with repairs that change wires
+(``route_eco`` in ``top_strips.tcl``), since after its detailed route the
+top had hold misses on scan paths and 37 pins over the slew limit that only
+rerouting could mend. On the detailed route's parasitics, each driver of a
+non-clock pin over 290 ps takes the next cell of its kind with at least
+twice its drive, and a driver with none stronger gets a ``BUFx12f`` halfway
+to its farthest load; ``repair_design`` alone judged its own wire estimate
+and resized 3 of 12 such drivers. Hold is then repaired with a 5 ps margin,
+with the partitions' early delays derated as at global route, and an
+endpoint left below zero gets a delay cell at its pin. The new and resized
+cells are legalized with every other cell locked, every net whose pins
+changed or moved loses its wires, and incremental global and detailed
+routes wire those nets again (up to 20 iterations, then ``after_droute``).
+After saving, the stage extracts its own database once to report its
+timing (``14_eco.spef``).
 
 Results
 ~~~~~~~

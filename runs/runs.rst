@@ -402,6 +402,36 @@ macros.
      -
      -
      - *Seventh routing pass*
+   * - Top, ECO of 04e8d9c on 2f11768's routed database (trial)
+     - ``inhassoro_sca``
+     - GDS and sign-off (slack, electrical, clocks, routing only)
+     - +15.7 (sign-off, func)
+     - 0
+     - +5.0 FF (sign-off)
+     - 0
+     - 0
+     - 5,544.8
+     - *Eighth routing pass*
+   * - Top, relays, wide leaves and early leaves in the tree, ECO with rerouting (commit 04e8d9c)
+     - ``inhassoro_sca``
+     - GDS and sign-off
+     - +12.8 (sign-off, func)
+     - 0
+     - +5.0 FF (sign-off)
+     - 0
+     - 0
+     - 5,529.7
+     - *Eighth routing pass*
+   * - Top, lane and ``u_stats`` clock pins balanced in the tree stage (trial on 04e8d9c)
+     - ``inhassoro_sca``
+     - ECO stage, stopped
+     - -151.4 (detailed route)
+     - -1,865
+     - -6.3 FF
+     - 0
+     - 0
+     -
+     - *Eighth routing pass*
 
 .. toctree::
 
@@ -415,3 +445,4 @@ macros.
    pass5
    pass6
    pass7
+   pass8

@@ -12,27 +12,27 @@ levels: the top `inhassoro_sca` and the hardened partitions `sca_hash_lane`
 
 The design is not signed off. Both partitions are: `sca_hash_lane` and
 `sca_stats` pass every check of a whole `signoff` run (SIGNOFF PASS at
-f6c6087, `runs/pass4.rst`, and again with the same figures at 5ca75c3 after
-a rebuild from synthesis, `runs/pass7.rst`). The top's latest whole run
-(2f11768, on those partitions, `runs/pass7.rst`) meets setup in func mode
-at every corner (+14.3 ps at SS) and passes routing, lvs, drc, static IR
-drop (1.99% VDD, 1.91% VSS against 2.0%), port register skew, equivalence,
-rtl, gate simulation, bench, coverage, mutants, crossings, grid and levels.
-Open there: FF hold -8.1 ps at three scan paths between output FIFO words;
-the reset pins miss a bound that the locked limits make impossible in
-shift mode; 37 pins miss the slew limit at SS (worst 395.3 ps) and five
-FIFO clock pins their slew at TT (69.0 ps). The throughput and latency
-targets are missed too. Every miss is listed in `signoff/pending`.
+f6c6087, the run record *Fourth routing pass*, and again with the same figures at 5ca75c3 after
+a rebuild from synthesis, the run record *Seventh routing pass*). The top's latest whole run
+(04e8d9c, on those partitions, the run record *Eighth routing pass*) meets setup and hold in
+func mode at every corner (setup +12.8 ps at SS, hold +5.0 ps at FF) and
+passes electrical (no pin over the slew limit), clocks, routing, lvs, drc,
+static IR drop, equivalence, rtl, gate simulation, bench, coverage,
+mutants, crossings, grid and levels. Open there: the reset pins miss a
+bound that the locked limits make impossible in shift mode, and the
+throughput and latency targets are missed. The project's own clock
+measurement finds 103.4 ps of skew across the levels at SS against 100 ps
+(95.7 ps at FF). Every miss is listed in `signoff/pending`.
 
 RTL freeze: the RTL was frozen at commit ddd38c1 (lane `NUM_BANKS` = 4). The
 48% starting utilization of the partitions gives the top an outline of
 373.68 um by 186.84 um, a die of 69,818 um2. Two changes followed at
 f6c6087, each called for by a sign-off report: the lane's parked-color
-enables and `sca_stats`'s line buffer names (`doc/physical.rst`, section
+enables and `sca_stats`'s line buffer names (*Physical design*, section
 "RTL freeze"); the top keeps its outline. One more top change followed at
 eed04e0, called for by the top's sign-off run of 7101084 (setup at 11
 endpoints, all from `u_sets/walk_set` across the die): a second walk set
-register for the counts and walkers (`runs/pass7.rst`). The partitions'
+register for the counts and walkers (the run record *Seventh routing pass*). The partitions'
 floorplans are unchanged by it.
 
 ## Targets
@@ -42,20 +42,20 @@ sign-off summaries in `runs/signoff/` (by level and commit).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 1.0 GHz at SS | lane setup +4.1 ps, hold +8.3 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps (f6c6087, and the same at 5ca75c3); top func setup +14.3 ps at SS, hold -8.1 ps at FF (three scan paths of the output FIFO), shift setup -2.49 ns (reset pins) | `signoff run` of the partitions (`runs/pass4.rst`, `runs/pass7.rst`) and of the top at 2f11768 (`runs/pass7.rst`) |
-| Flat timing across the levels | setup and hold met in both modes | func SS setup +15.3 ps, hold +7.7 ps; func FF hold -20.5 ps (`u_stats` into `u_forward`, TNS -629.5 ps); shift setup -2.49 ns (reset pins) | `make flat-timing` on the top's run of 2f11768 |
-| Cells | 40,000 lane, 42,000 `sca_stats`, 24,000 top (planned) | lane 23,698 and `sca_stats` 41,051 at synthesis, 26,761 and 45,268 after routing (f6c6087, 5ca75c3); top 25,989 at synthesis and 35,824 after routing (2f11768) | sign-off runs of those commits |
-| SLVT share | at most 35% of cells | lane 28.9%, `sca_stats` 23.0% of routed cells (f6c6087, 5ca75c3); top 21.0% of 35,824 (2f11768); 26.0% of the whole chip with four lanes | `make cell-report` on those databases |
+| Clock | 1.0 GHz at SS | lane setup +4.1 ps, hold +8.3 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps (f6c6087, and the same at 5ca75c3); top func setup +12.8 ps at SS, hold +5.0 ps at FF, shift setup -2.49 ns (reset pins) | `signoff run` of the partitions (the run record *Fourth routing pass*, the run record *Seventh routing pass*) and of the top at 04e8d9c (the run record *Eighth routing pass*) |
+| Flat timing across the levels | setup and hold met in both modes | func SS setup +12.8 ps, hold +22.9 ps; func FF setup +180.8 ps, hold +5.0 ps; shift hold +26.2 ps (SS), +5.2 ps (FF); shift setup -2.50 ns (reset pins) | `make flat-timing` on the top's run of 04e8d9c |
+| Cells | 40,000 lane, 42,000 `sca_stats`, 24,000 top (planned) | lane 23,698 and `sca_stats` 41,051 at synthesis, 26,761 and 45,268 after routing (f6c6087, 5ca75c3); top 25,989 at synthesis and 35,576 after routing (04e8d9c) | sign-off runs of those commits |
+| SLVT share | at most 35% of cells | lane 28.9%, `sca_stats` 23.0% of routed cells (f6c6087, 5ca75c3); top 21.6% of 35,576 (04e8d9c); 26.1% of the whole chip with four lanes | `make cell-report` on those databases |
 | Partition utilization | 48% at start | lane 60.6%, `sca_stats` 58.6% of the free core after routing | `make cell-report` on the databases of f6c6087 |
-| Outline | twice as wide as tall | 373.68 x 186.84 um | placement, `runs/placement.rst` |
-| Throughput | at most 400 cycles per CTU | 525 | bench `+test=workload`, `runs/lane_throughput.rst` |
+| Outline | twice as wide as tall | 373.68 x 186.84 um | placement, the run record *Placement* |
+| Throughput | at most 400 cycles per CTU | 525 | bench `+test=workload`, the run record *Lane throughput* |
 | Latency | at most 340 cycles | 310 workload, 363 worst (`collide`) | bench, all runs |
-| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 265.8 ps, skew 72.6 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` on the top's run of 2f11768 |
-| Clock insertion and skew across levels | 595 ps, 100 ps | top flops 393.2 to 522.8 ps, lane flops up to 500.9 ps; 129.6 ps of skew across the levels and among the top's flops at SS (131.7 ps across the levels at FF) | `make clock-tree` on the top's run of 2f11768 |
-| Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86% (worst rail); top 1.99% VDD (13.9 mV at a tree macro), 1.91% VSS (`u_lane3`) | `signoff run` of the partitions at f6c6087 and of the top at 2f11768 |
-| Scan shift, every chain | pattern out equals pattern in | pass on the routed lane (4,123 flops) and `sca_stats` (6,307) at f6c6087; the whole chip with those partitions: all seven chains pass (2,169 s) | `scripts/scan_shift.py --stage final` (`--with-partitions` at the top) on the databases of f6c6087 and 2f11768 |
+| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 266.3 ps, skew 72.6 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` on the top's run of 04e8d9c |
+| Clock insertion and skew across levels | 595 ps, 100 ps | top flops 413.4 to 511.6 ps (98.2 ps of skew), lane flops 413.0 to 513.9 ps, `sca_stats` 410.5 to 462.9 ps: 103.4 ps of skew across the levels at SS (MISS), 95.7 ps at FF | `make clock-tree` on the top's run of 04e8d9c |
+| Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86% (worst rail); top 1.99% VDD (13.9 mV at a tree macro), 1.91% VSS (`u_lane3`) | `signoff run` of the partitions at f6c6087 and of the top at 04e8d9c |
+| Scan shift, every chain | pattern out equals pattern in | pass on the routed lane (4,123 flops) and `sca_stats` (6,307) at f6c6087; the whole chip with those partitions: all seven chains pass (2,068 s) | `scripts/scan_shift.py --stage final` (`--with-partitions` at the top) on the databases of f6c6087 and 04e8d9c |
 | Four-state reset | no control output unknown | pass, power-up and each reset alone | `make four-state` on the RTL of f6c6087 |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 and 19 (2f11768), `sca_stats` 28 and 18 (f6c6087, 5ca75c3), lane 27 and 18 (f6c6087) and 28 and 18 (5ca75c3) | mutants check of each level's sign-off run |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 and 19 (04e8d9c), `sca_stats` 28 and 18 (f6c6087, 5ca75c3), lane 27 and 18 (f6c6087) and 28 and 18 (5ca75c3) | mutants check of each level's sign-off run |
 | Coverage, lines and branches | 90% each at every level | lane 100% and 100%, `sca_stats` 100% and 100%, top 100% and 99.8% | `make coverage` (CI) |
 
 ## Using the repository
@@ -99,8 +99,8 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, Python 3, and `rumur`
 | `doc/` | Specification, interface, unit descriptions, physical design, review |
 | `runs/` | Run table, run records and layout pictures |
 
-The specification starts at `doc/index.rst`. Everything that is seen at the
-ports is in `doc/interface.rst`.
+The specification is the document *Inhassoro-SCA* in `doc/`. Everything that
+is seen at the ports is in its document *Interface*.
 
 ## Status
 
@@ -114,13 +114,10 @@ signed off (SIGNOFF PASS at f6c6087 and again at 5ca75c3), the partitions'
 views, the scan shift simulation through every chain of the routed
 partitions and of the whole chip, the four-state reset check, flat timing,
 the clock report across the levels and the cell report. At the top:
-func setup at every corner, routing, lvs, drc, static drop and port
-register skew.
+func setup and hold at every corner, slew, clock slew, routing, lvs, drc,
+static drop and port register skew; flat timing in func mode.
 
-Open, each listed in `signoff/pending`, from the top's run of 2f11768 on
-the partitions of f6c6087: throughput and latency; the top's FF hold
-(-8.1 ps at three output FIFO scan paths); the reset pins' bound
-(impossible in shift mode under the locked limits); the top's data slew
-(37 pins at SS) and FIFO clock slew (five pins at TT); skew across the
-levels (129.6 ps against 100 ps); and flat FF hold (-20.5 ps), which reads
-worse than the top's sign-off with the partitions' views.
+Open, each listed in `signoff/pending`, from the top's run of 04e8d9c on
+the partitions of f6c6087: throughput and latency; the reset pins' bound
+(impossible in shift mode under the locked limits, in sign-off and in flat
+timing); and skew across the levels (103.4 ps against 100 ps at SS).
