@@ -972,6 +972,15 @@ endpoint left below zero gets a delay cell at its pin. The new and resized
 cells are legalized with every other cell locked, every net whose pins
 changed or moved loses its wires, and incremental global and detailed
 routes wire those nets again (up to 20 iterations, then ``after_droute``).
+Before the slew repair, the clock pins that routing made early get buffers
+in front of them on the detailed route's timing: a partition pin wanted at
+the top flops' mean less the partition's own mean insertion (as in the tree
+stage) while it is more than 7 ps early, and a leaf whose earliest flop is
+more than 40 ps ahead of the median, at most two ``BUFx12`` each and never
+one that would take the pin more than 7 ps past its target. The nets that
+lose their extracted wires by these edits make their clock pins read early
+in this session, so each clock pin that reads earlier at FF than it will be
+takes the difference as hold uncertainty for the hold repair.
 After saving, the stage extracts its own database once to report its
 timing (``14_eco.spef``).
 

@@ -1160,6 +1160,156 @@ proc eco_fix_slew {bound_ps rounds} {
   set_max_transition 320 [current_design]
 }
 
+# The instance that drives a net, or empty
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Buffers to add before a clock input whose pin arrives at arrival: while
+# it stays below low and one more buffer would not take it past high, at
+# about 14 ps each (a BUFx12 beside its load at SS), at most two
+proc delay_count {arrival low high} {
+  set count 0
+  while {$count < 2 && $arrival + 14.0 * $count < $low && $arrival + 14.0 * ($count + 1) <= $high} {
+    incr count
+  }
+  return $count
+}
+
+proc delay_clock_input {input count} {
+  lassign [[$input getInst] getLocation] x y
+  for {set i 1} {$i <= $count} {incr i} {
+    incr ::eco_clock_buffers
+    move_pins [list $input] [clock_buffer clkeco_delay_$::eco_clock_buffers clknet_eco_delay_$::eco_clock_buffers \
+                               [expr {$x - 2000 * $i}] $y [$input getNet]]
+  }
+}
+
+# Bring the early clock pins back to their targets on the routed wires
+# On the run of 04e8d9c sign-off's extraction put the lanes' clock pins at
+# 219.5 to 247.7 ps at SS and u_stats's at 202.9 ps (the tree stage had them
+# within 17 ps of each other and 7 ps of their targets), and the top's
+# earliest flops at 413.4 ps: 103.4 ps of skew across the levels between
+# u_stats's earliest flop and u_lane3's latest (limit 100). A partition pin
+# wanted at the top flops' mean less the partition's own mean insertion, as
+# in the tree stage, gets buffers in front of its feed while it is more
+# than 7 ps early and a buffer would not make it more than 7 ps late; a
+# leaf whose earliest flop is more than 40 ps ahead of the median gets them
+# in the same way. Late pins are left as they are. Every count is taken on
+# the detailed route's parasitics before the first buffer goes in, since a
+# net whose pins change loses its extracted wires in this session: the
+# delayed flops and their neighbours on those nets then read early, by up
+# to the wire they lost. A first version repaired hold on those readings
+# and left -2.7 ps at FF on input strip flops behind delayed leaves. So the
+# clock pins that read earlier at FF than they will be (the arrival before,
+# plus the buffers added) take the difference as hold uncertainty for the
+# hold repair (eco_clock_pins), and go back to the clock's after it.
+set eco_clock_buffers 0
+set eco_clock_pins {}
+proc realign_clocks {} {
+  set top_mean [mean_flop_arrival ss core_clk]
+  set clock_pins [get_pins -of_objects [all_registers] -filter "is_clock"]
+  set before [dict create]
+  foreach pin $clock_pins {
+    set time [pin_arrival $pin ff core_clk]
+    if {$time ne ""} {
+      dict set before [get_full_name $pin] $time
+    }
+  }
+  set added [dict create]
+  set edits {}
+  foreach inst [[block] getInsts] {
+    set partition [[$inst getMaster] getName]
+    if {$partition ni $::partitions} continue
+    set handle [open $::env(VIEW_DIR)/${partition}_clock_ss.txt]
+    set internal [lindex [read $handle] end]
+    close $handle
+    set target [expr {$top_mean - $internal}]
+    set tail [net_driver [[$inst findITerm core_clk] getNet]]
+    set head [expr {$tail eq "" ? "" : [net_driver [[$tail findITerm A] getNet]]}]
+    if {$head eq "" || ![string match clkbuf_partition_* [$head getName]]} {
+      error "top: no feed head found for [$inst getName]/core_clk"
+    }
+    set arrival [pin_arrival [get_pins [$inst getName]/core_clk] ss core_clk]
+    set count [delay_count $arrival [expr {$target - 7.0}] [expr {$target + 7.0}]]
+    puts [format "top: eco %s/core_clk at %.1f ps, wanted at %.1f ps: %d buffers" \
+            [$inst getName] $arrival $target $count]
+    if {$count} {
+      lappend edits [list [$head findITerm A] $count]
+      dict set added [$inst getName]/core_clk $count
+    }
+  }
+  set partitions_delayed [llength $edits]
+
+  set times {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+    set cell [get_property [$pin instance] ref_name]
+    if {$cell in $::macro_masters || $cell in $::partitions} continue
+    set time [pin_arrival $pin ss core_clk]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  set times [lsort -real $times]
+  set median [lindex $times [expr {[llength $times] / 2}]]
+  set low [expr {$median - 40.0}]
+  foreach inst [instances_of BUFx12_ASAP7_75t_SL] {
+    set pins [leaf_sink_pins $inst]
+    if {![llength $pins]} continue
+    set earliest ""
+    foreach pin $pins {
+      set time [pin_arrival $pin ss core_clk]
+      if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
+        set earliest $time
+      }
+    }
+    if {$earliest eq ""} continue
+    set count [delay_count $earliest $low [expr {$median + 20.0}]]
+    if {$count} {
+      lappend edits [list [$inst findITerm A] $count]
+      foreach pin $pins {
+        dict set added [get_full_name $pin] $count
+      }
+    }
+  }
+  foreach edit $edits {
+    delay_clock_input {*}$edit
+  }
+
+  # The FF delay of a buffer and its short wire, taken high (the first
+  # version took 9 ps and left -1.1 ps at three input strip flops)
+  set ff_step 13.0
+  # All readings first: each uncertainty set makes the next reading time
+  # the design again
+  set lost {}
+  foreach pin $clock_pins {
+    set name [get_full_name $pin]
+    if {![dict exists $before $name]} continue
+    set count [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+    set expected [expr {[dict get $before $name] + $ff_step * $count}]
+    set now [pin_arrival $pin ff core_clk]
+    if {$now eq "" || $expected - $now < 0.5} continue
+    lappend lost [list $pin [expr {$expected - $now}]]
+  }
+  set ::eco_clock_pins {}
+  set worst 0.0
+  foreach item $lost {
+    lassign $item pin extra
+    set_clock_uncertainty -hold [expr {$::clock_hold_uncertainty_ps + $extra}] $pin
+    lappend ::eco_clock_pins $pin
+    set worst [expr {max($worst, $extra)}]
+  }
+  puts [format "top: eco %d clock pins take the FF arrival that they lost here as hold uncertainty (up to %.1f ps)" \
+          [llength $lost] $worst]
+  puts [format "top: eco %d clock buffers before %d partition pins and %d leaves (median flop %.1f ps, leaves raised below %.1f ps)" \
+          $::eco_clock_buffers $partitions_delayed [expr {[llength $edits] - $partitions_delayed}] $median $low]
+}
+
 proc route_eco {} {
   global dont_use_cells top_layer build
   lassign [eco_snapshot] cells nets
@@ -1172,6 +1322,9 @@ proc route_eco {} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental -allow_congestion
+
+  # Clock pins that routing made early
+  realign_clocks
 
   # Slew on the routed wires
   repair_design -slew_margin $::eco_slew_margin -cap_margin 10
@@ -1198,6 +1351,9 @@ proc route_eco {} {
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index
   }
   set_timing_derate -early -cell_delay 0.95 [get_cells $partition_cells]
+  if {[llength $::eco_clock_pins]} {
+    set_clock_uncertainty -hold $::clock_hold_uncertainty_ps $::eco_clock_pins
+  }
   puts "top: eco hold repair changed [expr {[llength [eco_changed_cells $cells]] - $before}] cells, $index delay cells at pins"
 
   # Legalize the new and resized cells, every other cell held in place
