@@ -975,9 +975,10 @@ routes wire those nets again (up to 20 iterations, then ``after_droute``).
 Before the slew repair, the clock pins that routing made early get buffers
 in front of them on the detailed route's timing: a partition pin wanted at
 the top flops' mean less the partition's own mean insertion (as in the tree
-stage) while it is more than 7 ps early, and a leaf whose earliest flop is
-more than 40 ps ahead of the median, at most two ``BUFx12`` each and never
-one that would take the pin more than 7 ps past its target. The nets that
+stage) while it is more than 7 ps early and a buffer would not take it
+more than 7 ps past that target, and a leaf while its earliest flop is more
+than 40 ps ahead of the median (and would not pass the median by 20 ps), at
+most two ``BUFx12`` each, counted at 14 ps a buffer at SS. The nets that
 lose their extracted wires by these edits make their clock pins read early
 in this session, so each clock pin that reads earlier at FF than it will be
 takes the difference as hold uncertainty for the hold repair.

@@ -186,3 +186,100 @@ and ``u_lane3``'s latest stand 103.4 ps apart. Six of the top's flops stand
 above 490 ps (four ``u_sets`` flops on one leaf at 509.8 ps and one behind
 a split leaf's second buffer at 511.6 ps). The trial above, which balanced
 the pins in the tree stage, overshot and lost setup.
+
+Clock pins realigned in the ECO stage (5633d21)
+-----------------------------------------------
+
+The skew across the levels of 04e8d9c came from pins that routing made
+early, which only routed timing shows. The ECO stage now measures the
+partition pins and leaves on the detailed route's parasitics and puts
+delay buffers in front of the early ones before its slew and hold repairs
+(*Physical design*, section *Routing*). Three runs of that stage on the
+routed database of 04e8d9c, 6 threads (trial folder; the first two with
+8 and 6 threads before the FF allowance was raised):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Result
+   * - buffers as now, hold repaired on this session's readings
+     - setup +20.3 ps, FF hold -2.7 ps at input strip flops behind delayed
+       leaves: their nets had lost their extracted wires in the session,
+       so the delayed clock pins read early and hold repair missed them
+   * - clock pins that read early take the difference as hold
+       uncertainty, at 9 ps a buffer at FF
+     - 5,523 pins corrected (up to 16.0 ps), 359 hold buffers; setup
+       +24.9 ps, FF hold -1.1 ps at three of those flops; ``make
+       clock-tree`` on its own extraction: 93.3 ps across the levels at SS
+   * - the same at 13 ps a buffer (5633d21)
+     - 33 buffers (lanes 0 and 1 at 218.6 and 217.6 ps against 235.7 ps,
+       ``u_stats`` at 199.6 ps against 216.3 ps, 30 leaves below 421.9 ps),
+       506 hold buffers, 1,079 nets routed again, 0 markers (882 s); setup
+       +24.7 ps, FF hold +2.4 ps; on its own extraction 93.1 ps of skew
+       across the levels at SS, flat setup +2.6 ps at SS and hold +2.4 ps
+       at FF
+
+Run of 5633d21
+~~~~~~~~~~~~~~
+
+The top ran again from its floorplan on the committed flow (its steps'
+file changed, which every top stage reads). Every stage up to the detailed
+route gave the databases of 04e8d9c byte for byte, and the ECO stage the
+database of the third trial above byte for byte; the finish stage left
+35,858 cells and 5,562.8 um2.
+
+A whole ``signoff`` run (``-j 6``, ``--record``) gives SIGNOFF OPEN with 27 checks passed and only slack
+and goals open, each under its pending row
+(``runs/signoff/inhassoro_sca_5633d21.txt``, recorded in
+``runs/signoff.csv``):
+
+* func setup +10.0 ps at SS (the reset pin's path to its synchronizer),
+  hold +2.4 ps at FF and +10.9 ps at TT; shift-mode hold met. Open: the
+  reset pins' shift-mode paths (-2.49 ns), the limit row;
+* electrical passes (worst slew 282.9 ps at SS), clocks passes (clock slew
+  at most 45.4 ps at TT, port registers within 30.6 ps of the mean);
+* routing, lvs, drc (2,383 s), ir (1.99% on VDD, 1.91% on VSS), grid,
+  power, macros, equivalence, rtl, gate simulation, bench, coverage,
+  crossings, levels and mutants (28 of 30, 19 of 20, the same survivors)
+  pass;
+* goals: 525 cycles per CTU and 363 cycles of latency.
+
+Scan shift passes on all seven chains of the whole chip (2,005 s). ``make cell-report``: the top 21.5% SLVT of 35,858 cells,
+the whole chip 26.1%, 37.0% of the top's free core. ``make flat-timing``
+and ``make clock-tree`` on this run's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Flat setup, func
+     - +2.6 ps (04e8d9c: +12.8 ps)
+     - +173.5 ps
+   * - Flat hold, func
+     - +23.0 ps
+     - +2.4 ps (04e8d9c: +5.0 ps)
+   * - Flat setup and hold, shift
+     - -2.52 ns (reset pins), +25.3 ps
+     - -2.34 ns, +6.3 ps
+   * - Top's flops
+     - 421.5 to 512.2 ps, skew 90.6 ps
+     - 276.0 to 363.8 ps, 87.7 ps
+   * - Lanes' pins
+     - 239.6 to 248.4 ps (04e8d9c: 219.5 to 247.7 ps)
+     - 163.0 to 174.4 ps
+   * - ``sca_stats``'s flops, pin
+     - 431.2 to 483.6 ps; pin at 223.6 ps (04e8d9c: 202.9 ps)
+     - pin at 146.7 ps
+   * - Skew across all levels (limit 100)
+     - 93.1 ps (04e8d9c: 103.4 ps)
+     - 87.7 ps
+   * - Inside a lane, inside ``sca_stats``
+     - 72.6 ps, 52.4 ps; insertion from the pin up to 266.3 ps
+     - 56.5 ps, 34.3 ps
+
+Flat setup at SS fell from +12.8 ps to +2.6 ps: the delayed lane pins and
+leaves take time from the paths they launch, and no threshold swap runs
+after the realignment, which follows the swaps in the ECO stage.

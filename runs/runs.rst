@@ -432,6 +432,26 @@ macros.
      - 0
      -
      - *Eighth routing pass*
+   * - Top, early clock pins delayed in the ECO stage (three trials on 04e8d9c's routed database)
+     - ``inhassoro_sca``
+     - ECO stage
+     - +20.3 to +24.9 (ECO extraction)
+     - 0
+     - -2.7, -1.1 and +2.4 FF
+     - 0
+     - 0
+     -
+     - *Eighth routing pass*
+   * - Top, the third of those in the flow (commit 5633d21)
+     - ``inhassoro_sca``
+     - GDS and sign-off
+     - +10.0 (sign-off, func)
+     - 0
+     - +2.4 FF (sign-off)
+     - 0
+     - 0
+     - 5,562.8
+     - *Eighth routing pass*
 
 .. toctree::
 

@@ -14,15 +14,15 @@ The design is not signed off. Both partitions are: `sca_hash_lane` and
 `sca_stats` pass every check of a whole `signoff` run (SIGNOFF PASS at
 f6c6087, the run record *Fourth routing pass*, and again with the same figures at 5ca75c3 after
 a rebuild from synthesis, the run record *Seventh routing pass*). The top's latest whole run
-(04e8d9c, on those partitions, the run record *Eighth routing pass*) meets setup and hold in
-func mode at every corner (setup +12.8 ps at SS, hold +5.0 ps at FF) and
+(5633d21, on those partitions, the run record *Eighth routing pass*) meets setup and hold in
+func mode at every corner (setup +10.0 ps at SS, hold +2.4 ps at FF) and
 passes electrical (no pin over the slew limit), clocks, routing, lvs, drc,
 static IR drop, equivalence, rtl, gate simulation, bench, coverage,
 mutants, crossings, grid and levels. Open there: the reset pins miss a
 bound that the locked limits make impossible in shift mode, and the
-throughput and latency targets are missed. The project's own clock
-measurement finds 103.4 ps of skew across the levels at SS against 100 ps
-(95.7 ps at FF). Every miss is listed in `signoff/pending`.
+throughput and latency targets are missed. The project's own measurements
+meet the clock targets (93.1 ps of skew across the levels at SS, 87.7 ps at
+FF) and flat timing in func mode. Every miss is listed in `signoff/pending`.
 
 RTL freeze: the RTL was frozen at commit ddd38c1 (lane `NUM_BANKS` = 4). The
 48% starting utilization of the partitions gives the top an outline of
@@ -42,20 +42,20 @@ sign-off summaries in `runs/signoff/` (by level and commit).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 1.0 GHz at SS | lane setup +4.1 ps, hold +8.3 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps (f6c6087, and the same at 5ca75c3); top func setup +12.8 ps at SS, hold +5.0 ps at FF, shift setup -2.49 ns (reset pins) | `signoff run` of the partitions (the run record *Fourth routing pass*, the run record *Seventh routing pass*) and of the top at 04e8d9c (the run record *Eighth routing pass*) |
-| Flat timing across the levels | setup and hold met in both modes | func SS setup +12.8 ps, hold +22.9 ps; func FF setup +180.8 ps, hold +5.0 ps; shift hold +26.2 ps (SS), +5.2 ps (FF); shift setup -2.50 ns (reset pins) | `make flat-timing` on the top's run of 04e8d9c |
-| Cells | 40,000 lane, 42,000 `sca_stats`, 24,000 top (planned) | lane 23,698 and `sca_stats` 41,051 at synthesis, 26,761 and 45,268 after routing (f6c6087, 5ca75c3); top 25,989 at synthesis and 35,576 after routing (04e8d9c) | sign-off runs of those commits |
-| SLVT share | at most 35% of cells | lane 28.9%, `sca_stats` 23.0% of routed cells (f6c6087, 5ca75c3); top 21.6% of 35,576 (04e8d9c); 26.1% of the whole chip with four lanes | `make cell-report` on those databases |
+| Clock | 1.0 GHz at SS | lane setup +4.1 ps, hold +8.3 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps (f6c6087, and the same at 5ca75c3); top func setup +10.0 ps at SS, hold +2.4 ps at FF, shift setup -2.49 ns (reset pins) | `signoff run` of the partitions (the run records *Fourth routing pass* and *Seventh routing pass*) and of the top at 5633d21 (the run record *Eighth routing pass*) |
+| Flat timing across the levels | setup and hold met in both modes | func SS setup +2.6 ps, hold +23.0 ps; func FF setup +173.5 ps, hold +2.4 ps; shift hold +25.3 ps (SS), +6.3 ps (FF); shift setup -2.52 ns (reset pins) | `make flat-timing` on the top's run of 5633d21 |
+| Cells | 40,000 lane, 42,000 `sca_stats`, 24,000 top (planned) | lane 23,698 and `sca_stats` 41,051 at synthesis, 26,761 and 45,268 after routing (f6c6087, 5ca75c3); top 25,989 at synthesis and 35,858 after routing (5633d21) | sign-off runs of those commits |
+| SLVT share | at most 35% of cells | lane 28.9%, `sca_stats` 23.0% of routed cells (f6c6087, 5ca75c3); top 21.5% of 35,858 (5633d21); 26.1% of the whole chip with four lanes | `make cell-report` on those databases |
 | Partition utilization | 48% at start | lane 60.6%, `sca_stats` 58.6% of the free core after routing | `make cell-report` on the databases of f6c6087 |
 | Outline | twice as wide as tall | 373.68 x 186.84 um | placement, the run record *Placement* |
 | Throughput | at most 400 cycles per CTU | 525 | bench `+test=workload`, the run record *Lane throughput* |
 | Latency | at most 340 cycles | 310 workload, 363 worst (`collide`) | bench, all runs |
-| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 266.3 ps, skew 72.6 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` on the top's run of 04e8d9c |
-| Clock insertion and skew across levels | 595 ps, 100 ps | top flops 413.4 to 511.6 ps (98.2 ps of skew), lane flops 413.0 to 513.9 ps, `sca_stats` 410.5 to 462.9 ps: 103.4 ps of skew across the levels at SS (MISS), 95.7 ps at FF | `make clock-tree` on the top's run of 04e8d9c |
-| Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86% (worst rail); top 1.99% VDD (13.9 mV at a tree macro), 1.91% VSS (`u_lane3`) | `signoff run` of the partitions at f6c6087 and of the top at 04e8d9c |
-| Scan shift, every chain | pattern out equals pattern in | pass on the routed lane (4,123 flops) and `sca_stats` (6,307) at f6c6087; the whole chip with those partitions: all seven chains pass (2,068 s) | `scripts/scan_shift.py --stage final` (`--with-partitions` at the top) on the databases of f6c6087 and 04e8d9c |
+| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 266.3 ps, skew 72.6 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` on the top's run of 5633d21 |
+| Clock insertion and skew across levels | 595 ps, 100 ps | top flops 421.5 to 512.2 ps (90.6 ps of skew), lane flops 432.8 to 514.7 ps, `sca_stats` 431.2 to 483.6 ps: 93.1 ps of skew across the levels at SS, 87.7 ps at FF (103.4 ps at SS on 04e8d9c) | `make clock-tree` on the top's run of 5633d21 |
+| Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86% (worst rail); top 1.99% VDD (13.9 mV at a tree macro), 1.91% VSS (`u_lane3`) | `signoff run` of the partitions at f6c6087 and of the top at 5633d21 |
+| Scan shift, every chain | pattern out equals pattern in | pass on the routed lane (4,123 flops) and `sca_stats` (6,307) at f6c6087; the whole chip with those partitions: all seven chains pass (2,005 s) | `scripts/scan_shift.py --stage final` (`--with-partitions` at the top) on the databases of f6c6087 and 5633d21 |
 | Four-state reset | no control output unknown | pass, power-up and each reset alone | `make four-state` on the RTL of f6c6087 |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 and 19 (04e8d9c), `sca_stats` 28 and 18 (f6c6087, 5ca75c3), lane 27 and 18 (f6c6087) and 28 and 18 (5ca75c3) | mutants check of each level's sign-off run |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 and 19 (5633d21), `sca_stats` 28 and 18 (f6c6087, 5ca75c3), lane 27 and 18 (f6c6087) and 28 and 18 (5ca75c3) | mutants check of each level's sign-off run |
 | Coverage, lines and branches | 90% each at every level | lane 100% and 100%, `sca_stats` 100% and 100%, top 100% and 99.8% | `make coverage` (CI) |
 
 ## Using the repository
@@ -115,9 +115,10 @@ views, the scan shift simulation through every chain of the routed
 partitions and of the whole chip, the four-state reset check, flat timing,
 the clock report across the levels and the cell report. At the top:
 func setup and hold at every corner, slew, clock slew, routing, lvs, drc,
-static drop and port register skew; flat timing in func mode.
+static drop and port register skew; flat timing in func mode; clock
+insertion and skew across the levels.
 
-Open, each listed in `signoff/pending`, from the top's run of 04e8d9c on
-the partitions of f6c6087: throughput and latency; the reset pins' bound
-(impossible in shift mode under the locked limits, in sign-off and in flat
-timing); and skew across the levels (103.4 ps against 100 ps at SS).
+Open, each listed in `signoff/pending`, from the top's run of 5633d21 on
+the partitions of f6c6087: throughput and latency, and the reset pins'
+bound (impossible in shift mode under the locked limits, in sign-off and in
+flat timing).
