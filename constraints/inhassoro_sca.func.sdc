@@ -7,6 +7,7 @@ set sdc_pix_input 400
 set sdc_pix_output 450
 set sdc_dec_input 550
 set sdc_dec_output 500
+set sdc_reset_held 0
 set sdc_other 500
 
 # Find the shared files beside this one, or under constraints/ for a copy

@@ -12,6 +12,13 @@ if {![info exists ::sca_scan_free]} {
   set_case_analysis $sdc_scan_en [get_ports scan_en]
 }
 
+# Hold the reset pins released in scan shift
+if {$sdc_reset_held} {
+  # The test protocol keeps core_rst_n and enc_rst_n at 1 through every shift
+  # cycle, so the reset paths are timed in functional mode only.
+  set_case_analysis 1 [get_ports {core_rst_n enc_rst_n}]
+}
+
 set sdc_macros {fakeram7_64x28}
 source [file join [file dirname [info script]] sca_common.sdc]
 

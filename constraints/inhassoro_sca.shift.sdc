@@ -7,6 +7,7 @@ set sdc_pix_input 3000
 set sdc_pix_output 3000
 set sdc_dec_input 3000
 set sdc_dec_output 3000
+set sdc_reset_held 1
 set sdc_other 3000
 
 # Find the shared files beside this one, or under constraints/ for a copy

@@ -210,7 +210,9 @@ Scan chains
 The block has full scan, with seven chains, each within one clock domain and
 one partition. In ``shift`` mode ``scan_en`` is 1 and both clocks run at
 10 ns. The synchronizer stages are the only flops on no chain, and the macros
-are disabled while ``scan_en`` is 1.
+are disabled while ``scan_en`` is 1. Hold ``core_rst_n`` and ``enc_rst_n`` at 1
+through every shift cycle: the ``shift`` constraints hold both resets
+released, so no path from a reset pin is timed at the shift clock.
 
 .. list-table::
    :header-rows: 1

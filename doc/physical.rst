@@ -475,6 +475,12 @@ Exceptions
    * - ``set_case_analysis`` on ``scan_en`` (0 in ``func``, 1 in ``shift``)
      - every level
      - Scan enable is a static mode pin.
+   * - ``set_case_analysis 1`` on ``core_rst_n`` and ``enc_rst_n`` in
+       ``shift``
+     - top
+     - The test protocol keeps both resets released through every shift
+       cycle (integration notes, *Scan chains*), so their paths are timed in
+       ``func`` only. The shift SDC sets ``sdc_reset_held`` for it.
    * - ``set_max_delay 1000 -ignore_clock_latency`` from ``core_rst_n`` and
        ``enc_rst_n``, with ``set_false_path -hold``
      - top

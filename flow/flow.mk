@@ -21,7 +21,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile PROJECT_DIR=$(PROJE
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 RTL_INPUTS = $(if $(RTL_FILES),$(RTL_FILES),$(wildcard $(PROJECT_DIR)/rtl/*.sv))
-SDC_INPUTS = $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
+# The constraints that a level's flow reads: its functional-mode file and the
+# shared files that this sources. The scan shift files are read only by
+# sign-off and flat timing, so they are no input of any stage.
+SDC_SHARED_inhassoro_sca := inhassoro_sca.sdc sca_common.sdc
+SDC_SHARED_sca_hash_lane := sca_partition.sdc sca_common.sdc
+SDC_SHARED_sca_stats := sca_partition.sdc sca_common.sdc
+sdc_inputs = $(addprefix $(PROJECT_DIR)/constraints/,$(1).func.sdc $(SDC_SHARED_$(1)))
 
 # Write a content sum, touching the file only when the content changes
 # A stage is redone when its inputs' content changes, whatever their dates.
@@ -94,7 +100,7 @@ $(foreach s,floorplan macros pins pdn taps scan global_place stitch repair detai
 # $(1) level, $(2) script, $(3) earlier script
 define stage_rules
 $(BUILD_DIR)/$(1)/$(STAGE_$(2)).sum: $(if $(3),$(BUILD_DIR)/$(1)/$(STAGE_$(3)).odb,$(BUILD_DIR)/$(1)/1_synth.v) $(INPUT_$(2)_$(1)) FORCE
-	$$(call content_sum,$(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/$(2).tcl $(SDC_INPUTS) \
+	$$(call content_sum,$(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/$(2).tcl $(call sdc_inputs,$(1)) \
 	  $(if $(3),$(BUILD_DIR)/$(1)/$(STAGE_$(3)).odb,$(BUILD_DIR)/$(1)/1_synth.v) $(INPUT_$(2)_$(1)),density=$(PLACE_DENSITY))
 
 $(BUILD_DIR)/$(1)/$(STAGE_$(2)).odb: $(BUILD_DIR)/$(1)/$(STAGE_$(2)).sum
@@ -143,7 +149,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Each corner is written in a session of its own, because with several corners
 # loaded every view gets the slow corner's clock-to-output.
 define abstract_rules
-$(BUILD_DIR)/abstract/$(1)_$(2).lib: $(BUILD_DIR)/$(1)/11_place.odb $(FLOW_DIR)/scripts/abstract.tcl
+$(BUILD_DIR)/abstract/$(1)_$(2).lib: $(BUILD_DIR)/$(1)/11_place.odb $(FLOW_DIR)/scripts/abstract.tcl $(call sdc_inputs,$(1))
 	@mkdir -p $(BUILD_DIR)/abstract $(BUILD_DIR)/$(1)/logs
 	cd $(PROJECT_DIR) && LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(BUILD_DIR)/$(1) \
 	  ABSTRACT_DIR=$(BUILD_DIR)/abstract ABSTRACT_CORNER=$(2) \
@@ -174,7 +180,7 @@ ROUTE_INPUTS := $(FLOW_DIR)/scripts/clock_report.tcl
 
 define route_rules
 $(BUILD_DIR)/$(1)/$(STAGE_$(2)).sum: $(BUILD_DIR)/$(1)/$(STAGE_$(3)).odb $(ROUTE_INPUTS_$(1)) FORCE
-	$$(call content_sum,$(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/$(2).tcl $(ROUTE_INPUTS) $(ROUTE_INPUTS_$(1)) $(SDC_INPUTS) \
+	$$(call content_sum,$(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/$(2).tcl $(ROUTE_INPUTS) $(ROUTE_INPUTS_$(1)) $(call sdc_inputs,$(1)) \
 	  $(BUILD_DIR)/$(1)/$(STAGE_$(3)).odb,corners=ss ff)
 
 $(BUILD_DIR)/$(1)/$(STAGE_$(2)).odb: $(BUILD_DIR)/$(1)/$(STAGE_$(2)).sum
@@ -239,7 +245,7 @@ $(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
 
 # Timing views of the routed partitions, one corner a session
 define view_rules
-$(BUILD_DIR)/views/$(1)_$(2).lib: $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/scripts/views.tcl
+$(BUILD_DIR)/views/$(1)_$(2).lib: $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/scripts/views.tcl $(call sdc_inputs,$(1))
 	@mkdir -p $(BUILD_DIR)/views
 	cd $(PROJECT_DIR) && LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(BUILD_DIR)/$(1) \
 	  ABSTRACT_DIR=$(BUILD_DIR)/abstract VIEW_DIR=$(BUILD_DIR)/views VIEW_CORNER=$(2) \

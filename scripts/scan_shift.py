@@ -17,6 +17,9 @@ LEVELS = ["sca_hash_lane", "sca_stats", "inhassoro_sca"]
 PARTITIONS = {"sca_hash_lane": [0, 1, 2, 3], "sca_stats": [4]}
 CLOCKS = ["core_clk", "enc_clk"]
 SCAN_PORTS = ["scan_en", "scan_in", "scan_out"]
+# The top's reset pins stay released (1) through shift, as the shift-mode
+# constraints hold them; every other functional input is tied low.
+RELEASED_RESETS = ["core_rst_n", "enc_rst_n"]
 
 
 class ScanError(Exception):
@@ -127,7 +130,7 @@ def write_stub(level, netlist, out):
 
 
 def write_wrapper(level, netlist, chains, out):
-    # Tie every functional input low and bring out the scan ports
+    # Tie the functional inputs, hold the resets released, bring out the scan ports
     ports = module_ports(netlist.read_text(), level)
     width = max(chain["index"] for chain in chains) + 1
     lines = [
@@ -147,6 +150,8 @@ def write_wrapper(level, netlist, chains, out):
                 connections.append(f"    .{port}({port}{'' if bus else '[0]'})")
             else:
                 connections.append(f"    .{port}({port})")
+        elif direction == "input" and port in RELEASED_RESETS:
+            connections.append(f"    .{port}(1'b1)")
         elif direction == "input":
             connections.append(f"    .{port}('0)")
         else:

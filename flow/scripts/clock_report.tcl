@@ -75,23 +75,53 @@ proc pin_arrival {pin scene clock} {
   return $found
 }
 
-# Mean arrival of one clock at the flops in one corner
-proc mean_flop_arrival {scene clock} {
+# Arrivals of one clock at the flops in one corner, macros and partitions left out
+proc flop_arrivals {scene clock} {
   global macro_masters partitions
-  set total 0.0
-  set count 0
+  set times {}
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
     set cell [get_property [$pin instance] ref_name]
     if {$cell in $macro_masters || $cell in $partitions} continue
     set time [pin_arrival $pin $scene $clock]
     if {$time eq ""} continue
-    set total [expr {$total + $time}]
-    incr count
+    lappend times $time
   }
-  if {!$count} {
+  if {![llength $times]} {
     error "clock: no flop on $clock in $scene"
   }
-  return [expr {$total / $count}]
+  return $times
+}
+
+# Mean arrival of one clock at the flops in one corner
+proc mean_flop_arrival {scene clock} {
+  set total 0.0
+  set times [flop_arrivals $scene $clock]
+  foreach time $times {
+    set total [expr {$total + $time}]
+  }
+  return [expr {$total / [llength $times]}]
+}
+
+# Median arrival of one clock at the flops in one corner
+proc median_flop_arrival {scene clock} {
+  set times [lsort -real [flop_arrivals $scene $clock]]
+  return [lindex $times [expr {[llength $times] / 2}]]
+}
+
+# Read one parasitics file at every corner
+proc read_routed_spef {spef} {
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Extract the routed wires, write them, and time on them at every corner
+proc extract_routed {spef} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_routed_spef $spef
 }
 
 # Report insertion delay and skew at flops and macros

@@ -94,6 +94,35 @@ proc centre {group} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+# Split a gate's sinks by location into groups of at most limit: the gate
+# moves to the first group, and a clone of it in master, named with suffix
+# and a number, drives each further group. Returns the number of clones.
+proc clone_gate {gate master sinks limit suffix} {
+  set output [[$gate findITerm GCLK] getNet]
+  set groups [split_sinks $sinks $limit]
+  lassign [centre [lindex $groups 0]] x y
+  $gate setLocation $x $y
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set clone [odb::dbInst_create [block] $master "[$gate getName]_$suffix$index"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create [block] "[$output getName]_$suffix$index"]
+    [$clone findITerm GCLK] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [centre $group] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+  }
+  return $index
+}
+
 set clones 0
 foreach gate [instances_of ICGx1_ASAP7_75t_*] {
   set output [[$gate findITerm GCLK] getNet]
@@ -106,28 +135,7 @@ foreach gate [instances_of ICGx1_ASAP7_75t_*] {
     }
   }
   $gate swapMaster $gate_master
-  set groups [split_sinks $sinks $gate_limit]
-  lassign [centre [lindex $groups 0]] x y
-  $gate setLocation $x $y
-  set index 0
-  foreach group [lrange $groups 1 end] {
-    incr index
-    set clone [odb::dbInst_create [block] $gate_master "[$gate getName]_clone$index"]
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create [block] "[$output getName]_clone$index"]
-    [$clone findITerm GCLK] connect $net
-    foreach sink $group {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    lassign [centre $group] x y
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
-    incr clones
-  }
+  incr clones [clone_gate $gate $gate_master $sinks $gate_limit clone]
 }
 puts "cts: [llength [instances_of ICGx4_ASAP7_75t_*]] clock gates in ICGx4, $clones of them clones"
 

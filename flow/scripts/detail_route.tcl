@@ -35,12 +35,7 @@ puts "route: $violations DRC violations"
 save_stage 14_route
 
 # Time on extracted wires at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/14_route.spef
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $build/14_route.spef
-}
+extract_routed $build/14_route.spef
 report_corners "detailed route"
 report_clock_tree $build/reports/route_clock.txt
 report_checks -path_delay max -scenes ss -format end -group_path_count 5

@@ -18,9 +18,7 @@ load_routed_stage 14_route
 # database that this stage saves: a first version that extracted here left
 # 3,357 corner-spacing markers and 5 missing wires in the lane's sign-off
 # run. The swaps change no wire, so the detailed route's parasitics hold.
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $build/14_route.spef
-}
+read_routed_spef $build/14_route.spef
 report_corners "before eco"
 
 # The margins cover the difference to sign-off's extraction: sca_stats read

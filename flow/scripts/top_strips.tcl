@@ -533,24 +533,7 @@ proc split_top_gates {limit} {
       lappend sinks [list $iterm $x $y]
     }
     if {[llength $sinks] <= $limit} continue
-    set groups [split_sinks $sinks $limit]
-    lassign [centre [lindex $groups 0]] x y
-    $gate setLocation $x $y
-    set index 0
-    foreach group [lrange $groups 1 end] {
-      incr index
-      set clone [odb::dbInst_create [block] $gate_master "[$gate getName]_split$index"]
-      foreach pin {CLK ENA SE} {
-        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set net [odb::dbNet_create [block] "[$output getName]_split$index"]
-      [$clone findITerm GCLK] connect $net
-      move_pins [lmap sink $group {lindex $sink 0}] $net
-      lassign [centre $group] x y
-      $clone setLocation $x $y
-      $clone setPlacementStatus PLACED
-      incr added
-    }
+    incr added [clone_gate $gate $gate_master $sinks $limit split]
   }
   puts "top: $added clock gates added to hold at most $limit flops each"
 }
@@ -897,17 +880,7 @@ proc leaf_sink_pins {inst} {
 
 proc raise_early_leaves {below} {
   global buffer_master
-  set times {}
-  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
-    set cell [get_property [$pin instance] ref_name]
-    if {$cell in $::macro_masters || $cell in $::partitions} continue
-    set time [pin_arrival $pin ss core_clk]
-    if {$time ne ""} {
-      lappend times $time
-    }
-  }
-  set times [lsort -real $times]
-  set median [lindex $times [expr {[llength $times] / 2}]]
+  set median [median_flop_arrival ss core_clk]
   set floor [expr {$median - $below}]
   set added 0
   set leaves 0
@@ -1246,17 +1219,7 @@ proc realign_clocks {} {
   }
   set partitions_delayed [llength $edits]
 
-  set times {}
-  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
-    set cell [get_property [$pin instance] ref_name]
-    if {$cell in $::macro_masters || $cell in $::partitions} continue
-    set time [pin_arrival $pin ss core_clk]
-    if {$time ne ""} {
-      lappend times $time
-    }
-  }
-  set times [lsort -real $times]
-  set median [lindex $times [expr {[llength $times] / 2}]]
+  set median [median_flop_arrival ss core_clk]
   set low [expr {$median - 40.0}]
   foreach inst [instances_of BUFx12_ASAP7_75t_SL] {
     set pins [leaf_sink_pins $inst]
@@ -1423,13 +1386,8 @@ proc route_eco {} {
 
 # Time the saved ECO database on its own extracted wires
 proc after_eco_save {} {
-  global build platform
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/14_eco.spef
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $build/14_eco.spef
-  }
+  global build
+  extract_routed $build/14_eco.spef
   report_corners "after route eco"
   report_checks -path_delay min -scenes ff -format end -group_path_count 10
   report_check_types -max_slew -max_capacitance -violators
