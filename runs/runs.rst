@@ -452,6 +452,16 @@ macros.
      - 0
      - 5,562.8
      - *Eighth routing pass*
+   * - Top, reset pins held in shift (commit 8cdbc1c, layout of 5633d21 rebuilt byte for byte)
+     - ``inhassoro_sca``
+     - GDS and sign-off
+     - +10.0 (sign-off, func); shift +670.8
+     - 0
+     - +2.4 FF (sign-off)
+     - 0
+     - 0
+     - 5,562.8
+     - *Reset pins in scan shift*
 
 .. toctree::
 
@@ -466,3 +476,4 @@ macros.
    pass6
    pass7
    pass8
+   pass9

@@ -4,15 +4,15 @@ inhassoro_sca,bench_latency_cycles,310
 inhassoro_sca,cell_area_um2,5562.81
 inhassoro_sca,core_area_um2,68692.1
 inhassoro_sca,die_area_um2,69818.4
-inhassoro_sca,excepted_endpoints,196
-inhassoro_sca,exceptions,7
+inhassoro_sca,excepted_endpoints,192
+inhassoro_sca,exceptions,8
 inhassoro_sca,hold_slack_ns,0.002357
 inhassoro_sca,max_delays_ns,1
 inhassoro_sca,period_ns,1
 inhassoro_sca,power_mw,328.951
-inhassoro_sca,setup_slack_ns,-2.49004
+inhassoro_sca,setup_slack_ns,0.00996
 inhassoro_sca,synth_cells,25989
-inhassoro_sca,timed_endpoints,31140
+inhassoro_sca,timed_endpoints,31138
 inhassoro_sca,wire_length_um,338985
 sca_hash_lane,bench_cycles_per_ctu,525
 sca_hash_lane,bench_latency_cycles,310

@@ -13,14 +13,14 @@ levels: the top `inhassoro_sca` and the hardened partitions `sca_hash_lane`
 The design is not signed off. Both partitions are: `sca_hash_lane` and
 `sca_stats` pass every check of a whole `signoff` run (SIGNOFF PASS at
 f6c6087, the run record *Fourth routing pass*, and again with the same figures at 5ca75c3 after
-a rebuild from synthesis, the run record *Seventh routing pass*). The top's latest whole run
-(5633d21, on those partitions, the run record *Eighth routing pass*) meets setup and hold in
-func mode at every corner (setup +10.0 ps at SS, hold +2.4 ps at FF) and
-passes electrical (no pin over the slew limit), clocks, routing, lvs, drc,
-static IR drop, equivalence, rtl, gate simulation, bench, coverage,
-mutants, crossings, grid and levels. Open there: the reset pins miss a
-bound that the locked limits make impossible in shift mode, and the
-throughput and latency targets are missed. The project's own measurements
+a rebuild from synthesis, the run record *Seventh routing pass*). Both pass again at 699b228 on databases rebuilt byte for byte (the run
+record *Reset pins in scan shift*). The top's latest whole run (8cdbc1c, on
+those partitions, the same record) passes 28 checks: setup and hold in both
+modes at every corner (func setup +10.0 ps at SS, hold +2.4 ps at FF; shift
+setup +670.8 ps at SS), electrical (no pin over the slew limit), clocks,
+routing, lvs, drc, static IR drop, equivalence, rtl, gate simulation, bench,
+coverage, mutants, crossings, grid and levels. It is SIGNOFF OPEN only on
+its goals: the throughput and latency targets are missed. The project's own measurements
 meet the clock targets (93.1 ps of skew across the levels at SS, 87.7 ps at
 FF) and flat timing in func mode. Every miss is listed in `signoff/pending`.
 
@@ -42,18 +42,18 @@ sign-off summaries in `runs/signoff/` (by level and commit).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 1.0 GHz at SS | lane setup +4.1 ps, hold +8.3 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps (f6c6087, and the same at 5ca75c3); top func setup +10.0 ps at SS, hold +2.4 ps at FF, shift setup -2.49 ns (reset pins) | `signoff run` of the partitions (the run records *Fourth routing pass* and *Seventh routing pass*) and of the top at 5633d21 (the run record *Eighth routing pass*) |
-| Flat timing across the levels | setup and hold met in both modes | func SS setup +2.6 ps, hold +23.0 ps; func FF setup +173.5 ps, hold +2.4 ps; shift hold +25.3 ps (SS), +6.3 ps (FF); shift setup -2.52 ns (reset pins) | `make flat-timing` on the top's run of 5633d21 |
+| Clock | 1.0 GHz at SS | lane setup +4.1 ps, hold +8.3 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps (f6c6087, and the same at 5ca75c3); lane and `sca_stats` the same at 699b228; top func setup +10.0 ps at SS, hold +2.4 ps at FF, shift setup +670.8 ps at SS, hold +2.4 ps at FF | `signoff run` of the partitions (the run records *Fourth routing pass*, *Seventh routing pass* and *Reset pins in scan shift*) and of the top at 8cdbc1c (the run record *Reset pins in scan shift*) |
+| Flat timing across the levels | setup and hold met in both modes | func SS setup +2.6 ps, hold +23.0 ps; func FF setup +173.5 ps, hold +2.4 ps; shift setup +850.4 ps (SS), +924.5 ps (FF), hold +25.3 ps (SS), +6.3 ps (FF) | `make flat-timing` at 8cdbc1c on the top's layout of 5633d21 (rebuilt byte for byte) |
 | Cells | 40,000 lane, 42,000 `sca_stats`, 24,000 top (planned) | lane 23,698 and `sca_stats` 41,051 at synthesis, 26,761 and 45,268 after routing (f6c6087, 5ca75c3); top 25,989 at synthesis and 35,858 after routing (5633d21) | sign-off runs of those commits |
 | SLVT share | at most 35% of cells | lane 28.9%, `sca_stats` 23.0% of routed cells (f6c6087, 5ca75c3); top 21.5% of 35,858 (5633d21); 26.1% of the whole chip with four lanes | `make cell-report` on those databases |
 | Partition utilization | 48% at start | lane 60.6%, `sca_stats` 58.6% of the free core after routing | `make cell-report` on the databases of f6c6087 |
 | Outline | twice as wide as tall | 373.68 x 186.84 um | placement, the run record *Placement* |
 | Throughput | at most 400 cycles per CTU | 525 | bench `+test=workload`, the run record *Lane throughput* |
 | Latency | at most 340 cycles | 310 workload, 363 worst (`collide`) | bench, all runs |
-| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 266.3 ps, skew 72.6 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` on the top's run of 5633d21 |
-| Clock insertion and skew across levels | 595 ps, 100 ps | top flops 421.5 to 512.2 ps (90.6 ps of skew), lane flops 432.8 to 514.7 ps, `sca_stats` 431.2 to 483.6 ps: 93.1 ps of skew across the levels at SS, 87.7 ps at FF (103.4 ps at SS on 04e8d9c) | `make clock-tree` on the top's run of 5633d21 |
-| Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86% (worst rail); top 1.99% VDD (13.9 mV at a tree macro), 1.91% VSS (`u_lane3`) | `signoff run` of the partitions at f6c6087 and of the top at 5633d21 |
-| Scan shift, every chain | pattern out equals pattern in | pass on the routed lane (4,123 flops) and `sca_stats` (6,307) at f6c6087; the whole chip with those partitions: all seven chains pass (2,005 s) | `scripts/scan_shift.py --stage final` (`--with-partitions` at the top) on the databases of f6c6087 and 5633d21 |
+| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 266.3 ps, skew 72.6 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` on the top's run of 5633d21, and the same at 8cdbc1c |
+| Clock insertion and skew across levels | 595 ps, 100 ps | top flops 421.5 to 512.2 ps (90.6 ps of skew), lane flops 432.8 to 514.7 ps, `sca_stats` 431.2 to 483.6 ps: 93.1 ps of skew across the levels at SS, 87.7 ps at FF (103.4 ps at SS on 04e8d9c) | `make clock-tree` on the top's run of 5633d21, and the same at 8cdbc1c |
+| Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86% (worst rail); top 1.99% VDD (13.9 mV at a tree macro), 1.91% VSS (`u_lane3`) | `signoff run` of the partitions at f6c6087 and of the top at 5633d21 and 8cdbc1c |
+| Scan shift, every chain | pattern out equals pattern in | pass on the routed lane (4,123 flops) and `sca_stats` (6,307) at f6c6087; the whole chip with those partitions: all seven chains pass with the reset pins held at 1 (1,510 s) | `scripts/scan_shift.py --stage final` (`--with-partitions` at the top) on the databases of f6c6087 and, at 8cdbc1c, of 5633d21 |
 | Four-state reset | no control output unknown | pass, power-up and each reset alone | `make four-state` on the RTL of f6c6087 |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 and 19 (5633d21), `sca_stats` 28 and 18 (f6c6087, 5ca75c3), lane 27 and 18 (f6c6087) and 28 and 18 (5ca75c3) | mutants check of each level's sign-off run |
 | Coverage, lines and branches | 90% each at every level | lane 100% and 100%, `sca_stats` 100% and 100%, top 100% and 99.8% | `make coverage` (CI) |
@@ -115,10 +115,11 @@ views, the scan shift simulation through every chain of the routed
 partitions and of the whole chip, the four-state reset check, flat timing,
 the clock report across the levels and the cell report. At the top:
 func setup and hold at every corner, slew, clock slew, routing, lvs, drc,
-static drop and port register skew; flat timing in func mode; clock
-insertion and skew across the levels.
+static drop and port register skew, and shift mode with the reset pins
+held released; flat timing in both modes; clock insertion and skew across
+the levels.
 
-Open, each listed in `signoff/pending`, from the top's run of 5633d21 on
-the partitions of f6c6087: throughput and latency, and the reset pins'
-bound (impossible in shift mode under the locked limits, in sign-off and in
-flat timing).
+Open, each listed in `signoff/pending`, from the top's run of 8cdbc1c:
+throughput (525 cycles per CTU against 400) and latency (363 cycles against
+340), which need a change of the lane's issue stage (the run record *Lane
+throughput*).
