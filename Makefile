@@ -57,11 +57,13 @@ signoff-inhassoro_sca: build/inhassoro_sca/final.gds
 	signoff run signoff/inhassoro_sca.toml -j $(JOBS) --record
 
 # Both revisions from the sources to sign-off, with the project's own checks
-# The ECO revision's levels are built on the base's routed databases.
-ECO_PARTITIONS ?=
-ECO_TOP ?=
+# The ECO revision's levels are built on the base's routed databases. Steps
+# that do not need each other run side by side (scripts/signoff_all.mk);
+# ECO_PARTITIONS= ECO_TOP= runs the base revision alone.
+ECO_PARTITIONS ?= sca_hash_lane_eco sca_stats_eco
+ECO_TOP ?= inhassoro_sca_eco
 signoff:
-	JOBS=$(JOBS) ECO_PARTITIONS="$(ECO_PARTITIONS)" ECO_TOP="$(ECO_TOP)" bash scripts/signoff_all.sh
+	ECO_PARTITIONS="$(ECO_PARTITIONS)" ECO_TOP="$(ECO_TOP)" bash scripts/signoff_all.sh
 
 include flow/flow.mk
 include flow/eco_flow.mk

@@ -1,8 +1,10 @@
 # Functional ECOs on the routed partitions
 
-# Each target LEVEL_ecoN is built in build/LEVEL_ecoN from the routed base in
-# build/LEVEL and the patched sources that eco/eco.mk writes to build/ecoN/src.
-ECO_TARGETS := sca_stats_eco2
+# The ECO revision carries both ECOs. Each partition that an ECO changes is
+# built as LEVEL_eco in build/LEVEL_eco, from the routed base in build/LEVEL
+# and the ECO revision's sources that eco/eco.mk writes to build/eco/src
+# (ECO 2's patches, then ECO 1's). ECO 1 changes the lane, ECO 2 sca_stats.
+ECO_TARGETS := sca_hash_lane_eco sca_stats_eco
 ECO_THREADS := 4
 ECO_OPENROAD = openroad -no_init -threads $(ECO_THREADS) -exit
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile PROJECT_DIR=$(PROJECT_DIR) \

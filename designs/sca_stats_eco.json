@@ -1,9 +1,9 @@
 {
   "top": "sca_stats",
   "files": [
-    "build/eco2/src/rtl/sca_stats*.sv",
-    "build/eco2/src/rtl/sca_sp_64x28.sv",
-    "build/eco2/src/rtl/sca_clock_gate.sv"
+    "build/eco/src/rtl/sca_stats*.sv",
+    "build/eco/src/rtl/sca_sp_64x28.sv",
+    "build/eco/src/rtl/sca_clock_gate.sv"
   ],
   "inc": [],
   "clocks": [
@@ -21,19 +21,19 @@
   "bench": {
     "top": "sca_tb",
     "files": [
-      "build/eco2/src/rtl/inhassoro_sca.sv",
-      "build/eco2/src/rtl/sca_top_*.sv",
-      "build/eco2/src/rtl/sca_hash_lane.sv",
-      "build/eco2/src/rtl/sca_lane_*.sv",
-      "build/eco2/src/rtl/sca_rf_64x64.sv",
-      "build/eco2/src/rtl/sca_sync.sv",
-      "build/eco2/src/rtl/sca_reset_sync.sv",
-      "build/eco2/src/tb/*.sv"
+      "build/eco/src/rtl/inhassoro_sca.sv",
+      "build/eco/src/rtl/sca_top_*.sv",
+      "build/eco/src/rtl/sca_hash_lane.sv",
+      "build/eco/src/rtl/sca_lane_*.sv",
+      "build/eco/src/rtl/sca_rf_64x64.sv",
+      "build/eco/src/rtl/sca_sync.sv",
+      "build/eco/src/rtl/sca_reset_sync.sv",
+      "build/eco/src/tb/*.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases",
-      "build/eco2/src/tests/cases"
+      "build/eco/src/tests/cases"
     ],
     "instance": "dut.u_stats",
     "seconds": 40,
@@ -49,11 +49,11 @@
       "+test=core_reset",
       "+test=enc_reset",
       "+test=skid_reset",
-      "+test=edge_rule +seed=5 +pix_gap=40 +dec_stall=30 +cases=build/eco2/src/tests/cases"
+      "+test=edge_rule +seed=5 +pix_gap=40 +dec_stall=30 +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco2/src/model/sca_model.py",
+  "model": "build/eco/src/model/sca_model.py",
   "macros": [
     "fakeram7_64x28"
   ],

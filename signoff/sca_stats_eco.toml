@@ -1,11 +1,11 @@
 include = "signoff/sca_stats.limits.toml"
-design = "designs/sca_stats_eco2.json"
+design = "designs/sca_stats_eco.json"
 
 # The ECO netlist is proved against the synthesized patched RTL
 [files]
-synth = "build/sca_stats_eco2/1_synth.v"
-odb = "build/sca_stats_eco2/final.odb"
-gds = "build/sca_stats_eco2/final.gds"
+synth = "build/sca_stats_eco/1_synth.v"
+odb = "build/sca_stats_eco/final.odb"
+gds = "build/sca_stats_eco/final.gds"
 
 [[mode]]
 name = "func"
