@@ -79,3 +79,73 @@ signoff-$(1): $(BUILD_DIR)/$(1)/final.gds
 	signoff run signoff/$(1).toml -j $(JOBS) --record
 endef
 $(foreach target,$(ECO_TARGETS),$(eval $(call eco_rules,$(target),$(word 1,$(subst _eco, ,$(target))),eco$(word 2,$(subst _eco, ,$(target))))))
+
+# ECO revision views of the changed partitions, one corner a session
+# They read the extraction that the ECO stage wrote after its route.
+ECO_VIEW_DIR := $(BUILD_DIR)/views_eco
+ECO_VIEW_LEVELS := $(foreach target,$(ECO_TARGETS),$(word 1,$(subst _eco, ,$(target))))
+define eco_view_rules
+$(ECO_VIEW_DIR)/$(1)_$(2).lib: $(BUILD_DIR)/$(1)_eco/final.odb $(FLOW_DIR)/scripts/views.tcl $(call sdc_inputs,$(1))
+	@mkdir -p $(ECO_VIEW_DIR)
+	cd $(PROJECT_DIR) && LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(BUILD_DIR)/$(1)_eco \
+	  VIEW_DIR=$(ECO_VIEW_DIR) VIEW_CORNER=$(2) VIEW_SPEF=$(BUILD_DIR)/$(1)_eco/14_eco.spef \
+	  $(ECO_OPENROAD) $(FLOW_DIR)/scripts/views.tcl > $(BUILD_DIR)/$(1)_eco/logs/views_$(2).log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/$(1)_eco/logs/views_$(2).log; exit 1)
+	@grep -E "^views:" $(BUILD_DIR)/$(1)_eco/logs/views_$(2).log
+$(ECO_VIEW_DIR)/$(1)_clock_$(2).txt: $(ECO_VIEW_DIR)/$(1)_$(2).lib
+endef
+$(foreach p,$(ECO_VIEW_LEVELS),$(eval $(ECO_VIEW_DIR)/$(p).lef: $(ECO_VIEW_DIR)/$(p)_ss.lib))
+$(foreach p,$(ECO_VIEW_LEVELS),$(foreach c,ss ff tt,$(eval $(call eco_view_rules,$(p),$(c)))))
+
+.PHONY: views-eco
+views-eco: $(foreach p,$(ECO_VIEW_LEVELS),$(foreach c,ss ff tt,$(ECO_VIEW_DIR)/$(p)_$(c).lib))
+
+# ECO revision of the top
+# Neither ECO changes the top's RTL, and the ECO stages keep the partitions'
+# pins and outlines, so the ECO top is the base top's routed database,
+# streamed with the ECO partitions' GDS and timed with their views. The top
+# is synthesized again from the ECO revision's sources, and the rule stops
+# when that netlist or a partition's abstract differs from the base's: the
+# top would then need an ECO stage of its own.
+ECO_TOP_BUILD := $(BUILD_DIR)/inhassoro_sca_eco
+
+$(ECO_TOP_BUILD)/1_synth.v: $(BUILD_DIR)/eco/source.done $(BUILD_DIR)/inhassoro_sca/1_synth.v
+	rm -rf $(ECO_TOP_BUILD)/orfs
+	@mkdir -p $(ECO_TOP_BUILD)
+	/usr/bin/time -f "synth inhassoro_sca_eco: %e s" $(ECO_ORFS) DESIGN_CONFIG=$(FLOW_DIR)/config/inhassoro_sca.mk \
+	  WORK_HOME=$(ECO_TOP_BUILD)/orfs RTL_FILES="$(sort $(wildcard $(BUILD_DIR)/eco/src/rtl/*.sv))" \
+	  $(ECO_TOP_BUILD)/orfs/results/asap7/inhassoro_sca/base/1_2_yosys.v \
+	  > $(ECO_TOP_BUILD)/synth.log 2>&1 || (tail -20 $(ECO_TOP_BUILD)/synth.log; exit 1)
+	@if ! cmp $(ECO_TOP_BUILD)/orfs/results/asap7/inhassoro_sca/base/1_2_yosys.v $(BUILD_DIR)/inhassoro_sca/1_synth.v; then \
+	  echo "inhassoro_sca_eco: the ECO revision's top netlist differs from the base's"; exit 1; fi
+	cp $(ECO_TOP_BUILD)/orfs/results/asap7/inhassoro_sca/base/1_2_yosys.v $@
+	@echo "inhassoro_sca_eco: top netlist equal to the base's"
+
+$(ECO_TOP_BUILD)/final.odb: $(ECO_TOP_BUILD)/1_synth.v $(BUILD_DIR)/inhassoro_sca/final.odb \
+  $(foreach p,$(ECO_VIEW_LEVELS),$(ECO_VIEW_DIR)/$(p).lef $(BUILD_DIR)/views/$(p).lef)
+	@for p in $(ECO_VIEW_LEVELS); do \
+	  if ! cmp $(ECO_VIEW_DIR)/$$p.lef $(BUILD_DIR)/views/$$p.lef; then \
+	    echo "inhassoro_sca_eco: the abstract of $$p differs from the base's"; exit 1; fi; \
+	  echo "inhassoro_sca_eco: abstract of $$p equal to the base's"; \
+	done
+	@mkdir -p $(ECO_TOP_BUILD)/logs
+	cp $(BUILD_DIR)/inhassoro_sca/final.def $(BUILD_DIR)/inhassoro_sca/final.v $(BUILD_DIR)/inhassoro_sca/scan_chains.txt $(ECO_TOP_BUILD)/
+	cp $(BUILD_DIR)/inhassoro_sca/final.odb $@
+
+# Stream with the ECO partitions' GDS
+ECO_TOP_GDS := $(foreach p,$(PARTITIONS),$(if $(filter $(p),$(ECO_VIEW_LEVELS)),$(BUILD_DIR)/$(p)_eco/final.gds,$(BUILD_DIR)/$(p)/final.gds))
+$(ECO_TOP_BUILD)/final.gds: $(ECO_TOP_BUILD)/final.odb $(FLOW_DIR)/scripts/stream.sh $(ECO_TOP_GDS)
+	STREAM_GDS="$(ECO_TOP_GDS)" $(FLOW_DIR)/scripts/stream.sh inhassoro_sca $(ECO_TOP_BUILD) $(STREAM_LEFS_inhassoro_sca) \
+	  > $(ECO_TOP_BUILD)/logs/16_stream.log 2>&1 || (tail -20 $(ECO_TOP_BUILD)/logs/16_stream.log; exit 1)
+	@grep -E "ERROR|stream: wrote" $(ECO_TOP_BUILD)/logs/16_stream.log
+
+.PHONY: gds-inhassoro_sca_eco scan-shift-inhassoro_sca_eco signoff-inhassoro_sca_eco
+gds-inhassoro_sca_eco: $(ECO_TOP_BUILD)/final.gds views-eco
+
+scan-shift-inhassoro_sca_eco: $(ECO_TOP_BUILD)/final.odb
+	mkdir -p $(ECO_TOP_BUILD)/shift
+	ln -sfn $(ECO_TOP_BUILD) $(ECO_TOP_BUILD)/shift/inhassoro_sca
+	BUILD_DIR=$(ECO_TOP_BUILD)/shift $(PYTHON) scripts/scan_shift.py --level inhassoro_sca --stage final --jobs 1
+
+signoff-inhassoro_sca_eco: gds-inhassoro_sca_eco
+	signoff run signoff/inhassoro_sca_eco.toml -j $(JOBS) --record

@@ -19,17 +19,19 @@ upper_name = $(if $(filter ss,$(1)),SS,$(if $(filter ff,$(1)),FF,TT))
 $(foreach level,$(LEVELS),$(eval HANDOFF_SOURCE_$(level) ?= $(BUILD_DIR)/$(call handoff_name,$(level))))
 $(foreach level,$(LEVELS),$(eval HANDOFF_SIGNOFF_$(level) ?= $(abspath $(SIGNOFF_DIR))/$(call handoff_name,$(level))))
 $(foreach level,$(LEVELS),$(eval HANDOFF_CONFIG_$(level) ?= $(PROJECT_DIR)/signoff/$(call handoff_name,$(level)).toml))
+# A partition's views read the flow's extraction: the route's in the base,
+# the ECO stage's in an ECO revision
+$(foreach p,$(PARTITIONS),$(eval HANDOFF_VIEW_SPEF_$(p) ?= $(HANDOFF_SOURCE_$(p))/$(if $(filter base,$(HANDOFF_REVISION)),14_route.spef,14_eco.spef)))
 
 # The sign-off run's extraction of one corner, as flat timing reads it
 handoff_spef = $(HANDOFF_SIGNOFF_$(1))/parasitics/$(call upper_corner,$(2)).spef
 
 # Inputs that each level needs
-# Partition views are written from the flow's own extraction, like make views.
 define handoff_inputs
 HANDOFF_INPUTS_$(1) := $(HANDOFF_SOURCE_$(1))/final.odb $(HANDOFF_SOURCE_$(1))/final.gds \
   $(foreach c,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(c))) \
   $(HANDOFF_SIGNOFF_$(1))/power/instances.tsv $(HANDOFF_CONFIG_$(1)) \
-  $(if $(filter $(1),$(PARTITIONS)),$(HANDOFF_SOURCE_$(1))/14_route.spef)
+  $(if $(filter $(1),$(PARTITIONS)),$(HANDOFF_VIEW_SPEF_$(1)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_inputs,$(level))))
 
@@ -119,7 +121,7 @@ endef
 define handoff_partition_rules
 $(foreach c,$(HANDOFF_CORNERS),
 $(HANDOFF_DIR)/$(1)/$(1)_$(c).lib: $(HANDOFF_WORK)/$(1).inputs $(FLOW_DIR)/scripts/views.tcl $(call sdc_inputs,$(1))
-	$(call handoff_session,$(1),view_$(c),$(FLOW_DIR)/scripts/views.tcl,VIEW_DIR=$(HANDOFF_DIR)/$(1) VIEW_CORNER=$(c))
+	$(call handoff_session,$(1),view_$(c),$(FLOW_DIR)/scripts/views.tcl,VIEW_DIR=$(HANDOFF_DIR)/$(1) VIEW_CORNER=$(c) VIEW_SPEF=$(HANDOFF_VIEW_SPEF_$(1)))
 	@grep -E "^views:" $(HANDOFF_WORK)/logs/$(1)_view_$(c).log
 
 $(HANDOFF_WORK)/views/$(1)_$(c).lib: $(HANDOFF_DIR)/$(1)/$(1)_$(c).lib

@@ -1,6 +1,10 @@
 # Flat timing, clock tree, threshold mix and utilization
 
-MEASURE_DIR ?= $(BUILD_DIR)/measure
+# MEASURE_REVISION=eco reads the ECO revision's levels (LEVEL_eco) in place
+# of the base's, and writes to build/measure_eco.
+MEASURE_REVISION ?= base
+measure_name = $(if $(filter base,$(MEASURE_REVISION)),$(1),$(1)_$(MEASURE_REVISION))
+MEASURE_DIR ?= $(BUILD_DIR)/$(if $(filter base,$(MEASURE_REVISION)),measure,measure_$(MEASURE_REVISION))
 SIGNOFF_DIR ?= build/signoff
 FLAT_TOP ?= inhassoro_sca
 FLAT_MAX_UNANNOTATED ?= 10
@@ -11,10 +15,10 @@ MEASURE_FAIL_ON_MISS ?= 0
 # The file names of the extraction corners follow the sign-off run.
 SPEF_CORNER_SS ?= SS
 SPEF_CORNER_FF ?= FF
-$(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(SIGNOFF_DIR)/$(level)/layout/final.v))
-$(foreach level,$(LEVELS),$(eval SPEF_SS_$(level) ?= $(SIGNOFF_DIR)/$(level)/parasitics/$(SPEF_CORNER_SS).spef))
-$(foreach level,$(LEVELS),$(eval SPEF_FF_$(level) ?= $(SIGNOFF_DIR)/$(level)/parasitics/$(SPEF_CORNER_FF).spef))
-$(foreach level,$(LEVELS),$(eval CELL_ODB_$(level) ?= $(BUILD_DIR)/$(level)/final.odb))
+$(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(SIGNOFF_DIR)/$(call measure_name,$(level))/layout/final.v))
+$(foreach level,$(LEVELS),$(eval SPEF_SS_$(level) ?= $(SIGNOFF_DIR)/$(call measure_name,$(level))/parasitics/$(SPEF_CORNER_SS).spef))
+$(foreach level,$(LEVELS),$(eval SPEF_FF_$(level) ?= $(SIGNOFF_DIR)/$(call measure_name,$(level))/parasitics/$(SPEF_CORNER_FF).spef))
+$(foreach level,$(LEVELS),$(eval CELL_ODB_$(level) ?= $(BUILD_DIR)/$(call measure_name,$(level))/final.odb))
 # Build folder of the netlists and databases for the breakdown
 BREAKDOWN_BUILD ?= $(BUILD_DIR)
 

@@ -32,7 +32,8 @@ def library_files():
     for vt in ("LVT", "RVT", "SLVT"):
         for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
             files += sorted(platform.glob(f"asap7sc7p5t_{group}_{vt}_TT_nldm_*.lib*"))
-    files += sorted(platform.glob("fakeram7_64x28.lib"))
+    # The memories of both partitions, so that their pins have directions
+    files += sorted(platform.glob("fakeram7_64x28.lib")) + sorted(platform.glob("fakeregfile_64x64.lib"))
     return files
 
 

@@ -15,7 +15,12 @@ set ::sca_scan_free 1
 set ::clock_tree_built 1
 read_sdc $project/constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/14_route.spef
+# An ECO revision's partition names its own extraction
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_spef $build/14_route.spef
+}
 
 # Write the mean insertion of the flops, for the top's tree
 source [file join [file dirname [info script]] clock_report.tcl]
