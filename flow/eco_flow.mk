@@ -106,7 +106,8 @@ views-eco: $(foreach p,$(ECO_VIEW_LEVELS),$(foreach c,ss ff tt,$(ECO_VIEW_DIR)/$
 # streamed with the ECO partitions' GDS and timed with their views. The top
 # is synthesized again from the ECO revision's sources, and the rule stops
 # when that netlist or a partition's abstract differs from the base's: the
-# top would then need an ECO stage of its own.
+# top would then need an ECO stage of its own. The netlists are compared
+# without their source attributes, which name the sources' folder.
 ECO_TOP_BUILD := $(BUILD_DIR)/inhassoro_sca_eco
 
 $(ECO_TOP_BUILD)/1_synth.v: $(BUILD_DIR)/eco/source.done $(BUILD_DIR)/inhassoro_sca/1_synth.v
@@ -116,7 +117,8 @@ $(ECO_TOP_BUILD)/1_synth.v: $(BUILD_DIR)/eco/source.done $(BUILD_DIR)/inhassoro_
 	  WORK_HOME=$(ECO_TOP_BUILD)/orfs RTL_FILES="$(sort $(wildcard $(BUILD_DIR)/eco/src/rtl/*.sv))" \
 	  $(ECO_TOP_BUILD)/orfs/results/asap7/inhassoro_sca/base/1_2_yosys.v \
 	  > $(ECO_TOP_BUILD)/synth.log 2>&1 || (tail -20 $(ECO_TOP_BUILD)/synth.log; exit 1)
-	@if ! cmp $(ECO_TOP_BUILD)/orfs/results/asap7/inhassoro_sca/base/1_2_yosys.v $(BUILD_DIR)/inhassoro_sca/1_synth.v; then \
+	@if ! cmp <(sed -E 's/\(\* src = "[^"]*" \*\)//' $(ECO_TOP_BUILD)/orfs/results/asap7/inhassoro_sca/base/1_2_yosys.v) \
+	  <(sed -E 's/\(\* src = "[^"]*" \*\)//' $(BUILD_DIR)/inhassoro_sca/1_synth.v); then \
 	  echo "inhassoro_sca_eco: the ECO revision's top netlist differs from the base's"; exit 1; fi
 	cp $(ECO_TOP_BUILD)/orfs/results/asap7/inhassoro_sca/base/1_2_yosys.v $@
 	@echo "inhassoro_sca_eco: top netlist equal to the base's"
