@@ -18,6 +18,10 @@ MASK = (1 << WIDTH) - 1
 # matched by its signature: such nets (wide compares, counters at a value)
 # agree by chance too easily. Their cells are copied instead.
 RARE = WIDTH // 64
+# Half the patterns are uniform, the rest weighted by bus in segments
+UNIFORM = WIDTH // 2
+SEGMENT = 64
+DENSITIES = ("uniform", "uniform", "sparse", "dense")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 SCAN_PORTS = {"scan_in", "scan_out"}
 
@@ -118,6 +122,7 @@ class Netlist:
         for name, cell in self.cells.items():
             self.by_key[register_key(name)] = name
         self.values = {}
+        self.densities = {}
 
     def port_bit(self, name, index):
         return name if len(self.ports[name]["bits"]) == 1 else f"{name}[{index}]"
@@ -126,7 +131,26 @@ class Netlist:
         return self.cells[name]["type"] in self.functions
 
     def leaf(self, key):
-        return random.Random(key).getrandbits(WIDTH)
+        # Uniform patterns first, then segments in which each bus is mostly 0 or mostly 1
+        # A changed compare of two buses (a masked equality, say) differs from
+        # the old one only where the buses nearly agree, which uniform patterns
+        # almost never give. Every bit of one bus shares its density in a
+        # segment, so that words of the same bus often meet.
+        generator = random.Random(key)
+        value = generator.getrandbits(UNIFORM)
+        bus = re.sub(r"\[\d+\]", "", key)
+        if bus not in self.densities:
+            self.densities[bus] = [random.Random(f"{bus}:{segment}").choice(DENSITIES)
+                                   for segment in range((WIDTH - UNIFORM) // SEGMENT)]
+        for segment, density in enumerate(self.densities[bus]):
+            word = generator.getrandbits(SEGMENT)
+            for _ in range(4):
+                if density == "sparse":
+                    word &= generator.getrandbits(SEGMENT)
+                elif density == "dense":
+                    word |= generator.getrandbits(SEGMENT)
+            value |= word << (UNIFORM + segment * SEGMENT)
+        return value
 
     def value(self, bit):
         # Signature of a net over the random patterns, evaluated without recursion
