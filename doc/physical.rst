@@ -1050,23 +1050,48 @@ timing (``14_eco.spef``).
 Functional ECO
 ~~~~~~~~~~~~~~
 
-An ECO revision of a partition is built on the partition's routed database,
-so that its outline, pins, macros, grid, clock tree and unchanged cells stay
-where the base put them. You build ECO 2 with ``make gds-sca_stats_eco2``
-after ``make gds-sca_stats``. The stage synthesizes the patched copy of the
-RTL that ``make eco2-source`` writes, with the partition's own synthesis
-settings, and ``flow/scripts/eco_diff.py`` compares that netlist with the
-base's ``final.v``. Both are flattened in Yosys, and every net of both is
-simulated over 4,096 random patterns in which each register output, port
-and macro output takes the same random value in both netlists. A register
-or macro input whose value differs is a changed sink, and a register that
-exists in one netlist only is added or dropped. Each changed sink gets its
-new fan-in cone, copied from the patched netlist until the copy reaches a
-net of the base with the same value, or with the complement, which costs
-one inverter. A net that is 1 or 0 on fewer than 1 in 64 patterns is never
-matched, because such nets agree by chance. The patterns only choose the
-patch, and the sign-off equiv check proves the result against the patched
-netlist.
+The ECO revision carries both ECOs. Each partition that an ECO changes is
+built as ``LEVEL_eco`` on the partition's routed database, so that its
+outline, pins, macros, grid, clock tree and unchanged cells stay where the
+base put them. You build them with ``make gds-sca_hash_lane_eco`` (ECO 1)
+and ``make gds-sca_stats_eco`` (ECO 2) after the base's ``make
+gds-LEVEL``. Each stage synthesizes the ECO revision's sources, which
+``make eco-source`` writes to ``build/eco/src`` (ECO 2's patches, then ECO
+1's), with the partition's own synthesis settings, and
+``flow/scripts/eco_diff.py`` compares that netlist with the base's
+``final.v``. Both are flattened in Yosys, and every net of both is
+simulated over 4,096 patterns in which each register output, port and macro
+output takes the same value in both netlists. Half of the patterns are
+uniform. In the other half, every bit of one bus is mostly 0 or mostly 1
+within a segment of 64 patterns, because a changed compare of two buses
+(ECO 1's masked color compare) differs from the old one only where the buses
+nearly agree. With uniform patterns alone, ECO 1's first patch found 24 of
+its 110 changed sinks, and equiv failed on 105 registers.
+
+Copying whole cones suits a change of logic, not a change of the data that
+many cones read. ECO 1 masks two bits of each color component ahead of every
+compare, so its 110 changed sinks (the merge decisions and the key words)
+gave a patch of 523 copied cells and 207 inverters, whose incremental global
+route did not finish in 30 minutes inside the lane's outline. An ECO folder
+can therefore hold ``rectify.txt``, which names register outputs that a new
+register masks (``LEVEL REGISTER MASK_REGISTER``). ``eco_diff.py`` puts an
+OR2 on each listed flop's QN with the mask register's Q, moves every
+functional load to it, keeps the loads that reach only scan inputs on the
+flop, so that the chain shifts unmasked, and then compares the sinks. For
+ECO 1 the 24 masked bits (``eco/eco1/rectify.txt``) leave no changed sink,
+and the patch is the 24 OR2 cells, one inverter, the two tolerance flops and
+the 12 cells of their enables. A wrong rule leaves changed sinks, whose
+cones are then copied as before (masking bit 2 in place of bit 1 left 81),
+and equiv proves the result either way.
+
+A register or macro input whose value differs is a changed sink, and a
+register that exists in one netlist only is added or dropped. Each changed
+sink gets its new fan-in cone, copied from the patched netlist until the
+copy reaches a net of the base with the same value, or with the complement,
+which costs one inverter. A net that is 1 or 0 on fewer than 1 in 64
+patterns is never matched, because such nets agree by chance. The patterns
+only choose the patch, and the sign-off equiv check proves the result
+against the patched netlist.
 
 ``flow/scripts/eco_functional.tcl`` then edits the base's ``14_eco.odb``. The
 new registers become scan flops, the changed sinks move to their new cones,
@@ -1087,19 +1112,18 @@ nets whose pins it has seen move, and ``repair_timing`` runs with
 ``-skip_buffer_removal``, since a merge of two routed nets stops it with
 GRT-0703. If the detailed route stops with DRT-1231, the stage takes the
 named pins from the router's log, frees their nets and routes again, at most
-three times. Fill and the GDS
-come from the partition's own ``finish.tcl`` and ``stream.sh``. With
-``ECO_PLACED_ONLY=1`` the stage saves ``14_eco_placed.odb`` before routing,
-which is enough for the equivalence and scan shift trials.
+three times. Fill and the GDS come from the partition's own ``finish.tcl``
+and ``stream.sh``. With ``ECO_PLACED_ONLY=1`` the stage saves
+``14_eco_placed.odb`` before routing.
 
-The first patch of ECO 2 is far larger than the specification's estimate of
-about 100 gates and four flops: it adds 34 flops and drops 4, and it copies
-4,142 cells (441 of them inverters), because synthesis rebuilt most of the
-edge units' compare logic and only part of it matches the base. Its new
-sharp paths missed setup by up to 467.5 ps on the placement estimate, and
-after the setup repair they meet it with 25 ps to spare on that estimate.
-The detailed route has not yet finished, so ECO 2 has no GDS (see the run
-record *ECO 2 on the statistics partition* in ``runs/``).
+The ECO top needs no stage of its own. Neither ECO changes the top's RTL,
+and the ECO stages keep the partitions' pins, so ``make
+gds-inhassoro_sca_eco`` synthesizes the top from the ECO revision's sources,
+stops unless that netlist equals the base's (source attributes aside) and
+the ECO partitions' abstracts equal the base's, and then streams the base
+top's routed database with the ECO partitions' GDS. ``make views-eco``
+writes the ECO partitions' timing views from the ECO stage's extraction, one
+corner a session, and the ECO top's sign-off times the top with them.
 
 Results
 ~~~~~~~

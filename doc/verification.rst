@@ -1015,9 +1015,12 @@ This section applies to the ECO revision only. Its RTL, model, bench and case
 changes are the patches in ``eco/eco2/``. ``make eco2-source`` copies
 ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` into ``build/eco2/src/``
 and applies the patches there, and ``make eco2-check-cases`` checks the
-copy's cases against the copy's model. The design descriptions
-``designs/sca_stats_eco2.json`` and ``designs/inhassoro_sca_eco2.json`` name
-the copy and hold the ten runs above and two runs of the ``edge_rule`` case.
+copy's cases against the copy's model. The ECO 2 runs below were made on
+that copy with design descriptions that named it. The ECO revision's
+``sca_stats`` is now built and signed off from the copy with both ECOs
+(section "Dither tolerance"), whose ``sca_stats`` RTL is the same, and
+``designs/sca_stats_eco.json`` holds the eleven base runs and one run of the
+``edge_rule`` case.
 The patched bench takes ``+cases=DIR`` (default ``tests/cases``), so the new
 runs read their case from the copy. The ten base runs read ``tests/cases``
 and leave ``EDGE_RULE`` at its reset value, which must give the base
@@ -1131,9 +1134,10 @@ of ``eco/eco2/`` and then those of ``eco/eco1/``. ``make eco1-check-cases``
 checks that copy's cases against its model, and ``make eco2-source`` still
 builds ECO 2 alone for its own physical stage. ECO 1 changes no bench file.
 The design descriptions ``designs/sca_hash_lane_eco.json`` and
-``designs/inhassoro_sca_eco.json`` name the combined copy. They are kept apart
-from the ECO 2 descriptions so that ECO 2 can be signed off while ECO 1 waits
-for approval.
+``designs/inhassoro_sca_eco.json`` name the combined copy, as does
+``designs/sca_stats_eco.json``. ``make eco2-source`` and ``make
+eco2-check-cases`` stay, so that ECO 2's cases are still checked without ECO
+1's patches.
 
 The ``dither`` case sends quadrants built from base colors and the nine
 colors that differ from each in bit 0, 1 or 2 of one component. With the

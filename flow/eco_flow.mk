@@ -6,6 +6,7 @@
 # (ECO 2's patches, then ECO 1's). ECO 1 changes the lane, ECO 2 sca_stats.
 ECO_TARGETS := sca_hash_lane_eco sca_stats_eco
 ECO_THREADS := 4
+ECO_RECTIFY := $(sort $(wildcard $(PROJECT_DIR)/eco/*/rectify.txt))
 ECO_OPENROAD = openroad -no_init -threads $(ECO_THREADS) -exit
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile PROJECT_DIR=$(PROJECT_DIR) \
   NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$(DONT_USE)"
@@ -28,9 +29,11 @@ $(BUILD_DIR)/$(1)/1_synth.v: $(BUILD_DIR)/$(1)/1_synth.sum
 	@grep -E "cells$$$$|Chip area" $(BUILD_DIR)/$(1)/synth_stat.txt | tail -2
 
 # List the cells that the changed registers need on the base netlist
-$(BUILD_DIR)/$(1)/patch.txt: $(BUILD_DIR)/$(1)/1_synth.v $(BUILD_DIR)/$(2)/final.v $(FLOW_DIR)/scripts/eco_diff.py
+# An ECO folder's rectify.txt names register outputs that a new register
+# masks, so that the patch masks them in place of copying whole cones.
+$(BUILD_DIR)/$(1)/patch.txt: $(BUILD_DIR)/$(1)/1_synth.v $(BUILD_DIR)/$(2)/final.v $(FLOW_DIR)/scripts/eco_diff.py $(ECO_RECTIFY)
 	$(PYTHON) $(FLOW_DIR)/scripts/eco_diff.py --top $(2) --prefix $(3) \
-	  --base $(BUILD_DIR)/$(2)/final.v --new $(BUILD_DIR)/$(1)/1_synth.v \
+	  --base $(BUILD_DIR)/$(2)/final.v --new $(BUILD_DIR)/$(1)/1_synth.v $(addprefix --rectify ,$(ECO_RECTIFY)) \
 	  --work $(BUILD_DIR)/$(1)/diff --out $$@ 2>&1 | tee $(BUILD_DIR)/$(1)/eco_diff.log; exit $$$${PIPESTATUS[0]}
 
 # Edit, place and route the patch on the base's routed database

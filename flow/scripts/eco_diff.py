@@ -197,6 +197,74 @@ def is_rare(value):
     return ones < RARE or ones > WIDTH - RARE
 
 
+def read_rectify(paths, top):
+    # Masked register outputs of this level: LEVEL REGISTER MASK_REGISTER
+    rules = []
+    for path in paths:
+        for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) != 3:
+                sys.exit(f"eco_diff: {path}:{number}: expected LEVEL REGISTER MASK_REGISTER")
+            if fields[0] == top:
+                rules.append((fields[1], fields[2]))
+    return rules
+
+
+def scan_only(netlist, bit):
+    # True when every path from the net ends at a scan input, through buffers
+    for cell_name, pin in netlist.loads[bit]:
+        if pin == "SI":
+            continue
+        cell = netlist.cells[cell_name]
+        outputs = [bits[0] for output, bits in cell["connections"].items()
+                   if cell["port_directions"].get(output) == "output"]
+        if not cell["type"].startswith(("BUF", "HB")) or len(outputs) != 1 or not scan_only(netlist, outputs[0]):
+            return False
+    return True
+
+
+def rectify(base, rules, prefix):
+    # Clear each listed register's output while its mask register is set
+    # The register's QN gets an OR with the mask register's Q, and every
+    # functional load moves to the OR; loads that reach only scan inputs keep
+    # the register's own output, so that the chain shifts unmasked. Returns
+    # the patch cells and the moved loads.
+    cells = []
+    sinks = []
+    masks = {}
+    for index, (register, mask) in enumerate(rules):
+        base_name = base.by_key.get(register)
+        if base_name is None or "QN" not in base.cells[base_name]["connections"]:
+            sys.exit(f"eco_diff: {register} is no register with QN in the base")
+        if mask not in masks:
+            inverter = f"{prefix}_mask_{len(masks)}"
+            masks[mask] = (inverter, f"rectify:{mask}")
+            cells.append((inverter, "INVx2_ASAP7_75t_R", {"A": ("mask", mask)}))
+        inverter, mask_bit = masks[mask]
+        output = base.cells[base_name]["connections"]["QN"][0]
+        gate = f"{prefix}_rect_{index}"
+        gate_bit = f"rectify:{gate}"
+        base.cells[gate] = {"type": "OR2x2_ASAP7_75t_R",
+                            "connections": {"A": [output], "B": [mask_bit], "Y": [gate_bit]},
+                            "port_directions": {"A": "input", "B": "input", "Y": "output"}}
+        base.driver[gate_bit] = ("cell", gate, "Y")
+        cells.append((gate, "OR2x2_ASAP7_75t_R", {"A": ("base", base_name, "QN"), "B": ("new", inverter, "Y")}))
+        kept = []
+        for cell_name, pin in base.loads[output]:
+            load = base.cells[cell_name]
+            if pin == "SI" or (load["type"].startswith(("BUF", "HB")) and scan_only(base, load["connections"]["Y"][0])):
+                kept.append((cell_name, pin))
+                continue
+            bits = base.cells[cell_name]["connections"][pin]
+            base.cells[cell_name]["connections"][pin] = [gate_bit if bit == output else bit for bit in bits]
+            base.loads[gate_bit].append((cell_name, pin))
+            sinks.append((cell_name, pin, gate))
+        base.loads[output] = kept + [(gate, "A")]
+    return cells, sinks, masks
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -205,6 +273,8 @@ def main():
     parser.add_argument("--new", required=True, help="netlist of the patched RTL")
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--rectify", action="append", default=[],
+                        help="file of register outputs that a new register masks")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
 
@@ -219,11 +289,25 @@ def main():
     new = Netlist(flatten(args.new, args.top, libraries, work, "new"), functions, "new")
     log(f"base {len(base.cells)} cells, new {len(new.cells)} cells")
 
+    # Mask the listed register outputs of the base, as the patched RTL does
+    rules = read_rectify(args.rectify, args.top)
+    rectified_cells, rectified_sinks, masks = rectify(base, rules, args.prefix)
+    for mask, (inverter, mask_bit) in masks.items():
+        mask_name = new.by_key.get(mask)
+        if mask_name is None or mask in base.by_key:
+            sys.exit(f"eco_diff: mask register {mask} is not a new register")
+        mask_pin = "QN" if "QN" in new.cells[mask_name]["connections"] else "Q"
+        mask_value = new.value(new.cells[mask_name]["connections"][mask_pin][0])
+        base.values[mask_bit] = mask_value if mask_pin == "Q" else ~mask_value & MASK
+    virtual = {name for name, _, _ in rectified_cells}
+    if rules:
+        log(f"{len(rules)} register outputs masked, {len(rectified_sinks)} loads moved to the masks")
+
     # Sign every net of the base
     by_value = defaultdict(list)
     for bit, source in base.driver.items():
         value = base.value(bit)
-        if source[0] == "cell" and not is_rare(value):
+        if source[0] == "cell" and source[1] not in virtual and not is_rare(value):
             by_value[value].append(source)
     log(f"{len(by_value)} distinct base signatures")
 
@@ -343,6 +427,21 @@ def main():
         lines.append(["register", register_names[name], cell["type"], clocks[clock]])
     for name in new_registers:
         lines.append(["pin", register_names[name], "D"] + source_of(new.cells[name]["connections"]["D"][0]))
+    for name, master, pins in rectified_cells:
+        lines.append(["cell", name, master])
+        for pin, source in sorted(pins.items()):
+            if source[0] == "mask":
+                mask_name = new.by_key[source[1]]
+                mask_pin = "QN" if "QN" in new.cells[mask_name]["connections"] else "Q"
+                if mask_pin != "QN":
+                    sys.exit(f"eco_diff: mask register {source[1]} has no QN")
+                lines.append(["pin", name, pin, "new", register_names[mask_name], mask_pin])
+            elif source[0] == "base":
+                lines.append(["pin", name, pin, "base", escaped(source[1]), source[2]])
+            else:
+                lines.append(["pin", name, pin, "new", source[1], source[2]])
+    for cell_name, pin, gate in rectified_sinks:
+        lines.append(["sink", escaped(cell_name), pin, "new", gate, "Y"])
     for sink, bit in changed:
         lines.append(["sink"] + list(sink[1:]) + source_of(bit))
     for name in removed:
