@@ -604,15 +604,55 @@ if {[info exists ::env(ECO_PLACED_ONLY)]} {
   exit
 }
 
-# Route the nets whose pins changed or moved
+# Find the base cells that abut a changed cell
+# The detailed route keeps the wires of the other nets and finds access
+# points only for pins that it must route, so a base pin beside a new cell
+# had none when a later iteration ripped up its net, and the route stopped
+# with DRT-1231 (four such pins in three attempts on sca_stats). The nets of
+# these neighbours are therefore routed again with the changed ones.
 set changed [changed_cells]
+set dbu [[block] getDbUnitsPerMicron]
+set bucket_size [expr {2 * $dbu}]
+set buckets [dict create]
+foreach inst [[block] getInsts] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bucket_size}]} {$x <= [$box xMax] / $bucket_size} {incr x} {
+    dict lappend buckets $x,[expr {[$box yMin] / $bucket_size}] $inst
+  }
+}
+set margin_x [expr {round(0.6 * $dbu)}]
+set margin_y [expr {round(0.3 * $dbu)}]
+set neighbours [dict create]
+dict for {name kind} $changed {
+  set box [[[block] findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $margin_x}]
+  set x1 [expr {[$box xMax] + $margin_x}]
+  set y0 [expr {[$box yMin] - $margin_y}]
+  set y1 [expr {[$box yMax] + $margin_y}]
+  for {set x [expr {$x0 / $bucket_size}]} {$x <= $x1 / $bucket_size} {incr x} {
+    for {set y [expr {$y0 / $bucket_size - 1}]} {$y <= $y1 / $bucket_size} {incr y} {
+      if {![dict exists $buckets $x,$y]} continue
+      foreach other [dict get $buckets $x,$y] {
+        set near [$other getBBox]
+        if {[$near xMax] >= $x0 && [$near xMin] <= $x1 && [$near yMax] >= $y0 && [$near yMin] <= $y1} {
+          dict set neighbours [$other getName] 1
+        }
+      }
+    }
+  }
+}
+puts "eco: [dict size $neighbours] cells within reach of the changed cells"
+
+# Route the nets whose pins changed or moved, and those of the neighbours
 set rerouted 0
 foreach net [[block] getNets] {
   if {[$net isSpecial]} continue
   set redo [expr {![dict exists $base_nets [$net getName]] || [dict get $base_nets [$net getName]] ne [net_pins $net]}]
   if {!$redo} {
     foreach iterm [$net getITerms] {
-      if {[dict exists $changed [[$iterm getInst] getName]]} {
+      set inst_name [[$iterm getInst] getName]
+      if {[dict exists $changed $inst_name]
+          || ([dict exists $neighbours $inst_name] && [$net getSigType] ne "CLOCK")} {
         set redo 1
         break
       }
