@@ -1112,8 +1112,20 @@ nets whose pins it has seen move, and ``repair_timing`` runs with
 ``-skip_buffer_removal``, since a merge of two routed nets stops it with
 GRT-0703. If the detailed route stops with DRT-1231, the stage takes the
 named pins from the router's log, frees their nets and routes again, at most
-three times. Fill and the GDS come from the partition's own ``finish.tcl``
-and ``stream.sh``. With ``ECO_PLACED_ONLY=1`` the stage saves
+three times. Before the detailed route, the nets of every base cell within
+0.6 um across or one row up or down of a changed cell lose their wires too,
+since the router finds access points only for pins that it must route, and
+a base pin beside a new cell then had none when a later iteration ripped up
+its net. Fill and the GDS come from the partition's own ``finish.tcl``
+and ``stream.sh``.
+
+The stage repairs on the placement estimate, which does not know the
+detours of the routed patch. For ``sca_stats_eco`` (``ECO_REPAIR_TARGETS``
+in ``flow/eco_flow.mk``) ``flow/scripts/eco_repair.tcl`` therefore repairs
+slew and setup once more on the routed database and its extraction, with a
+margin of 10 ps, legalizes only the changed cells, routes their nets and
+their neighbours' nets again, and writes the result to ``repaired/``, which
+the finish stage takes. With ``ECO_PLACED_ONLY=1`` the stage saves
 ``14_eco_placed.odb`` before routing.
 
 The ECO top needs no stage of its own. Neither ECO changes the top's RTL,

@@ -52,13 +52,25 @@ $(BUILD_DIR)/$(1)/14_eco.odb: $(BUILD_DIR)/$(1)/14_eco.sum
 	@grep -E "^eco:" $(BUILD_DIR)/$(1)/logs/14_eco.log || true
 	@tail -1 $(BUILD_DIR)/$(1)/logs/14_eco.log
 
+# Repair setup and slew on the routed wires, where the targets ask for it
+$(BUILD_DIR)/$(1)/repaired/14_eco.odb: $(BUILD_DIR)/$(1)/14_eco.odb $(FLOW_DIR)/scripts/eco_repair.tcl
+	@echo "$(1): repair on the routed wires"
+	@mkdir -p $(BUILD_DIR)/$(1)/repaired/logs $(BUILD_DIR)/$(1)/repaired/reports
+	cd $(PROJECT_DIR) && LEVEL=$(2) PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(BUILD_DIR)/$(1)/repaired \
+	  ECO_REPAIR_INPUT=$(BUILD_DIR)/$(1) \
+	  /usr/bin/time -f "$(1) repair: %e s, %M kB" $(ECO_OPENROAD) $(FLOW_DIR)/scripts/eco_repair.tcl \
+	  > $(BUILD_DIR)/$(1)/logs/14_eco_repair.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/logs/14_eco_repair.log; exit 1)
+	@grep -E "^eco:|^timing after" $(BUILD_DIR)/$(1)/logs/14_eco_repair.log
+
 # Fill and stream with the level's own scripts
-$(BUILD_DIR)/$(1)/final.odb: $(BUILD_DIR)/$(1)/14_eco.odb $(FLOW_DIR)/scripts/finish.tcl
+$(BUILD_DIR)/$(1)/final.odb: $(ECO_ROUTED_$(1))/14_eco.odb $(FLOW_DIR)/scripts/finish.tcl
 	@echo "$(1): finish"
-	cd $(PROJECT_DIR) && LEVEL=$(2) PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(BUILD_DIR)/$(1) \
+	cd $(PROJECT_DIR) && LEVEL=$(2) PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(ECO_ROUTED_$(1)) \
 	  /usr/bin/time -f "$(1) finish: %e s, %M kB" $(ECO_OPENROAD) $(FLOW_DIR)/scripts/finish.tcl \
 	  > $(BUILD_DIR)/$(1)/logs/15_finish.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/logs/15_finish.log; exit 1)
 	@grep -E "^finish:" $(BUILD_DIR)/$(1)/logs/15_finish.log
+	$(if $(filter $(1),$(ECO_REPAIR_TARGETS)),cp $(ECO_ROUTED_$(1))/final.def $(ECO_ROUTED_$(1))/final.v $(BUILD_DIR)/$(1)/ \
+	  && cp $(ECO_ROUTED_$(1))/final.odb $$@)
 
 $(BUILD_DIR)/$(1)/final.gds: $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/scripts/stream.sh
 	$(FLOW_DIR)/scripts/stream.sh $(2) $(BUILD_DIR)/$(1) $(STREAM_LEFS_$(2)) \
@@ -81,6 +93,13 @@ gds-$(1): $(BUILD_DIR)/$(1)/final.gds
 signoff-$(1): $(BUILD_DIR)/$(1)/final.gds
 	signoff run signoff/$(1).toml -j $(JOBS) --record
 endef
+# Targets whose routed patch is repaired once more on its own extraction
+# ECO 2's copied cones left 23 endpoints of sca_stats up to 199 ps short
+# and 35 pins over the slew limit after routing, against +25 ps on the
+# placement estimate. ECO_ROUTED is the folder of a target's last routed
+# database and extraction.
+ECO_REPAIR_TARGETS := sca_stats_eco
+$(foreach target,$(ECO_TARGETS),$(eval ECO_ROUTED_$(target) := $(BUILD_DIR)/$(target)$(if $(filter $(target),$(ECO_REPAIR_TARGETS)),/repaired)))
 $(foreach target,$(ECO_TARGETS),$(eval $(call eco_rules,$(target),$(word 1,$(subst _eco, ,$(target))),eco$(word 2,$(subst _eco, ,$(target))))))
 
 # ECO revision views of the changed partitions, one corner a session
@@ -91,7 +110,7 @@ define eco_view_rules
 $(ECO_VIEW_DIR)/$(1)_$(2).lib: $(BUILD_DIR)/$(1)_eco/final.odb $(FLOW_DIR)/scripts/views.tcl $(call sdc_inputs,$(1))
 	@mkdir -p $(ECO_VIEW_DIR)
 	cd $(PROJECT_DIR) && LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(BUILD_DIR)/$(1)_eco \
-	  VIEW_DIR=$(ECO_VIEW_DIR) VIEW_CORNER=$(2) VIEW_SPEF=$(BUILD_DIR)/$(1)_eco/14_eco.spef \
+	  VIEW_DIR=$(ECO_VIEW_DIR) VIEW_CORNER=$(2) VIEW_SPEF=$(ECO_ROUTED_$(1)_eco)/14_eco.spef \
 	  $(ECO_OPENROAD) $(FLOW_DIR)/scripts/views.tcl > $(BUILD_DIR)/$(1)_eco/logs/views_$(2).log 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/$(1)_eco/logs/views_$(2).log; exit 1)
 	@grep -E "^views:" $(BUILD_DIR)/$(1)_eco/logs/views_$(2).log

@@ -21,7 +21,7 @@ $(foreach level,$(LEVELS),$(eval HANDOFF_SIGNOFF_$(level) ?= $(abspath $(SIGNOFF
 $(foreach level,$(LEVELS),$(eval HANDOFF_CONFIG_$(level) ?= $(PROJECT_DIR)/signoff/$(call handoff_name,$(level)).toml))
 # A partition's views read the flow's extraction: the route's in the base,
 # the ECO stage's in an ECO revision
-$(foreach p,$(PARTITIONS),$(eval HANDOFF_VIEW_SPEF_$(p) ?= $(HANDOFF_SOURCE_$(p))/$(if $(filter base,$(HANDOFF_REVISION)),14_route.spef,14_eco.spef)))
+$(foreach p,$(PARTITIONS),$(eval HANDOFF_VIEW_SPEF_$(p) ?= $(if $(filter base,$(HANDOFF_REVISION)),$(HANDOFF_SOURCE_$(p))/14_route.spef,$(or $(ECO_ROUTED_$(p)_$(HANDOFF_REVISION)),$(HANDOFF_SOURCE_$(p)))/14_eco.spef)))
 
 # The sign-off run's extraction of one corner, as flat timing reads it
 handoff_spef = $(HANDOFF_SIGNOFF_$(1))/parasitics/$(call upper_corner,$(2)).spef

@@ -27,9 +27,14 @@ define step
 	fi
 endef
 
-# A sign-off run passes only on SIGNOFF PASS, since OPEN and PARTIAL exit 0 too
+# A sign-off run passes only on SIGNOFF PASS
+# An OPEN run (only pending items failed) leaves LOG/NAME.open, so that the
+# summary lists it as open while the steps that read its outputs, such as
+# flat timing, still run. Any other verdict fails the step.
 signoff_pass = signoff run $(1) -j $(2) --out $(3) --record && \
-  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(3)/report.json
+  python3 -c 'import json, sys, pathlib; verdict = json.load(open(sys.argv[1]))["verdict"]; \
+    verdict == "OPEN" and pathlib.Path(sys.argv[2]).touch(); sys.exit(verdict not in ("PASS", "OPEN"))' \
+  $(3)/report.json $(LOG)/$(4).open
 
 pass = $(LOG)/$(1).pass
 
@@ -53,11 +58,11 @@ $(call pass,base-top): $(call pass,base-views)
 
 # Base revision: sign-off, the partitions before the top
 $(call pass,signoff-sca_hash_lane): $(call pass,base-partitions)
-	$(call step,signoff-sca_hash_lane,$(call signoff_pass,signoff/sca_hash_lane.toml,$(PARTITION_JOBS),build/signoff/sca_hash_lane))
+	$(call step,signoff-sca_hash_lane,$(call signoff_pass,signoff/sca_hash_lane.toml,$(PARTITION_JOBS),build/signoff/sca_hash_lane,signoff-sca_hash_lane))
 $(call pass,signoff-sca_stats): $(call pass,base-partitions)
-	$(call step,signoff-sca_stats,$(call signoff_pass,signoff/sca_stats.toml,$(PARTITION_JOBS),build/signoff/sca_stats))
+	$(call step,signoff-sca_stats,$(call signoff_pass,signoff/sca_stats.toml,$(PARTITION_JOBS),build/signoff/sca_stats,signoff-sca_stats))
 $(call pass,signoff-inhassoro_sca): $(call pass,base-top) $(call pass,signoff-sca_hash_lane) $(call pass,signoff-sca_stats)
-	$(call step,signoff-inhassoro_sca,$(call signoff_pass,signoff/inhassoro_sca.toml,$(TOP_JOBS),build/signoff/inhassoro_sca))
+	$(call step,signoff-inhassoro_sca,$(call signoff_pass,signoff/inhassoro_sca.toml,$(TOP_JOBS),build/signoff/inhassoro_sca,signoff-inhassoro_sca))
 
 # Base revision: the project's own measurements
 # Flat timing reads the netlists and extractions that the sign-off runs write.
@@ -81,7 +86,7 @@ define eco_partition
 $(call pass,eco-$(1)): $(call pass,base-partitions)
 	$$(call step,eco-$(1),$(SUBMAKE) gds-$(1))
 $(call pass,signoff-$(1)): $(call pass,eco-$(1))
-	$$(call step,signoff-$(1),$$(call signoff_pass,signoff/$(1).toml,$(PARTITION_JOBS),build/signoff/$(1)))
+	$$(call step,signoff-$(1),$$(call signoff_pass,signoff/$(1).toml,$(PARTITION_JOBS),build/signoff/$(1),signoff-$(1)))
 $(call pass,scan-shift-$(1)): $(call pass,eco-$(1))
 	$$(call step,scan-shift-$(1),$(SUBMAKE) scan-shift-$(1))
 endef
@@ -92,7 +97,7 @@ define eco_top
 $(call pass,eco-$(1)): $(call pass,base-top) $(foreach p,$(ECO_PARTITIONS),$(call pass,eco-$(p)))
 	$$(call step,eco-$(1),$(SUBMAKE) gds-$(1))
 $(call pass,signoff-$(1)): $(call pass,eco-$(1)) $(foreach p,$(ECO_PARTITIONS),$(call pass,signoff-$(p)))
-	$$(call step,signoff-$(1),$$(call signoff_pass,signoff/$(1).toml,$(TOP_JOBS),build/signoff/$(1)))
+	$$(call step,signoff-$(1),$$(call signoff_pass,signoff/$(1).toml,$(TOP_JOBS),build/signoff/$(1),signoff-$(1)))
 $(call pass,scan-shift-$(1)): $(call pass,eco-$(1))
 	$$(call step,scan-shift-$(1),$(SUBMAKE) scan-shift-$(1))
 $(call pass,flat-timing-eco): $(call pass,signoff-$(1))

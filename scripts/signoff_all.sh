@@ -13,7 +13,7 @@ vars=(LOG="$log" ECO_PARTITIONS="${ECO_PARTITIONS:-}" ECO_TOP="${ECO_TOP:-}"
       PARTITION_JOBS="${PARTITION_JOBS:-4}" TOP_JOBS="${TOP_JOBS:-8}")
 
 mkdir -p "$log"
-rm -f "$log"/*.pass "$log"/*.log
+rm -f "$log"/*.pass "$log"/*.open "$log"/*.log
 steps=$(make --no-print-directory -f scripts/signoff_all.mk "${vars[@]}" steps) || exit 1
 make --no-print-directory -k -j "$parallel" -f scripts/signoff_all.mk "${vars[@]}" all
 status=$?
@@ -21,7 +21,10 @@ status=$?
 failed=0
 echo "signoff-all: summary"
 for name in $steps; do
-    if [ -e "$log/$name.pass" ]; then
+    if [ -e "$log/$name.open" ]; then
+        result="open (SIGNOFF OPEN: only pending items failed)"
+        failed=1
+    elif [ -e "$log/$name.pass" ]; then
         result=pass
     elif [ -e "$log/$name.log" ]; then
         result=fail

@@ -60,8 +60,55 @@ except = [
   "hold*",
   "_2025_",
   "g_luma*.u_luma._1289_",
+  "_2024_",
+  "g_luma*.u_luma._0653_",
+  "g_luma*.u_luma._1284_",
+  "g_luma*.u_luma._1285_",
+  "g_luma*.u_luma._1287_",
+  "g_luma*.u_luma._1288_",
+  "g_luma*.u_luma._1283_",
+  "g_luma*.u_luma._1290_",
+  "g_luma*.u_luma._1291_",
+  "place2101",
+  "place2121",
+  "place2125",
+  "place2130",
+  "place2132",
+  "place2133",
+  "place2136",
+  "place2138",
+  "place2139",
+  "place2143",
+  "place2145",
+  "place2146",
+  "place2147",
+  "place2148",
+  "place2151",
+  "place2152",
+  "place2160",
+  "place2162",
+  "place2164",
+  "place2165",
+  "place2166",
+  "place2167",
+  "place2169",
+  "place2170",
+  "place2172",
+  "place2173",
+  "place2178",
+  "place2192",
+  "place2197",
+  "place2202",
+  "place2204",
+  "place2234",
+  "place2243",
+  "place2245",
+  "place2246",
+  "place2252",
+  "place2260",
+  "place2872",
 ]
-reason = "The edge rule replaces the sharp compare of each edge unit and the sharp and run sums of each accumulator, so the dead cells of those cones are removed and trail[2] of each accumulator is dropped. The 34 new flops hang on existing core_clk leaves. Delay cells on the scan path of a removed flop go with it. Slew repair on the patch's nets upsized two base cells (_2025_ and g_luma[9].u_luma._1289_), which legalization then moved by less than 3 um."
+reason = "The edge rule replaces the sharp compare of each edge unit and the sharp and run sums of each accumulator, so the dead cells of those cones are removed and trail[2] of each accumulator is dropped. The 34 new flops hang on existing core_clk leaves. Delay cells on the scan path of a removed flop go with it. Setup and slew repair of the patch resized base cells at the luma outputs and the placement repair buffers that they drive; legalization then moved 63 of them (and _2025_ and g_luma[*].u_luma._1289_) by at most 1.4 um. Names with an index are listed as patterns, since brackets in a pattern are character classes."
 
 # Moved cells: at most 2% of the partition's cells
 [[goal]]
