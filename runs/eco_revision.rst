@@ -188,3 +188,52 @@ of 10 ps, legalizes the changed cells with the others locked, routes the
 changed nets and the nets of their neighbours again, and writes its
 database to ``repaired/``, from which the partition's own finish stage
 fills and streams it.
+
+The repair stage's first run (59dfd2e) found 22 endpoints short of setup and 39 slew
+violations on the extraction, buffered 34 nets and resized 489 cells, and
+then stopped in the third iteration of its detailed route:
+
+.. code-block:: text
+
+   timing before repair ss: setup WNS -199.0 ps, TNS -2066.7 ps, hold WNS 13.9 ps
+   [INFO RSZ-0038] Inserted 41 buffers in 34 nets.
+   [INFO RSZ-0051] Resized 489 instances: 168 up, 0 up match, 0 down, 321 VT
+   eco: repair changed 467 cells and moved 67
+   eco: 5564 cells within reach of the changed cells
+   eco: 9476 nets routed again
+   [ERROR DRT-1231] Pin g_quadrant\[3\].u_linebuf/stage\[29\]$_DFF_P_/SI does not have access point
+
+The repair stage has no retry of its own, so it wrote no database, and
+``sca_stats_eco`` has no repaired GDS and no sign-off run that finished. Its
+misses stand in ``signoff/pending`` with the figures of the stopped sign-off
+run. The next steps are the ECO stage's retry in the repair stage, and, at
+the cause, a smaller patch: ECO 2 copies the edge units' cones (4,523 cells
+against the specification's 100 gates), where a rectification at the edge
+units' compare outputs, as ECO 1 does at the beat register, would leave few
+new cells to route. ``RSZ-0075`` (makeBufferedNet failed) was printed for
+many drivers during the repair, which then sized cells instead of
+buffering.
+
+ECO top
+-------
+
+``make gds-inhassoro_sca_eco`` synthesized the top from the ECO sources in
+87 s; the netlist equals the base's once the source attributes, which name
+the sources' folder, are left out (an altered copy fails the compare). Both
+ECO partitions' abstracts equal the base's, so the ECO top is the base top's
+routed database streamed with the ECO partitions' GDS. The ECO views of the
+lane give the same mean flop insertion as the base's (221.2 ps at SS,
+146.6 ps at FF). The views of the unrepaired ``sca_stats_eco`` read 259.5 ps
+at SS against the base's 240.6 ps, which has not been looked into, since
+those views belong to a database that will be repaired. The ECO top's
+sign-off run, the ECO revision's flat timing, clock report and hand-off
+views have not been run.
+
+Not run
+-------
+
+- Sign-off of ``sca_stats_eco`` to its end, and of ``inhassoro_sca_eco``.
+- ``make scan-shift-sca_stats_eco`` and ``make scan-shift-inhassoro_sca_eco``.
+- ``make flat-timing clock-tree MEASURE_REVISION=eco`` and ``make handoff
+  HANDOFF_REVISION=eco``.
+- ``make signoff`` over both revisions.

@@ -145,9 +145,42 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 puts "eco: $rerouted nets routed again"
 
 # Route in detail
+# A pin that the router names in DRT-1231 frees the nets of every cell
+# within 2 um of its own, and the route runs again, at most three times.
 set violations_file $build/reports/route_drc.rpt
-tee -file $build/logs/14_eco_route.log \
-  [list detailed_route -output_drc $violations_file -verbose 1 -droute_end_iter 30]
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $build/logs/14_eco_route_$attempt.log
+  set command [list detailed_route -output_drc $violations_file -verbose 1 -droute_end_iter 30]
+  if {![catch {tee -file $route_log $command} message]} break
+  set handle [open $route_log]
+  set pins [lsort -unique [lmap {match name} \
+    [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {set name}]]
+  close $handle
+  if {$attempt == 3 || ![regexp {DRT-1231} $message] || ![llength $pins]} {
+    error $message
+  }
+  set freed 0
+  foreach pin $pins {
+    set inst [[block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: the router names $pin, which is no pin of the block"
+    }
+    set box [$inst getBBox]
+    set reach [expr {2 * $dbu}]
+    foreach other [[block] getInsts] {
+      set near [$other getBBox]
+      if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
+          || [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+  }
+  puts "eco: detailed route stopped with DRT-1231 on [llength $pins] pins, $freed nets freed and routed again"
+}
 set handle [open $violations_file]
 set violations [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
