@@ -1137,6 +1137,11 @@ top's routed database with the ECO partitions' GDS. ``make views-eco``
 writes the ECO partitions' timing views from the ECO stage's extraction, one
 corner a session, and the ECO top's sign-off times the top with them.
 
+ECO 1 on the lane passes sign-off with 44 new cells and no cell moved. ECO
+2's routed patch on ``sca_stats`` still misses setup and slew, and its repair
+on the routed wires has not yet finished a detailed route. The figures are
+in the run record *ECO revision* in ``runs/``.
+
 Results
 ~~~~~~~
 

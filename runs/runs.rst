@@ -514,6 +514,77 @@ macros.
      -
      - *ECO 2 on the statistics partition*
 
+   * - ECO 2, retry of 4eb4da8 (three routes)
+     - ``sca_stats_eco``
+     - detailed route, stopped (DRT-1231, third attempt)
+     - +25.0 (touched, estimate)
+     - 0 (touched, estimate)
+     - +5.1 FF (touched, estimate)
+     -
+     - 4,921 (iteration 1 of attempt 3)
+     -
+     - *ECO revision*
+   * - ECO 1, cone copy, uniform patterns (526dd70)
+     - ``sca_hash_lane_eco``
+     - GDS; sign-off FAIL (equiv)
+     - +93.8 (touched, estimate)
+     -
+     - +11.2 FF (touched, estimate)
+     -
+     - 0
+     -
+     - *ECO revision*
+   * - ECO 1, cone copy, weighted patterns (f18a27c)
+     - ``sca_hash_lane_eco``
+     - global route, crash, then stopped after 30 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - *ECO revision*
+   * - ECO 1, masked beat register (6d78dc9)
+     - ``sca_hash_lane_eco``
+     - GDS, SIGNOFF PASS
+     - +4.6
+     - 0
+     - +4.3 FF
+     -
+     - 0
+     - 4,034
+     - *ECO revision*
+   * - ECO 2, neighbours routed again (6d78dc9)
+     - ``sca_stats_eco``
+     - GDS; sign-off stopped after timing
+     - -199.0
+     - -2,067
+     - +2.5 FF
+     -
+     - 0
+     -
+     - *ECO revision*
+   * - ECO 2, repair on the routed wires (59dfd2e)
+     - ``sca_stats_eco``
+     - detailed route, stopped (DRT-1231)
+     -
+     -
+     -
+     -
+     - 999 (iteration 1)
+     -
+     - *ECO revision*
+   * - Base revision from a clean checkout (fe864d8)
+     - every level
+     - GDS and sign-off
+     - as at 28d316e and 701c3e2
+     -
+     -
+     -
+     -
+     -
+     - *Sign-off from a clean checkout*
+
 .. toctree::
 
    placement
@@ -533,3 +604,4 @@ macros.
    handoff_base
    pass11
    eco2_stats
+   eco_revision

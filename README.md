@@ -11,13 +11,15 @@ levels: the top `inhassoro_sca` and the hardened partitions `sca_hash_lane`
 ![sca_stats after detailed routing](runs/pictures/sca_stats_routed.png)
 
 The design is not signed off. Both partitions pass every check of a whole
-`signoff` run (SIGNOFF PASS at 28d316e, rebuilt from the sources on a new
-machine with the same figures as at f6c6087, 699b228 and a559134; the run
-record *Frozen outlines and a rebuild on a new machine*). The top, built on
-them, is SIGNOFF OPEN at 701c3e2 with 28 checks passed, the same figures as at 8cdbc1c and a559134. It misses only its throughput and latency goals,
+`signoff` run (SIGNOFF PASS at 28d316e, and again at fe864d8 from a clean
+checkout by `make signoff`; the run records *Frozen outlines and a rebuild
+on a new machine* and *Sign-off from a clean checkout*). The top, built on them, is SIGNOFF
+OPEN at 701c3e2 with 28 checks passed, the same figures as at 8cdbc1c and a559134. It misses only its throughput and latency goals,
 which stay open after three attempts (the run records *Lane throughput* and
 *Streamed issue in the frozen outline*). Every miss is listed in
-`signoff/pending`. The ECO revision is not built yet (see Status).
+`signoff/pending`. In the ECO revision, the lane with ECO 1 passes sign-off
+(SIGNOFF PASS at 6d78dc9); `sca_stats` with ECO 2 misses setup after
+routing, and the ECO top has not been run through sign-off (see Status).
 
 RTL freeze: the RTL was frozen at commit ddd38c1 (lane `NUM_BANKS` = 4), and
 the outlines are held at their freeze sizes (lane 119.232 x 81.0 um,
@@ -31,8 +33,8 @@ bench but does not route inside the lane's outline, so it was not adopted.
 ## Targets
 
 Figures name the run that made them; the records are in `runs/`, the
-sign-off summaries in `runs/signoff/` (by level and commit). The ECO
-revision has no figures yet.
+sign-off summaries in `runs/signoff/` (by level and commit). The first table
+is the base revision; the ECO revision follows.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -53,6 +55,17 @@ revision has no figures yet.
 | Mutants caught | 26 of 30, 14 of 20 | lane and `sca_stats` 28 and 18; top 28 and 19 | mutants check of each level's sign-off run |
 | Coverage, lines and branches | 90% each at every level | 100% and 100% at every level but the top's branches, 99.8% | coverage check of each sign-off run |
 
+ECO revision (both ECOs, built on the base's routed databases):
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| ECO 1 (dither tolerance) on the lane: sign-off | SIGNOFF PASS | PASS: setup +4.6 ps at SS, hold +4.3 ps at FF, drop 0.78%, mutants 28 and 18, equiv and frozen pass | `signoff run` of `sca_hash_lane_eco` at 6d78dc9 |
+| ECO 1: size | about 40 gates a lane, cells moved at most 2% | 44 cells added (2 flops), 3 resized, 0 moved | same run |
+| ECO 1: scan shift | pattern out equals pattern in | pass, 4,125 flops | `make scan-shift-sca_hash_lane_eco` at 6d78dc9 |
+| ECO 2 (flat-neighbour edge rule) on `sca_stats`: sign-off | SIGNOFF PASS | not signed off: routed clean, then setup -199.0 ps at 23 endpoints and 35 pins over the slew limit at SS in the copied cones; equiv, frozen, bench, power and LVS pass; the repair on the routed wires stopped with DRT-1231 | sign-off run on the ECO stage of 6d78dc9, stopped after those checks; repair stage at 59dfd2e |
+| ECO 2: size | about 100 gates and four flops, cells moved at most 2% | 4,523 cells added (34 flops), 840 removed, 539 resized, 0 moved by the stage; 63 base cells moved by at most 1.4 um in legalization | ECO stage at 6d78dc9 |
+| ECO top | SIGNOFF PASS | not run: the top's netlist and the partitions' abstracts equal the base's (`make gds-inhassoro_sca_eco`), the sign-off run waits for `sca_stats_eco` | |
+
 ## Using the repository
 
 You need the `chip` machine's tools: `signoff` (the sign-off command, which
@@ -72,7 +85,7 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, Python 3, and `rumur`
 | `make power-sources` | The top's bump points for the `[power]` table of its sign-off configuration |
 | `make views` | Abstracts and timing views of the routed partitions, one corner a session |
 | `make signoff-LEVEL` | Whole `signoff` run of one level, recorded in `runs/signoff.csv` (partitions before the top) |
-| `make signoff` | Every level from the sources to GDS, a `signoff` run of each (a pass only on SIGNOFF PASS) and the project's own checks, with a summary; `ECO_PARTITIONS` and `ECO_TOP` name the ECO levels to add |
+| `make signoff` | Every level of both revisions from the sources to GDS, a `signoff` run of each (a pass only on SIGNOFF PASS) and the project's own checks, side by side where they can, with a summary; `ECO_PARTITIONS= ECO_TOP=` leaves the ECO revision out |
 | `make scan-shift-final`, `make four-state` | Scan shift through every routed chain; four-state reset check |
 | `make flat-timing`, `make clock-tree`, `make cell-report` | Flat timing across the levels, clock insertion and skew across them, SLVT share and utilization |
 | `make check-floorplan-LEVEL` | Floorplan, pin, macro, layer and scan check of a placed level |
@@ -80,7 +93,9 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, Python 3, and `rumur`
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, timing and IR reports of every level into `build/handoff/REVISION/` (*Integration*, section "Hand-off views") |
 | `make cell-breakdown` | Cells and flops by function of each synthesized level, the scan swap and what routing added |
 | `python3 model/lane_cycles.py` | Cycle estimate of the lane's issue rules on a bench case (*Color-hash lane*, section "Streamed issue") |
-| `make gds-sca_stats_eco2` | ECO 2's scripted stage on the routed `sca_stats` base (does not route yet, the run record *ECO 2 on the statistics partition*) |
+| `make gds-sca_hash_lane_eco`, `make gds-sca_stats_eco` | ECO stages of the ECO revision on the routed partitions (ECO 1 on the lane, ECO 2 and a repair on the routed wires on `sca_stats`) |
+| `make views-eco`, `make gds-inhassoro_sca_eco` | Timing views of the ECO partitions; the ECO top, checked equal to the base top and streamed with the ECO partitions |
+| `make scan-shift-LEVEL_eco` | Scan shift through the chains of one level of the ECO revision |
 | `make eco2-source`, `make eco2-check-cases` | Sources of the ECO revision (flat-neighbour edge rule) in `build/eco2/src`, patched from `eco/eco2`, and a check of their cases |
 | `make eco-source`, `make eco1-check-cases` | Sources of the ECO revision with both ECOs in `build/eco/src`, patched from `eco/eco2` and then `eco/eco1`, and a check of their cases |
 
@@ -113,29 +128,29 @@ level (in CI), Murphi models of the lane pipeline, SDC by mode, every level
 placed, routed to GDS and through a whole sign-off run, both partitions
 signed off, the partitions' views, scan shift through every chain, the
 four-state reset check, flat timing, the clock report across the levels and
-the cell report. `make signoff` runs all of it for the base revision and
-stops with a failure when any check fails.
+the cell report. `make signoff` runs all of it, and the base revision's part
+was run from a clean checkout at fe864d8 (the run record *Sign-off from a
+clean checkout*).
 
 Open, each listed in `signoff/pending`: throughput (525 cycles per CTU
-against 400) and latency (363 cycles against 340). Three issue stages have
+against 400) and latency (363 cycles against 340), in both revisions. Three issue stages have
 been tried: the first lane (772 cycles per CTU), the grouped stage of this
 revision (525), and the streamed stage (387 cycles per CTU and 352 of
 latency on the bench, commit fad9e5f), which adds 38% to the lane's cells and
 leaves 614 overflow in global routing inside the frozen outline. A fourth
 would need an issue stage with about a third of that added area.
 
-ECOs: both are written as patches (`eco/eco2`, flat-neighbour edge rule, and
+ECOs: both are patches (`eco/eco2`, flat-neighbour edge rule, and
 `eco/eco1`, dither tolerance, on top of it; `make eco-source` gives the ECO
 revision's sources), with their model options, cases and registers
-(*Interface*, section "ECO revision"); the ECO benches of every level pass
-on those sources. ECO 1 adds 41 cells and 2 flops per lane against the
-specification's 40 gates. ECO 2 adds 30 flops and about 761 cells against
-four flops and 100 gates. The top's RTL needs no change for either, since it
-already forwards every partition address. ECO 2's scripted stage on the routed `sca_stats` base (`make
-gds-sca_stats_eco2`) places a patch that `equiv` proves against the patched
-RTL and meets setup and hold on the placement estimate, but its detailed
-routing has stopped twice on blocked pins of base flops (DRT-1231), so it has
-no GDS yet (the run record *ECO 2 on the statistics partition*). ECO 1's
-stage on the lane has not been started. The ECO
-revision's sign-off, its hand-off views and release 1.0 are not done, and no
-`v1.0` tag exists.
+(*Interface*, section "ECO revision"). The top's RTL needs no change for
+either, since it already forwards every partition address. ECO 1's stage
+masks the 24 low color bits of a beat under the new bit and is signed off
+(44 cells). ECO 2's stage copies the changed cones of the edge units (4,523
+cells against an estimate of 100 gates), routes clean, and is repaired once
+more on its routed wires, but its routed patch misses setup by 199 ps and
+the repair's detailed route stopped with DRT-1231, so it is not signed off
+(`signoff/pending`). The ECO top's sign-off, the ECO
+revision's flat timing and hand-off views, `make signoff` over both
+revisions and release 1.0 are not done, and no `v1.0` tag exists (the run
+record *ECO revision*).
