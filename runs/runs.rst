@@ -605,3 +605,4 @@ macros.
    pass11
    eco2_stats
    eco_revision
+   clean_signoff
