@@ -203,7 +203,11 @@ then stopped in the third iteration of its detailed route:
    eco: 9476 nets routed again
    [ERROR DRT-1231] Pin g_quadrant\[3\].u_linebuf/stage\[29\]$_DFF_P_/SI does not have access point
 
-The repair stage has no retry of its own, so it wrote no database, and
+That first run had no retry of its own. Commit 1dd7c04 added one, which
+frees the nets of every cell within 2 um of a named pin. Its run met the
+same pin in the same place, freed 186 nets and started the second detailed
+route (12,410 violations after iteration 0), which had not finished when
+this record was written, so the repair stage wrote no database, and
 ``sca_stats_eco`` has no repaired GDS and no sign-off run that finished. Its
 misses stand in ``signoff/pending`` with the figures of the stopped sign-off
 run. The next steps are the ECO stage's retry in the repair stage, and, at
