@@ -1125,26 +1125,44 @@ in ``flow/eco_flow.mk``) ``flow/scripts/eco_repair.tcl`` therefore repairs
 once more on the routed database and its extraction, in two rounds
 (``repaired/`` and ``repaired2/``, the last of which the finish stage
 takes), with eight threads (``ECO_REPAIR_THREADS``), since the rounds run
-alone.
+alone; a third (``repaired3/``) is a trial that the finish stage does not
+take. Each round reads the last round's extraction, repairs
+slew, runs its own steps (``flow/scripts/eco_repair_STEPS.tcl``), legalizes
+the cells that it adds, sizes or moves with one free site on each side and
+every other cell locked, gives the changed nets new guides from an
+incremental global route, routes in detail with the clock nets' wires kept,
+and extracts. A round is redone when the content of its input database or
+of its scripts changes.
 
-- Round 1 repairs slew, then setup with a margin of 10 ps, first by
+- Round 1 (``sizing``) repairs setup with a margin of 10 ps, first by
   threshold and pin swaps only (a cell's twin of another threshold has the
   same outline and pins, so it keeps its place and its wires), then by
-  every move. Cells that it adds or sizes are legalized with one free site
-  on each side and every other cell locked, the changed nets get new guides
-  from an incremental global route, and every signal net is routed again in
-  detail on its guides, with the clock nets' wires kept. Incremental
-  detailed routes of this partition, which keep the untouched wires,
-  stopped with DRT-1231 every time, on base flop pins up to a few microns
-  from the nearest change (the run record *ECO revision*).
-- Round 2 works on round 1's extraction. On routed parasitics the
-  resizer's own buffering fails (RSZ-0075), and its pin swaps and clones are
-  timed on wires that no longer fit them, so round 2 buffers the long nets
-  of the paths within 10 ps of setup itself (a BUFx4f beside each driver of
-  a net whose pins span more than 30 um), repairs hold with a margin of
-  5 ps, and routes only the changed nets, or every signal net if the router
-  stops with DRT-1231. After the route and its extraction it swaps
-  thresholds once more on the paths that miss, which needs no route.
+  every move, and routes every signal net again in detail on its guides.
+  Incremental detailed routes of this partition, which keep the untouched
+  wires, stopped with DRT-1231 every time, on base flop pins up to a few
+  microns from the nearest change (the run record *ECO revision*).
+- Round 2 (``causes``) mends the copied paths at their causes. On routed
+  parasitics the resizer's own buffering fails (RSZ-0075), and its pin
+  swaps and clones are timed on wires that no longer fit them, so round 2
+  takes the copied cells' inputs from ahead of the base's hold delay cells,
+  moves new registers that miss setup to a later clock leaf of their clock
+  within 20 um, puts a BUFx4f beside each driver of a net on the paths
+  within 10 ps whose pins span more than 30 um, swaps thresholds, and
+  repairs hold with a margin of 10 ps. It routes only the changed nets, or
+  every signal net if the router stops with DRT-1231.
+- Round 3 (``straighten``, a trial, not taken) pulls the copied cells of
+  the paths within 10 ps onto their paths. The ECO stage places a copied
+  cell at the centre of everything that it connects to, so the cone copied
+  for one endpoint ran up and down the partition: round 2's worst path went
+  through copied cells between y = 37 and 101 um on its way from y = 34 to
+  76 um. Each copied cell whose output has less than 10 ps of slack moves
+  to the weighted median of the cells that it connects to, each link
+  weighted by the slack through it. On ``sca_stats_eco`` it met the three
+  endpoints that round 2 left but moved the misses to paths that share
+  cells with them (-29.7 ps at two other endpoints), since a median takes
+  no account of how much longer wire a link with some slack can take, and
+  the stale extraction cannot time the moves before the route. A form that
+  times its moves on a global route is the next step.
 
 With ``ECO_PLACED_ONLY=1`` the ECO stage saves ``14_eco_placed.odb``
 before routing.
@@ -1159,9 +1177,9 @@ writes the ECO partitions' timing views from the ECO stage's extraction, one
 corner a session, and the ECO top's sign-off times the top with them.
 
 ECO 1 on the lane passes sign-off with 44 new cells and no cell moved. ECO
-2's routed patch on ``sca_stats`` still misses setup and slew, and its repair
-on the routed wires has not yet finished a detailed route. The figures are
-in the run record *ECO revision* in ``runs/``.
+2's routed patch on ``sca_stats`` misses setup by 18.7 ps at three
+endpoints after the two repair rounds. The figures are in the run record
+*ECO revision* in ``runs/``.
 
 Results
 ~~~~~~~

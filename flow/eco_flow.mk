@@ -14,14 +14,18 @@ ECO_OPENROAD = openroad -no_init -threads $(ECO_THREADS) -exit
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile PROJECT_DIR=$(PROJECT_DIR) \
   NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
+# Scripts that a round of repair reads, $(1) its steps
+eco_repair_inputs = $(addprefix $(FLOW_DIR)/scripts/,setup.tcl clock_report.tcl eco_repair.tcl eco_repair_$(1).tcl)
+
 # One round of repair on the routed wires
 # $(1) LEVEL_ecoN, $(2) level, $(3) input folder, $(4) output folder name,
-# $(5) what the detailed route routes again (all or changed)
+# $(5) what the detailed route routes again (all or changed), $(6) the
+# round's steps (flow/scripts/eco_repair_STEPS.tcl)
 define eco_repair
 	@echo "$(1): repair on the routed wires ($(4))"
 	@mkdir -p $(BUILD_DIR)/$(1)/$(4)/logs $(BUILD_DIR)/$(1)/$(4)/reports
 	cd $(PROJECT_DIR) && LEVEL=$(2) PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(BUILD_DIR)/$(1)/$(4) \
-	  ECO_REPAIR_INPUT=$(3) ECO_REPAIR_ROUTE=$(5) ECO_PATCH=$(BUILD_DIR)/$(1)/patch.txt \
+	  ECO_REPAIR_INPUT=$(3) ECO_REPAIR_ROUTE=$(5) ECO_REPAIR_STEPS=$(6) ECO_PATCH=$(BUILD_DIR)/$(1)/patch.txt \
 	  /usr/bin/time -f "$(1) repair ($(4)): %e s, %M kB" openroad -no_init -threads $(ECO_REPAIR_THREADS) -exit $(FLOW_DIR)/scripts/eco_repair.tcl \
 	  > $(BUILD_DIR)/$(1)/logs/14_eco_$(4).log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/logs/14_eco_$(4).log; exit 1)
 	@grep -E "^eco:|^timing after" $(BUILD_DIR)/$(1)/logs/14_eco_$(4).log
@@ -69,13 +73,31 @@ $(BUILD_DIR)/$(1)/14_eco.odb: $(BUILD_DIR)/$(1)/14_eco.sum
 	@tail -1 $(BUILD_DIR)/$(1)/logs/14_eco.log
 
 # Repair setup and slew on the routed wires, where the targets ask for it
-# Two rounds: the first routes every signal net again, the second repairs
-# on that route's extraction and routes only what it changed.
-$(BUILD_DIR)/$(1)/repaired/14_eco.odb: $(BUILD_DIR)/$(1)/14_eco.odb $(FLOW_DIR)/scripts/eco_repair.tcl
-	$$(call eco_repair,$(1),$(2),$(BUILD_DIR)/$(1),repaired,all)
+# Two rounds: the first sizes and routes every signal net again, the
+# second mends the copied paths at their causes, repairs hold, and routes
+# only what it changed. A third round (repaired3), which pulls the copied
+# cells of the paths that still miss onto them, is a trial that the finish
+# stage does not take: on sca_stats_eco it moved the misses to other
+# paths (run record ECO revision). Each round reads the last round's
+# extraction and is redone when the content of its input database or of
+# its scripts changes.
+$(BUILD_DIR)/$(1)/repaired/14_eco.sum: $(BUILD_DIR)/$(1)/14_eco.odb FORCE
+	$$(call content_sum,$(call eco_repair_inputs,sizing) $(call sdc_inputs,$(2)) $(BUILD_DIR)/$(1)/patch.txt $(BUILD_DIR)/$(1)/14_eco.odb,$(3) all)
 
-$(BUILD_DIR)/$(1)/repaired2/14_eco.odb: $(BUILD_DIR)/$(1)/repaired/14_eco.odb $(FLOW_DIR)/scripts/eco_repair.tcl
-	$$(call eco_repair,$(1),$(2),$(BUILD_DIR)/$(1)/repaired,repaired2,changed)
+$(BUILD_DIR)/$(1)/repaired/14_eco.odb: $(BUILD_DIR)/$(1)/repaired/14_eco.sum
+	$$(call eco_repair,$(1),$(2),$(BUILD_DIR)/$(1),repaired,all,sizing)
+
+$(BUILD_DIR)/$(1)/repaired2/14_eco.sum: $(BUILD_DIR)/$(1)/repaired/14_eco.odb FORCE
+	$$(call content_sum,$(call eco_repair_inputs,causes) $(call sdc_inputs,$(2)) $(BUILD_DIR)/$(1)/patch.txt $(BUILD_DIR)/$(1)/repaired/14_eco.odb,$(3) changed)
+
+$(BUILD_DIR)/$(1)/repaired2/14_eco.odb: $(BUILD_DIR)/$(1)/repaired2/14_eco.sum
+	$$(call eco_repair,$(1),$(2),$(BUILD_DIR)/$(1)/repaired,repaired2,changed,causes)
+
+$(BUILD_DIR)/$(1)/repaired3/14_eco.sum: $(BUILD_DIR)/$(1)/repaired2/14_eco.odb FORCE
+	$$(call content_sum,$(call eco_repair_inputs,straighten) $(call sdc_inputs,$(2)) $(BUILD_DIR)/$(1)/patch.txt $(BUILD_DIR)/$(1)/repaired2/14_eco.odb,$(3) changed)
+
+$(BUILD_DIR)/$(1)/repaired3/14_eco.odb: $(BUILD_DIR)/$(1)/repaired3/14_eco.sum
+	$$(call eco_repair,$(1),$(2),$(BUILD_DIR)/$(1)/repaired2,repaired3,changed,straighten)
 
 # Fill and stream with the level's own scripts
 $(BUILD_DIR)/$(1)/final.odb: $(ECO_ROUTED_$(1))/14_eco.odb $(FLOW_DIR)/scripts/finish.tcl
@@ -182,9 +204,12 @@ $(ECO_TOP_BUILD)/final.gds: $(ECO_TOP_BUILD)/final.odb $(FLOW_DIR)/scripts/strea
 .PHONY: gds-inhassoro_sca_eco scan-shift-inhassoro_sca_eco signoff-inhassoro_sca_eco
 gds-inhassoro_sca_eco: $(ECO_TOP_BUILD)/final.gds views-eco
 
-scan-shift-inhassoro_sca_eco: $(ECO_TOP_BUILD)/final.odb
+# The script writes the top's partitions from final.odb beside it, so the
+# ECO partitions are linked in under their levels' names
+scan-shift-inhassoro_sca_eco: $(ECO_TOP_BUILD)/final.odb $(foreach target,$(ECO_TARGETS),$(BUILD_DIR)/$(target)/final.odb)
 	mkdir -p $(ECO_TOP_BUILD)/shift
 	ln -sfn $(ECO_TOP_BUILD) $(ECO_TOP_BUILD)/shift/inhassoro_sca
+	$(foreach target,$(ECO_TARGETS),ln -sfn $(BUILD_DIR)/$(target) $(ECO_TOP_BUILD)/shift/$(target:_eco=);)
 	BUILD_DIR=$(ECO_TOP_BUILD)/shift $(PYTHON) scripts/scan_shift.py --level inhassoro_sca --stage final --jobs 1
 
 signoff-inhassoro_sca_eco: gds-inhassoro_sca_eco
