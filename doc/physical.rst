@@ -1156,13 +1156,13 @@ of its scripts changes.
   for one endpoint ran up and down the partition: round 2's worst path went
   through copied cells between y = 37 and 101 um on its way from y = 34 to
   76 um. Each copied cell whose output has less than 10 ps of slack moves
-  to the weighted median of the cells that it connects to, each link
-  weighted by the slack through it. On ``sca_stats_eco`` it met the three
-  endpoints that round 2 left but moved the misses to paths that share
-  cells with them (-29.7 ps at two other endpoints), since a median takes
-  no account of how much longer wire a link with some slack can take, and
-  the stale extraction cannot time the moves before the route. A form that
-  times its moves on a global route is the next step.
+  to the place that gives the best worst link, each link to a driver or a
+  load keeping its slack less 0.7 ps a micron of added half perimeter. On
+  ``sca_stats_eco`` it left one endpoint at -17.0 ps (against three at
+  -18.7 ps) and routed clean, but one moved cell left a long input net
+  over the slew limit, and cells that sit together off their path hold
+  each other there, since it judges one cell at a time. Two forms with a
+  weighted median did worse.
 
 With ``ECO_PLACED_ONLY=1`` the ECO stage saves ``14_eco_placed.odb``
 before routing.

@@ -77,8 +77,8 @@ $(BUILD_DIR)/$(1)/14_eco.odb: $(BUILD_DIR)/$(1)/14_eco.sum
 # second mends the copied paths at their causes, repairs hold, and routes
 # only what it changed. A third round (repaired3), which pulls the copied
 # cells of the paths that still miss onto them, is a trial that the finish
-# stage does not take: on sca_stats_eco it moved the misses to other
-# paths (run record ECO revision). Each round reads the last round's
+# stage does not take: on sca_stats_eco it left one endpoint at -17.0 ps
+# and a new slew miss (run record ECO revision). Each round reads the last round's
 # extraction and is redone when the content of its input database or of
 # its scripts changes.
 $(BUILD_DIR)/$(1)/repaired/14_eco.sum: $(BUILD_DIR)/$(1)/14_eco.odb FORCE

@@ -374,6 +374,83 @@ frozen`` with them passes 7 of 7 (cells moved 0.25%). The setup miss
 stays in ``signoff/pending``. ``make scan-shift-sca_stats_eco`` on this
 database passed through its 6,337 flops (814 s).
 
+Rounds rebuilt from their own files, and a third round
+------------------------------------------------------
+
+Commit 8c7dc3c moved each round's steps into a file of its own
+(``flow/scripts/eco_repair_sizing.tcl``, ``eco_repair_causes.tcl``) and
+made make redo a round when the content of its input database or scripts
+changes, not their dates. ``make gds-sca_stats_eco`` then rebuilt both
+rounds from those files (2,232 s for round 1, about 50 minutes for round 2,
+eight threads). Round 1 printed the same figures as before (setup -46.0 ps,
+TNS -303.0 ps), and round 2's database is byte for byte the one of
+7d0197e (the same MD5), again with setup -18.7 ps, TNS -39.6 ps and FF
+hold +8.1 ps, again after a DRT-1231 fallback to a full route.
+
+The three endpoints that round 2 leaves sit at the end of copied cones
+that run up and down the partition. The worst path, from
+``g_luma[8].u_luma/luma[0]`` at y = 20 um to
+``g_quadrant[2].u_edge/confirmed`` at y = 76 um, passes copied cells at
+y = 40, 101, 70, 60, 62, 45, 57, 37, 51, 77 and 68 um: 245 um of half
+perimeter on its copied nets. A later clock leaf does not help: the
+capture flops already hang on leaves that reach them 338 to 342 ps after
+the clock port at SS (late), against 336 ps at most for the other leaves
+of ``core_clk``'s ungated tree within 60 um; only the gated leaves of
+``u_nodes`` are later, and they are gated.
+
+A third round (``straighten``, target ``repaired3``) pulls the copied cells
+whose output has less than 10 ps of slack onto their paths. Three forms
+were tried, each on round 2's database (MD5 equal to the rebuilt one) in a
+folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Moves
+     - Result after the route
+   * - 1: weighted median, the neighbours on the six paths within 10 ps
+       four times, every other pin once (8 threads)
+     - 35 copied cells, route of 111 changed nets, incremental, 0
+       violations
+     - setup -60.4 ps (TNS -115.0 ps), hold +7.9 ps at FF: long-net
+       buffers went to the far end of their nets (``eco_drive_206820``
+       moved 73 um, from beside its driver ``eco_2010`` to beside its
+       load), and paths that share cells with the six took the longer
+       wires (``g_quadrant[3].u_edge/confirmed`` -44.2 ps)
+   * - 2: weighted median, each link weighted 1 + (50 ps - slack) / 5 ps
+       (6 threads; committed at 8c7dc3c)
+     - 80 copied cells, route of 230 changed nets, DRT-1231 on
+       ``u_nodes/base16[28]`` D, then every signal net, 124 violations
+     - setup -29.7 ps at 2 endpoints (TNS -49.6 ps), hold +8.9 ps at FF:
+       round 2's three endpoints met (``confirmed`` of quadrant 2 and
+       ``sharp[2]`` +2.8 ps), but ``g_quadrant[2].u_edge/sharp[0]``, whose
+       base net from ``g_quadrant[2].u_edge/_2085_`` grew to 50 um, and
+       ``g_quadrant[3].u_edge/sharp[2]`` missed
+   * - 3: the place with the best worst link, each link keeping its slack
+       less 0.7 ps a micron of added half perimeter (8 threads)
+     - 38 copied cells, route of 129 changed nets, incremental, 0
+       violations (1,403 s)
+     - setup -17.0 ps at 1 endpoint (TNS -17.0 ps), hold +28.4 ps at SS and
+       +8.3 ps at FF; ``g_quadrant[2].u_edge/confirmed`` and
+       ``sharp[3]`` met, ``g_quadrant[2].u_edge/sharp[2]`` went from
+       -11.9 to -17.0 ps with none of its cells moved; a new slew miss at
+       ``eco_3670/A`` (335.8 ps against 320 ps), since ``eco_3670``
+       (MAJx2) moved 69.5 um and left a long input net
+
+A median weighs length, not how much of it a link's slack can take, so the
+second form moved the misses to paths with a little slack. The third form
+bounds each link by its own slack, but judges one cell at a time: cells
+that sit together far off their path hold each other there
+(``sharp[2]``'s path still passes ``eco_3296``, ``eco_3297`` and
+``eco_drive_26802`` at y = 130 um, on its way from y = 28 to 50 um), and a
+link with slack to spare may grow past what its driver's slew allows. It is
+the best of the three (one endpoint, TNS -17.0 ps, and the only route of
+the three with no violation), but its slew miss would fail the electrical
+check, so the finish stage keeps round 2. The next form moves such a group
+of cells together along its path and caps each link's growth at the 30 um
+span that round 2 buffers; it has not been written.
+
 ECO top
 -------
 

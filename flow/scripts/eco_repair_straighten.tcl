@@ -11,64 +11,65 @@
 # that missed (sharp[2] and sharp[3]) ran to y = 130 and 72 um.
 #
 # Each copied cell (named PREFIX_*) whose output has less setup slack than
-# the margin moves to the weighted median of the cells that it connects
-# to: the driver of each input and each load of its output count with a
-# weight that grows as the slack through that pin falls, 1 + (50 ps -
-# slack) / 5 ps above 1, so that the wires of the critical pins shrink
-# and those with slack to spare take the length. The median is the point
-# of least weighted half perimeter for one cell with the others fixed; the
-# positions settle over a few passes, since a cell's neighbours move too,
-# and a cell between two others of equal weight (a buffer) goes halfway.
-# A cell moves only when its target lies more than min_move um away. Only
-# copied cells move: no base cell and no clock pin changes. The moved cells
-# are legalized, and their nets routed again, by the round's common part;
-# the timing is read after that route.
-# A first form weighted the neighbours on the six paths within 10 ps four
-# times and every other pin once, and moved 35 cells: setup went from
-# -18.7 to -60.4 ps after the route, since long-net buffers went to the far
-# end of their nets (eco_drive_206820 moved 73 um, from beside its driver
-# eco_2010 to beside its load) and paths beyond the six, which share cells
-# with them, took the longer wires (g_quadrant[3].u_edge/confirmed -44.2 ps).
+# the margin moves to the place that gives the best worst link: every
+# link to a driver of one of its inputs or to a load of its output keeps
+# the setup slack through it (read on round 2's extraction) less the
+# delay of the wire that the move adds to it, at SLOPE ps a micron of
+# half perimeter, counted from the start positions of both cells. Links
+# with negative slack gain as they shorten, links with slack to spare take
+# length only as far as their slack goes. The places tried are the
+# breakpoints of that function: the x and y of every linked cell, of the
+# cell itself and the midpoints between them. The positions settle over a
+# few passes, since a cell's neighbours move too. A cell moves only when
+# the move gains at least a picosecond on its worst link and its target
+# lies more than min_move um away. Only copied cells move: no base cell and
+# no clock pin changes. The moved cells are legalized, and their nets
+# routed again, by the round's common part; the timing is read after that
+# route.
+# Two earlier forms took the weighted median of the linked cells. With the
+# neighbours on the six paths within 10 ps four times and every other pin
+# once (35 cells moved), setup went from -18.7 to -60.4 ps after the
+# route: long-net buffers went to the far end of their nets
+# (eco_drive_206820 moved 73 um, from beside its driver eco_2010 to beside
+# its load), and paths beyond the six, which share cells with them, took
+# the longer wires (g_quadrant[3].u_edge/confirmed -44.2 ps). With each
+# link weighted 1 + (50 ps - slack) / 5 ps (80 cells moved), round 2's
+# three endpoints met but two others missed by up to 29.7 ps
+# (g_quadrant[2].u_edge/sharp[0], whose base net from
+# g_quadrant[2].u_edge/_2085_ grew to 50 um): a median weighs length, not
+# how much of it a link's slack can take.
+# This form left g_quadrant[2].u_edge/sharp[2] at -17.0 ps, whose copied
+# cells eco_3296, eco_3297 and eco_drive_26802 sit together at y = 130 um
+# and hold each other there, and a slew miss at eco_3670/A, whose input
+# net grew with a 69.5 um move (run record ECO revision).
 proc cell_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
-proc weighted_median {values weights} {
-  set pairs {}
-  set total 0.0
-  foreach value $values weight $weights {
-    lappend pairs [list $value $weight]
-    set total [expr {$total + $weight}]
-  }
-  if {!$total} {
-    error "eco: weighted median of no values"
-  }
-  set sum 0.0
-  set pairs [lsort -real -index 0 $pairs]
-  for {set i 0} {$i < [llength $pairs]} {incr i} {
-    lassign [lindex $pairs $i] value weight
-    set sum [expr {$sum + $weight}]
-    # Halfway between two values when the weight splits evenly between them
-    if {abs($sum - $total / 2.0) < 1e-9 && $i + 1 < [llength $pairs]} {
-      return [expr {($value + [lindex $pairs [expr {$i + 1}] 0]) / 2.0}]
-    }
-    if {$sum > $total / 2.0} {
-      return $value
-    }
-  }
-  return $value
-}
-proc pin_weight {pin_name} {
+proc pin_slack {pin_name} {
   set slack [get_property [get_pins $pin_name] slack_max]
   if {$slack eq "" || $slack eq "INF"} {
-    return 1.0
+    return 1e6
   }
-  return [expr {1.0 + max(0.0, 50.0 - $slack) / 5.0}]
+  return $slack
 }
-proc straighten_paths {prefix margin passes min_move} {
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+# The worst link of a cell at point, links as {other slack start_distance}
+proc worst_link {point links slope dbu} {
+  set worst 1e9
+  foreach link $links {
+    lassign $link other slack start
+    set added [expr {([manhattan $point [cell_centre $other]] - $start) / double($dbu)}]
+    set worst [expr {min($worst, $slack - $slope * $added)}]
+  }
+  return $worst
+}
+proc straighten_paths {prefix margin passes min_move slope} {
   set dbu [[block] getDbUnitsPerMicron]
   # The copied cells whose output has less slack than the margin, and the
-  # cells that they connect to with the weight of each link
+  # cells that they connect to with the slack through each link
   set links [dict create]
   foreach inst [[block] getInsts] {
     set name [$inst getName]
@@ -87,17 +88,17 @@ proc straighten_paths {prefix margin passes min_move} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
       if {[$iterm isInputSignal]} {
-        set weight [pin_weight $name/[[$iterm getMTerm] getName]]
+        set slack [pin_slack $name/[[$iterm getMTerm] getName]]
         foreach other [$net getITerms] {
           if {[$other isOutputSignal]} {
-            lappend others [list [$other getInst] $weight]
+            lappend others [list [$other getInst] $slack]
           }
         }
       } elseif {[$iterm isOutputSignal]} {
         foreach other [$net getITerms] {
           if {[$other getInst] eq $inst || ![$other isInputSignal]} continue
           lappend others [list [$other getInst] \
-                            [pin_weight [[$other getInst] getName]/[[$other getMTerm] getName]]]
+                            [pin_slack [[$other getInst] getName]/[[$other getMTerm] getName]]]
         }
       }
     }
@@ -106,24 +107,54 @@ proc straighten_paths {prefix margin passes min_move} {
     }
   }
   puts "eco: [dict size $links] copied cells drive paths within $margin ps"
+  # Each link's start distance, with both cells where they stand now
   set start [dict create]
   dict for {name link} $links {
-    set inst [lindex $link 0]
-    dict set start $name [list {*}[cell_centre $inst] {*}[$inst getLocation]]
+    lassign $link inst others
+    set here [cell_centre $inst]
+    set measured {}
+    foreach item $others {
+      lassign $item other slack
+      lappend measured [list $other $slack [manhattan $here [cell_centre $other]]]
+    }
+    dict set links $name [list $inst $measured]
+    dict set start $name [list {*}$here {*}[$inst getLocation]]
   }
   for {set pass 0} {$pass < $passes} {incr pass} {
     dict for {name link} $links {
-      lassign $link inst others
-      set xs {}; set ys {}; set ws {}
-      foreach item $others {
-        lassign $item other weight
-        lassign [cell_centre $other] x y
-        lappend xs $x; lappend ys $y; lappend ws $weight
+      lassign $link inst measured
+      set here [cell_centre $inst]
+      set xs [list [lindex $here 0]]
+      set ys [list [lindex $here 1]]
+      foreach item $measured {
+        lassign [cell_centre [lindex $item 0]] x y
+        lappend xs $x
+        lappend ys $y
       }
-      set x [weighted_median $xs $ws]
-      set y [weighted_median $ys $ws]
+      foreach axis {xs ys} {
+        set values [lsort -real -unique [set $axis]]
+        set points $values
+        for {set i 1} {$i < [llength $values]} {incr i} {
+          lappend points [expr {([lindex $values [expr {$i - 1}]] + [lindex $values $i]) / 2.0}]
+        }
+        set $axis $points
+      }
+      set best $here
+      set best_worst [worst_link $here $measured $slope $dbu]
+      set stay $best_worst
+      foreach x $xs {
+        foreach y $ys {
+          set worst [worst_link [list $x $y] $measured $slope $dbu]
+          if {$worst > $best_worst} {
+            set best [list $x $y]
+            set best_worst $worst
+          }
+        }
+      }
+      if {$best_worst < $stay + 1.0} continue
       set box [$inst getBBox]
-      $inst setLocation [expr {round($x - [$box getDX] / 2.0)}] [expr {round($y - [$box getDY] / 2.0)}]
+      $inst setLocation [expr {round([lindex $best 0] - [$box getDX] / 2.0)}] \
+        [expr {round([lindex $best 1] - [$box getDY] / 2.0)}]
     }
   }
   set moved 0
@@ -145,4 +176,8 @@ proc straighten_paths {prefix margin passes min_move} {
   return $moved
 }
 
-puts "eco: [straighten_paths eco 10.0 6 3.0] copied cells moved onto their paths"
+# A cell's delay grows about 0.7 ps a micron of its net on these paths:
+# on round 2's worst path eco_1439 (OR5x2) took 83 ps into a 48 um net
+# and eco_1330 (OA211x2) 60 ps into 28 um, against about 40 ps into a
+# short one
+puts "eco: [straighten_paths eco 10.0 6 3.0 0.7] copied cells moved onto their paths"
