@@ -1122,11 +1122,10 @@ and ``stream.sh``.
 The stage repairs on the placement estimate, which does not know the
 detours of the routed patch. For ``sca_stats_eco`` (``ECO_REPAIR_TARGETS``
 in ``flow/eco_flow.mk``) ``flow/scripts/eco_repair.tcl`` therefore repairs
-once more on the routed database and its extraction, in two rounds
-(``repaired/`` and ``repaired2/``, the last of which the finish stage
-takes), with eight threads (``ECO_REPAIR_THREADS``), since the rounds run
-alone; a third (``repaired3/``) is a trial that the finish stage does not
-take. Each round reads the last round's extraction, repairs
+once more on the routed database and its extraction, in three rounds
+(``repaired/``, ``repaired2/`` and ``repaired3/``, the last of which the
+finish stage takes), with eight threads (``ECO_REPAIR_THREADS``), since the
+rounds run alone. Each round reads the last round's extraction, repairs
 slew, runs its own steps (``flow/scripts/eco_repair_STEPS.tcl``), legalizes
 the cells that it adds, sizes or moves with one free site on each side and
 every other cell locked, gives the changed nets new guides from an
@@ -1150,19 +1149,20 @@ of its scripts changes.
   within 10 ps whose pins span more than 30 um, swaps thresholds, and
   repairs hold with a margin of 10 ps. It routes only the changed nets, or
   every signal net if the router stops with DRT-1231.
-- Round 3 (``straighten``, a trial, not taken) pulls the copied cells of
-  the paths within 10 ps onto their paths. The ECO stage places a copied
-  cell at the centre of everything that it connects to, so the cone copied
-  for one endpoint ran up and down the partition: round 2's worst path went
-  through copied cells between y = 37 and 101 um on its way from y = 34 to
-  76 um. Each copied cell whose output has less than 10 ps of slack moves
-  to the place that gives the best worst link, each link to a driver or a
-  load keeping its slack less 0.7 ps a micron of added half perimeter. On
-  ``sca_stats_eco`` it left one endpoint at -17.0 ps (against three at
-  -18.7 ps) and routed clean, but one moved cell left a long input net
-  over the slew limit, and cells that sit together off their path hold
-  each other there, since it judges one cell at a time. Two forms with a
-  weighted median did worse.
+- Round 3 (``straighten``) pulls the copied cells of the paths within
+  10 ps onto their paths. The ECO stage places a copied cell at the centre
+  of everything that it connects to, so the cone copied for one endpoint
+  ran up and down the partition: round 2's worst path went through copied
+  cells between y = 37 and 101 um on its way from y = 34 to 76 um. Each
+  copied cell whose output has less than 10 ps of slack moves to the place
+  that gives the best worst link, each link to a driver or a load keeping
+  its slack less 0.7 ps a micron of added half perimeter, and no link
+  ending longer than 30 um unless it started longer. Runs of such cells
+  next to each other on a path are first tried together on the straight
+  line between their neighbours. It judges one cell at a time on the stale
+  extraction, so the route decides: on ``sca_stats_eco`` it left one
+  endpoint at -16.0 ps against three at -18.7 ps. Forms without the cap
+  (a slew miss) and with a weighted median (-60.4 and -29.7 ps) did worse.
 
 With ``ECO_PLACED_ONLY=1`` the ECO stage saves ``14_eco_placed.odb``
 before routing.
@@ -1177,8 +1177,8 @@ writes the ECO partitions' timing views from the ECO stage's extraction, one
 corner a session, and the ECO top's sign-off times the top with them.
 
 ECO 1 on the lane passes sign-off with 44 new cells and no cell moved. ECO
-2's routed patch on ``sca_stats`` misses setup by 18.7 ps at three
-endpoints after the two repair rounds. The figures are in the run record
+2's routed patch on ``sca_stats`` misses setup by 16.0 ps at one endpoint
+after the three repair rounds. The figures are in the run record
 *ECO revision* in ``runs/``.
 
 Results

@@ -73,12 +73,11 @@ $(BUILD_DIR)/$(1)/14_eco.odb: $(BUILD_DIR)/$(1)/14_eco.sum
 	@tail -1 $(BUILD_DIR)/$(1)/logs/14_eco.log
 
 # Repair setup and slew on the routed wires, where the targets ask for it
-# Two rounds: the first sizes and routes every signal net again, the
-# second mends the copied paths at their causes, repairs hold, and routes
-# only what it changed. A third round (repaired3), which pulls the copied
-# cells of the paths that still miss onto them, is a trial that the finish
-# stage does not take: on sca_stats_eco it left one endpoint at -17.0 ps
-# and a new slew miss (run record ECO revision). Each round reads the last round's
+# Three rounds: the first sizes and routes every signal net again, the
+# second mends the copied paths at their causes and repairs hold, the
+# third pulls the copied cells of the paths that still miss onto them.
+# The later rounds route only what they changed, or every signal net if
+# the router stops with DRT-1231. Each round reads the last round's
 # extraction and is redone when the content of its input database or of
 # its scripts changes.
 $(BUILD_DIR)/$(1)/repaired/14_eco.sum: $(BUILD_DIR)/$(1)/14_eco.odb FORCE
@@ -130,14 +129,14 @@ gds-$(1): $(BUILD_DIR)/$(1)/final.gds
 signoff-$(1): $(BUILD_DIR)/$(1)/final.gds
 	signoff run signoff/$(1).toml -j $(JOBS) --record
 endef
-# Targets whose routed patch is repaired on its own extraction, in two rounds
+# Targets whose routed patch is repaired on its own extraction, in three rounds
 # ECO 2's copied cones left 23 endpoints of sca_stats up to 199 ps short
 # and 35 pins over the slew limit after routing, against +25 ps on the
 # placement estimate, and still 46 ps short after the first round's route.
 # ECO_ROUTED is the folder of a target's last routed database and
 # extraction.
 ECO_REPAIR_TARGETS := sca_stats_eco
-$(foreach target,$(ECO_TARGETS),$(eval ECO_ROUTED_$(target) := $(BUILD_DIR)/$(target)$(if $(filter $(target),$(ECO_REPAIR_TARGETS)),/repaired2)))
+$(foreach target,$(ECO_TARGETS),$(eval ECO_ROUTED_$(target) := $(BUILD_DIR)/$(target)$(if $(filter $(target),$(ECO_REPAIR_TARGETS)),/repaired3)))
 $(foreach target,$(ECO_TARGETS),$(eval $(call eco_rules,$(target),$(word 1,$(subst _eco, ,$(target))),eco$(word 2,$(subst _eco, ,$(target))))))
 
 # ECO revision views of the changed partitions, one corner a session

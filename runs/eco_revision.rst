@@ -399,7 +399,7 @@ of ``core_clk``'s ungated tree within 60 um; only the gated leaves of
 ``u_nodes`` are later, and they are gated.
 
 A third round (``straighten``, target ``repaired3``) pulls the copied cells
-whose output has less than 10 ps of slack onto their paths. Three forms
+whose output has less than 10 ps of slack onto their paths. Four forms
 were tried, each on round 2's database (MD5 equal to the rebuilt one) in a
 folder of its own:
 
@@ -438,18 +438,30 @@ folder of its own:
        ``eco_3670/A`` (335.8 ps against 320 ps), since ``eco_3670``
        (MAJx2) moved 69.5 um and left a long input net
 
+   * - 4: as 3, and no link ending longer than 30 um unless it started
+       longer; runs of such cells next to each other on a path first tried
+       together on the line between their neighbours (8 threads;
+       committed)
+     - no run passed its check (no cell of a run may end with a worse
+       worst link); 29 copied cells, route of 102 changed nets, incremental, 0
+       violations (1,074 s)
+     - setup -16.0 ps at 1 endpoint (TNS -16.0 ps), hold +28.2 ps at SS
+       and +8.1 ps at FF, no slew or load miss in the flow's report;
+       ``g_quadrant[2].u_edge/sharp[2]`` is the one miss
+
 A median weighs length, not how much of it a link's slack can take, so the
 second form moved the misses to paths with a little slack. The third form
 bounds each link by its own slack, but judges one cell at a time: cells
 that sit together far off their path hold each other there
 (``sharp[2]``'s path still passes ``eco_3296``, ``eco_3297`` and
 ``eco_drive_26802`` at y = 130 um, on its way from y = 28 to 50 um), and a
-link with slack to spare may grow past what its driver's slew allows. It is
-the best of the three (one endpoint, TNS -17.0 ps, and the only route of
-the three with no violation), but its slew miss would fail the electrical
-check, so the finish stage keeps round 2. The next form moves such a group
-of cells together along its path and caps each link's growth at the 30 um
-span that round 2 buffers; it has not been written.
+link with slack to spare grew past what its driver's slew allows. The
+fourth form caps that growth. Why each of its runs failed its check was
+not traced; the likely reason is the one that keeps those cells at
+y = 130 um, other inputs that come from up there, which only a buffer or a
+copy of those inputs near the path would shorten; that has not been tried. The fourth form is the
+best of the four (one endpoint, TNS -16.0 ps, a clean route), so the
+finish stage now takes round 3 (``repaired3/``).
 
 ECO top
 -------

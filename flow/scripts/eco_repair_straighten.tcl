@@ -38,10 +38,17 @@
 # (g_quadrant[2].u_edge/sharp[0], whose base net from
 # g_quadrant[2].u_edge/_2085_ grew to 50 um): a median weighs length, not
 # how much of it a link's slack can take.
-# This form left g_quadrant[2].u_edge/sharp[2] at -17.0 ps, whose copied
-# cells eco_3296, eco_3297 and eco_drive_26802 sit together at y = 130 um
-# and hold each other there, and a slew miss at eco_3670/A, whose input
-# net grew with a 69.5 um move (run record ECO revision).
+# Without a cap on a link's length, this form left a slew miss at
+# eco_3670/A, whose input net grew with a 69.5 um move; a link therefore
+# may not end longer than 30 um (the span above which round 2 buffers a
+# net) unless it started longer. Runs of copied cells next to each other
+# on a failing path are first tried together on the straight line between
+# their neighbours, since cells that sit together off their path hold each
+# other there when judged one at a time (g_quadrant[2].u_edge/sharp[2]'s
+# path passes eco_3296, eco_3297 and eco_drive_26802 at y = 130 um on its
+# way from y = 28 to 50 um); on sca_stats_eco no run passed, since the
+# run cells' other links would grow past the cap (run record ECO
+# revision).
 proc cell_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -57,16 +64,82 @@ proc manhattan {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 # The worst link of a cell at point, links as {other slack start_distance}
-proc worst_link {point links slope dbu} {
+# A link may not end longer than cap um, or than it started if longer.
+proc worst_link {point links slope dbu cap} {
   set worst 1e9
   foreach link $links {
     lassign $link other slack start
-    set added [expr {([manhattan $point [cell_centre $other]] - $start) / double($dbu)}]
-    set worst [expr {min($worst, $slack - $slope * $added)}]
+    set distance [manhattan $point [cell_centre $other]]
+    if {$distance > max($start, $cap * $dbu)} {
+      return -1e9
+    }
+    set worst [expr {min($worst, $slack - $slope * ($distance - $start) / double($dbu))}]
   }
   return $worst
 }
-proc straighten_paths {prefix margin passes min_move slope} {
+# Move runs of linked cells that lie next to each other on a failing path
+# onto the straight line between the cells before and after the run,
+# evenly spaced, when no cell of the run has a worse worst link there.
+proc straighten_runs {links margin slope dbu cap} {
+  set done [dict create]
+  set runs 0
+  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || ([llength $cells] && [lindex $cells end] eq $inst)} continue
+      lappend cells $inst
+    }
+    set count [llength $cells]
+    for {set i 1} {$i < $count - 1} {incr i} {
+      set name [[lindex $cells $i] getName]
+      if {![dict exists $links $name] || [dict exists $done $name]} continue
+      set j $i
+      while {$j + 1 < $count - 1} {
+        set next [[lindex $cells [expr {$j + 1}]] getName]
+        if {![dict exists $links $next] || [dict exists $done $next]} break
+        incr j
+      }
+      set run [lrange $cells $i $j]
+      lassign [cell_centre [lindex $cells [expr {$i - 1}]]] ax ay
+      lassign [cell_centre [lindex $cells [expr {$j + 1}]]] bx by
+      set before {}
+      foreach inst $run {
+        lappend before [list [$inst getLocation] [worst_link [cell_centre $inst] \
+                                                   [lindex [dict get $links [$inst getName]] 1] $slope $dbu 1e9]]
+      }
+      set k 0
+      foreach inst $run {
+        incr k
+        set f [expr {$k / double([llength $run] + 1)}]
+        set box [$inst getBBox]
+        $inst setLocation [expr {round($ax + $f * ($bx - $ax) - [$box getDX] / 2.0)}] \
+          [expr {round($ay + $f * ($by - $ay) - [$box getDY] / 2.0)}]
+      }
+      set keep 1
+      foreach inst $run item $before {
+        set worst [worst_link [cell_centre $inst] [lindex [dict get $links [$inst getName]] 1] $slope $dbu $cap]
+        if {$worst < [lindex $item 1]} {
+          set keep 0
+        }
+      }
+      if {$keep} {
+        foreach inst $run {
+          dict set done [$inst getName] 1
+        }
+        incr runs
+      } else {
+        foreach inst $run item $before {
+          $inst setLocation {*}[lindex $item 0]
+        }
+      }
+      set i $j
+    }
+  }
+  return $runs
+}
+proc straighten_paths {prefix margin passes min_move slope cap} {
   set dbu [[block] getDbUnitsPerMicron]
   # The copied cells whose output has less slack than the margin, and the
   # cells that they connect to with the slack through each link
@@ -120,6 +193,7 @@ proc straighten_paths {prefix margin passes min_move slope} {
     dict set links $name [list $inst $measured]
     dict set start $name [list {*}$here {*}[$inst getLocation]]
   }
+  puts "eco: [straighten_runs $links $margin $slope $dbu $cap] runs of copied cells moved onto their paths"
   for {set pass 0} {$pass < $passes} {incr pass} {
     dict for {name link} $links {
       lassign $link inst measured
@@ -140,11 +214,11 @@ proc straighten_paths {prefix margin passes min_move slope} {
         set $axis $points
       }
       set best $here
-      set best_worst [worst_link $here $measured $slope $dbu]
+      set best_worst [worst_link $here $measured $slope $dbu $cap]
       set stay $best_worst
       foreach x $xs {
         foreach y $ys {
-          set worst [worst_link [list $x $y] $measured $slope $dbu]
+          set worst [worst_link [list $x $y] $measured $slope $dbu $cap]
           if {$worst > $best_worst} {
             set best [list $x $y]
             set best_worst $worst
@@ -180,4 +254,4 @@ proc straighten_paths {prefix margin passes min_move slope} {
 # on round 2's worst path eco_1439 (OR5x2) took 83 ps into a 48 um net
 # and eco_1330 (OA211x2) 60 ps into 28 um, against about 40 ps into a
 # short one
-puts "eco: [straighten_paths eco 10.0 6 3.0 0.7] copied cells moved onto their paths"
+puts "eco: [straighten_paths eco 10.0 6 3.0 0.7 30.0] copied cells moved onto their paths"
