@@ -442,8 +442,8 @@ folder of its own:
        longer; runs of such cells next to each other on a path first tried
        together on the line between their neighbours (8 threads;
        committed)
-     - no run passed its check (no cell of a run may end with a worse
-       worst link); 29 copied cells, route of 102 changed nets, incremental, 0
+     - no run passed its check (every run has a link that would end
+       over 30 um); 29 copied cells, route of 102 changed nets, incremental, 0
        violations (1,074 s)
      - setup -16.0 ps at 1 endpoint (TNS -16.0 ps), hold +28.2 ps at SS
        and +8.1 ps at FF, no slew or load miss in the flow's report;
@@ -456,12 +456,30 @@ that sit together far off their path hold each other there
 (``sharp[2]``'s path still passes ``eco_3296``, ``eco_3297`` and
 ``eco_drive_26802`` at y = 130 um, on its way from y = 28 to 50 um), and a
 link with slack to spare grew past what its driver's slew allows. The
-fourth form caps that growth. Why each of its runs failed its check was
-not traced; the likely reason is the one that keeps those cells at
-y = 130 um, other inputs that come from up there, which only a buffer or a
-copy of those inputs near the path would shorten; that has not been tried. The fourth form is the
+fourth form caps that growth. A copy of it that prints why each run
+fails its check, run on round 2's database, shows that every run has a
+cell with a link that would end over 30 um (the run of 10 cells of the
+worst path, the run of 16 of ``sharp[2]``'s path, and the rest); without
+the cap, some of them would also lose on their slack
+(``eco_drive_26802`` from -11.9 to -22.8 ps). Those links are the cells'
+other inputs, which come from where the cells now sit; only a buffer or a
+copy of those inputs near the path would shorten such a path, and that has
+not been tried. The fourth form is the
 best of the four (one endpoint, TNS -16.0 ps, a clean route), so the
-finish stage now takes round 3 (``repaired3/``).
+finish stage now takes round 3 (``repaired3/``, commit 3830ac0). Make's own
+round 3 (887 s, eight threads) wrote a database byte for byte equal to the
+trial's.
+
+The sign-off run of ``sca_stats_eco`` on round 3 (``-j 10``, summary in
+``runs/signoff/sca_stats_eco_3830ac0.txt``) is SIGNOFF OPEN with 28 checks
+passed and only slack open: setup -16.0 ps at 1 of 13,038 endpoints
+(``g_luma[10].u_luma/luma[1]`` to ``g_quadrant[2].u_edge/sharp[2]``), hold
++8.1 ps at FF, slew met, drop 0.86%, 28.6 mW, cells moved 0.25%. Its slack
+line quotes the pending row's earlier text, which was brought up to date
+after the run had read it. ``make scan-shift-sca_stats_eco`` passed
+through its 6,337 flops (660 s). The rebuilt round 2 had also been signed
+off before round 3 was taken (``runs/signoff/sca_stats_eco_8c7dc3c.txt``:
+OPEN on setup alone, the figures of 7d0197e).
 
 ECO top
 -------
@@ -515,14 +533,84 @@ failed only because ``sca_stats_eco``'s own run says FAIL, and goals stay
 open (the bench did not run). The ECO top has therefore not been signed
 off; a whole run takes about 75 minutes, most of it in drc.
 
+A run of ``inhassoro_sca_eco`` at 8c7dc3c, with ``sca_stats_eco`` on the
+rebuilt round 2, was stopped by hand after 33 minutes, while drc, LVS and
+levels ran, when round 3 was taken; 26 checks had passed, slack among them
+(``runs/signoff/inhassoro_sca_eco_8c7dc3c_partial.txt``).
+
+After ``make gds-sca_stats_eco views-eco gds-inhassoro_sca_eco`` on round 3
+(the views read 259.8 ps of mean flop insertion at SS, 172.6 ps at FF,
+203.5 ps at TT), the whole sign-off run of the ECO top (``-j 10``,
+3,267 s, 3,254 s of it drc; summary in
+``runs/signoff/inhassoro_sca_eco_3830ac0.txt``) reads:
+
+.. code-block:: text
+
+   OPEN  levels       1 of 2 items passed, 0 s
+           fail sca_stats: build/signoff/sca_stats_eco/report.json says OPEN [open: listed at the block's level]
+   OPEN  goals        1 of 3 items passed, 0 s
+   SIGNOFF OPEN inhassoro_sca_eco (not signed off): 28 passed; open: levels, goals; not applicable: antenna, rebuilt, faults, record
+
+Setup +10.0 ps at SS and hold +2.4 ps at FF (31,138 endpoints, the
+partitions timed by their views), 329.7 mW, drop 1.99%, frozen, LVS and
+drc (145 of 722 windows, as the command samples them) pass. It is open on
+``sca_stats_eco``'s own setup miss and on the throughput and latency goals
+of both revisions. ``make scan-shift-inhassoro_sca_eco``, whose rule now
+links the ECO partitions that the script reads beside the top (it stopped
+at once before), passed both of the top's own chains: 7,008 flops on
+``core_clk`` and 45 on ``enc_clk`` (673 s); chains 0 to 4 are the
+partitions' and pass in their own runs.
+
+The project's own measures on that run (``make flat-timing clock-tree
+cell-report MEASURE_REVISION=eco MEASURE_FAIL_ON_MISS=1``) list three
+misses:
+
+- Flat timing, func mode at SS: -16.0 ps at ``sharp[2]`` inside
+  ``u_stats`` (the partition's own miss) and -3.3 ps from ``core_rst_n`` to
+  ``u_reset/u_core_sync/stage`` (TNS -19.2 ps). The reset port's budget is
+  what is left of the period after the input delay counted from the mean
+  clock arrival, which was +2.6 ps in the base revision; ECO 2's views move
+  that mean later. FF hold +2.4 ps, shift mode +850.4 ps (SS) and +7.6 ps of
+  hold (FF) pass.
+- Clock skew inside ``sca_stats_eco`` at SS: 112.5 ps against 80 ps
+  (internal insertion 169.5 to 282.0 ps), and 117.0 ps across the levels
+  against 100 ps (99.4 ps at FF). The early end is four new registers of
+  ECO 2 that the ECO stage hung on the nearest leaf: ``neighbour_threshold[2]``
+  on ``clknet_leaf_14_core_clk`` (250 ps, late arrival read in the
+  partition) and ``neighbour_threshold[7]``, ``g_quadrant[0].u_accum/trail_end``
+  and ``g_quadrant[1].u_accum/trail_end`` on ``delaynet_1_core_clk``
+  (266 ps), against 305 ps for the earliest base flop; without them the
+  partition's flops span 305 to 362 ps. Round 2 moves a new register to a
+  later leaf only when it misses setup. Insertion stays within its limits
+  (512.2 ps at the top, 282.0 ps inside the partition).
+- SLVT: 28.8% lane, 26.0% ``sca_stats_eco``, 21.5% top, 26.8% of the
+  whole chip's 192,204 cells, all within 35%.
+
+Hand-off views of the ECO revision
+----------------------------------
+
+``make -j 2 handoff HANDOFF_REVISION=eco`` (one thread a session, about
+12 minutes) wrote GDS, LEF, Liberty at SS, FF and TT, the netlist, SPEF of
+each corner, the SDC of each mode, timing and static IR reports of every
+level into ``build/handoff/eco/`` (102 files; none is committed). The
+partitions' views read the ECO flow's own extraction (round 3's for
+``sca_stats_eco``) and give the mean flop insertion of ``make views-eco``.
+From ``timing/summary.txt`` and ``ir/summary.txt`` of each level, in ps:
+
+.. code-block:: text
+
+   sca_hash_lane func ss setup wns_ps 4.6 / hold 29.4; func ff setup 180.0 / hold 4.3; shift ff hold 8.9
+   sca_stats     func ss setup wns_ps -16.0 tns_ps -16.0 violations 1 / hold 28.2; func ff hold 8.1; shift ff hold 9.9
+   inhassoro_sca func ss setup wns_ps 10.0 / hold 23.0; func ff hold 2.4; shift ss setup 850.4; shift ff hold 7.6
+   drop: lane VDD 0.78%, sca_stats VSS 0.86%, top VDD 1.99% (13.95 mV at u_tree/g_walker[1].u_macro/u_ram)
+
 Not run
 -------
 
-- Sign-off of ``inhassoro_sca_eco`` with the committed ``sca_stats_eco``
-  (views, GDS and its sign-off report), and ``make scan-shift-inhassoro_sca_eco``.
-- ``make flat-timing clock-tree cell-report MEASURE_REVISION=eco`` and
-  ``make handoff HANDOFF_REVISION=eco``, which read the ECO top's sign-off
-  run.
-- ``make signoff`` over both revisions from a clean checkout.
-- A detailed route that clears round 2's 71 router violations, and the
-  ECO stage's leaf choice by arrival (round 2 now mends it afterwards).
+- ``make signoff`` over both revisions from a clean checkout, and release
+  1.0 (no ``v1.0`` tag).
+- A leaf choice for the new registers by clock arrival, inside the base
+  flops' window, in the ECO stage or a repair round; it would close the
+  skew misses above and is the first thing for the next run.
+- A buffer or copy near the path of the inputs that hold
+  ``sharp[2]``'s copied cells at y = 130 um.

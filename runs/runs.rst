@@ -634,6 +634,56 @@ macros.
      - not run
      -
      - *ECO revision*
+   * - ECO 2 repair rounds 1 and 2 rebuilt from their own files (8c7dc3c)
+     - ``sca_stats_eco``
+     - GDS and sign-off
+     - -18.7
+     - -39.6
+     - +8.1 FF
+     -
+     - 71 (router)
+     -
+     - *ECO revision*
+   * - ECO 2 repair round 3, forms 1 to 3 (trials)
+     - ``sca_stats_eco``
+     - detailed route
+     - -60.4, -29.7, -17.0
+     - -115.0, -49.6, -17.0
+     - +7.9, +8.9, +8.3 FF
+     -
+     - 0, 124, 0 (router); form 3 a slew miss
+     -
+     - *ECO revision*
+   * - ECO 2 repair round 3, form 4 (3830ac0)
+     - ``sca_stats_eco``
+     - GDS and sign-off
+     - -16.0
+     - -16.0
+     - +8.1 FF
+     -
+     - 0
+     -
+     - *ECO revision*
+   * - ECO top on round 2, stopped during drc (8c7dc3c)
+     - ``inhassoro_sca_eco``
+     - sign-off, 26 checks
+     - met
+     -
+     - met
+     -
+     - not run
+     -
+     - *ECO revision*
+   * - ECO top on round 3, whole sign-off (3830ac0)
+     - ``inhassoro_sca_eco``
+     - GDS and sign-off
+     - +10.0
+     - 0
+     - +2.4 FF
+     -
+     - pass
+     -
+     - *ECO revision*
    * - Base revision from a clean checkout (fe864d8)
      - every level
      - GDS and sign-off
