@@ -1164,6 +1164,16 @@ of its scripts changes.
   endpoint at -16.0 ps against three at -18.7 ps. Forms without the cap
   (a slew miss) and with a weighted median (-60.4 and -29.7 ps) did worse.
 
+- Round 4 (``leaves``, target ``repaired4``) is a trial that the finish
+  stage does not take. The ECO stage hangs each new register on the
+  nearest leaf of its clock, and four of ECO 2's stayed on early leaves
+  (250 to 267 ps at SS against 305 to 362 ps for the base registers), which
+  makes 112.5 ps of skew inside ``sca_stats_eco``. Round 4 moves each new
+  register outside the base registers' window to the ungated leaf of a
+  base register within 30 um that keeps the best setup on both sides, and
+  repairs the hold that the shift takes. Its result is in the run record
+  *ECO revision*.
+
 With ``ECO_PLACED_ONLY=1`` the ECO stage saves ``14_eco_placed.odb``
 before routing.
 

@@ -98,6 +98,14 @@ $(BUILD_DIR)/$(1)/repaired3/14_eco.sum: $(BUILD_DIR)/$(1)/repaired2/14_eco.odb F
 $(BUILD_DIR)/$(1)/repaired3/14_eco.odb: $(BUILD_DIR)/$(1)/repaired3/14_eco.sum
 	$$(call eco_repair,$(1),$(2),$(BUILD_DIR)/$(1)/repaired2,repaired3,changed,straighten)
 
+# A fourth round, a trial that the finish stage does not take, moves new
+# registers into the base registers' clock window (run record ECO revision)
+$(BUILD_DIR)/$(1)/repaired4/14_eco.sum: $(BUILD_DIR)/$(1)/repaired3/14_eco.odb FORCE
+	$$(call content_sum,$(call eco_repair_inputs,leaves) $(call sdc_inputs,$(2)) $(BUILD_DIR)/$(1)/patch.txt $(BUILD_DIR)/$(1)/repaired3/14_eco.odb,$(3) changed)
+
+$(BUILD_DIR)/$(1)/repaired4/14_eco.odb: $(BUILD_DIR)/$(1)/repaired4/14_eco.sum
+	$$(call eco_repair,$(1),$(2),$(BUILD_DIR)/$(1)/repaired3,repaired4,changed,leaves)
+
 # Fill and stream with the level's own scripts
 $(BUILD_DIR)/$(1)/final.odb: $(ECO_ROUTED_$(1))/14_eco.odb $(FLOW_DIR)/scripts/finish.tcl
 	@echo "$(1): finish"

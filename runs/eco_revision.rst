@@ -586,6 +586,41 @@ misses:
 - SLVT: 28.8% lane, 26.0% ``sca_stats_eco``, 21.5% top, 26.8% of the
   whole chip's 192,204 cells, all within 35%.
 
+Round 4: new registers into the base clock window (trial)
+---------------------------------------------------------
+
+A fourth round (``flow/scripts/eco_repair_leaves.tcl``, target
+``repaired4``, not taken by the finish stage) moves each new register whose
+clock arrival lies outside the base registers' window (305.5 to 362.1 ps,
+late, at SS, clock gates left out) to the ungated leaf of a base register
+within 30 um that keeps the best setup on both of its sides, then repairs
+hold with a margin of 10 ps. Two earlier forms moved too little: keeping
+10 ps of hold without a repair moved only ``neighbour_threshold[2]``, and
+taking only the first 20 ps of the window found no ungated leaf there
+within reach (the nearby leaves in that band are the line buffers' gated
+ones). Run on round 3's database in a folder of its own (eight threads,
+823 s):
+
+.. code-block:: text
+
+   eco: g_quadrant\[0\].u_accum/trail_end$_DFFE_PP_ from delaynet_1_core_clk (266.1 ps) to clknet_leaf_41_core_clk_regs (333.1 ps), setup 394.2 ps to 327.3 ps (estimate)
+   eco: g_quadrant\[1\].u_accum/trail_end$_DFFE_PP_ from delaynet_1_core_clk (266.7 ps) to clknet_leaf_41_core_clk_regs (333.1 ps), setup 382.5 ps to 316.1 ps (estimate)
+   eco: neighbour_threshold\[2\]$_SDFFE_PN0P_ from clknet_leaf_14_core_clk (249.6 ps) to clknet_leaf_40_core_clk_regs (333.8 ps), setup 125.5 ps to 41.3 ps (estimate)
+   eco: neighbour_threshold\[7\]$_SDFFE_PN0P_ from delaynet_1_core_clk (266.3 ps) to clknet_leaf_41_core_clk_regs (333.1 ps), setup 178.6 ps to 111.9 ps (estimate)
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   eco: detailed route left 0 DRC violations
+   timing after repair ss: setup WNS -16.0 ps, TNS -16.0 ps, hold WNS 29.1 ps
+   timing after repair ff: setup WNS 167.6 ps, TNS 0.0 ps, hold WNS 10.0 ps
+
+Setup stays at round 3's one miss, FF hold rises from +8.1 to +10.0 ps,
+and the incremental route is clean. The partition's flops now reach their
+clock pins between 305.5 and 362.1 ps (late, at SS, read in the
+partition), 56.6 ps apart, against 249.6 to 362.1 ps on round 3. The
+project's clock report, which reads the top's sign-off run, was not run on
+it: taking round 4 means a new finish, views, the sign-off of
+``sca_stats_eco`` and of the ECO top, and the measures, about 1 hour 45
+minutes, which did not fit this session's time.
+
 Hand-off views of the ECO revision
 ----------------------------------
 
@@ -609,8 +644,8 @@ Not run
 
 - ``make signoff`` over both revisions from a clean checkout, and release
   1.0 (no ``v1.0`` tag).
-- A leaf choice for the new registers by clock arrival, inside the base
-  flops' window, in the ECO stage or a repair round; it would close the
-  skew misses above and is the first thing for the next run.
+- Round 4 taken by the finish stage, with the sign-off runs and measures
+  after it; it should close the skew misses above and is the first thing
+  for the next run. The same leaf choice belongs in the ECO stage itself.
 - A buffer or copy near the path of the inputs that hold
   ``sharp[2]``'s copied cells at y = 130 um.

@@ -165,7 +165,8 @@ and the ECO revision's flat timing, clock and cell reports and hand-off
 views have been run on the ECO databases of 3830ac0. Open in the ECO revision besides the goals: that setup
 miss, clock skew at SS (112.5 ps inside `sca_stats_eco` against 80 ps and
 117.0 ps across the levels against 100 ps, from four new ECO 2 flops that
-the ECO stage hung on early leaves), and flat timing at SS (the same miss,
+the ECO stage hung on early leaves; a trial fourth repair round moves them
+into the base flops' window but is not taken yet), and flat timing at SS (the same miss,
 and -3.3 ps from `core_rst_n` into the reset synchronizer, whose base margin
 was +2.6 ps). `make signoff` over both revisions from a clean checkout and
 release 1.0 are not done, and no `v1.0` tag exists (the run record *ECO
