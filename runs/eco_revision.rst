@@ -466,12 +466,12 @@ other inputs, which come from where the cells now sit; only a buffer or a
 copy of those inputs near the path would shorten such a path, and that has
 not been tried. The fourth form is the
 best of the four (one endpoint, TNS -16.0 ps, a clean route), so the
-finish stage now takes round 3 (``repaired3/``, commit 3830ac0). Make's own
+finish stage now takes round 3 (``repaired3/``, commit d08b0bf). Make's own
 round 3 (887 s, eight threads) wrote a database byte for byte equal to the
 trial's.
 
 The sign-off run of ``sca_stats_eco`` on round 3 (``-j 10``, summary in
-``runs/signoff/sca_stats_eco_3830ac0.txt``) is SIGNOFF OPEN with 28 checks
+``runs/signoff/sca_stats_eco_d08b0bf.txt``) is SIGNOFF OPEN with 28 checks
 passed and only slack open: setup -16.0 ps at 1 of 13,038 endpoints
 (``g_luma[10].u_luma/luma[1]`` to ``g_quadrant[2].u_edge/sharp[2]``), hold
 +8.1 ps at FF, slew met, drop 0.86%, 28.6 mW, cells moved 0.25%. Its slack
@@ -542,7 +542,7 @@ After ``make gds-sca_stats_eco views-eco gds-inhassoro_sca_eco`` on round 3
 (the views read 259.8 ps of mean flop insertion at SS, 172.6 ps at FF,
 203.5 ps at TT), the whole sign-off run of the ECO top (``-j 10``,
 3,267 s, 3,254 s of it drc; summary in
-``runs/signoff/inhassoro_sca_eco_3830ac0.txt``) reads:
+``runs/signoff/inhassoro_sca_eco_d08b0bf.txt``) reads:
 
 .. code-block:: text
 

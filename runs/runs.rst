@@ -654,7 +654,7 @@ macros.
      - 0, 124, 0 (router); form 3 a slew miss
      -
      - *ECO revision*
-   * - ECO 2 repair round 3, form 4 (3830ac0)
+   * - ECO 2 repair round 3, form 4 (d08b0bf)
      - ``sca_stats_eco``
      - GDS and sign-off
      - -16.0
@@ -674,7 +674,7 @@ macros.
      - not run
      -
      - *ECO revision*
-   * - ECO top on round 3, whole sign-off (3830ac0)
+   * - ECO top on round 3, whole sign-off (d08b0bf)
      - ``inhassoro_sca_eco``
      - GDS and sign-off
      - +10.0

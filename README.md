@@ -20,7 +20,7 @@ which stay open after three attempts (the run records *Lane throughput* and
 `signoff/pending`. In the ECO revision, the lane with ECO 1 passes sign-off
 (SIGNOFF PASS at 6d78dc9); `sca_stats` with ECO 2 is SIGNOFF OPEN on
 setup alone (-16.0 ps at one endpoint after three repair rounds on its
-routed wires), and the ECO top is SIGNOFF OPEN at 3830ac0 on that miss and
+routed wires), and the ECO top is SIGNOFF OPEN at d08b0bf on that miss and
 on the goals. The ECO revision's own measures miss clock skew inside
 `sca_stats_eco` and across the levels, and flat timing at SS (see Status).
 
@@ -65,12 +65,12 @@ ECO revision (both ECOs, built on the base's routed databases):
 | ECO 1 (dither tolerance) on the lane: sign-off | SIGNOFF PASS | PASS: setup +4.6 ps at SS, hold +4.3 ps at FF, drop 0.78%, mutants 28 and 18, equiv and frozen pass | `signoff run` of `sca_hash_lane_eco` at 6d78dc9 |
 | ECO 1: size | about 40 gates a lane, cells moved at most 2% | 44 cells added (2 flops), 3 resized, 0 moved | same run |
 | ECO 1: scan shift | pattern out equals pattern in | pass, 4,125 flops | `make scan-shift-sca_hash_lane_eco` at 6d78dc9 |
-| ECO 2 (flat-neighbour edge rule) on `sca_stats`: sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN on setup alone, -16.0 ps at 1 of 13,038 endpoints at SS (`g_quadrant[2].u_edge/sharp[2]`, in a copied edge-unit cone); hold +8.1 ps at FF, slew, equiv, frozen, bench, coverage, mutants, LVS, drc (36 of 144 windows, as the command samples them), power (28.6 mW) and drop (0.86%) pass, 28 checks in all | `signoff run` of `sca_stats_eco` on the three repair rounds of 3830ac0 |
-| ECO 2: size | about 100 gates and four flops, cells moved at most 2% | ECO stage: 4,523 cells added (34 flops), 840 removed, 539 resized; repair rounds: 465 and 279 cells changed (550 of them threshold swaps in place), with 41 slew buffers, 36 buffers on long nets and 94 hold delay cells, then 29 copied cells moved onto their paths; base cells moved 0.25% | ECO stage at 6d78dc9, repair rounds at 7d0197e and 3830ac0 |
-| ECO 2: scan shift | pattern out equals pattern in | pass, 6,337 flops | `make scan-shift-sca_stats_eco` at 3830ac0 |
-| ECO top | SIGNOFF PASS | not signed off: SIGNOFF OPEN with 28 checks passed, open on levels (`sca_stats_eco`'s own setup miss) and on the throughput and latency goals; setup +10.0 ps at SS, hold +2.4 ps at FF, 329.7 mW, drop 1.99%, frozen, LVS and drc pass | `signoff run` of `inhassoro_sca_eco` at 3830ac0 |
+| ECO 2 (flat-neighbour edge rule) on `sca_stats`: sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN on setup alone, -16.0 ps at 1 of 13,038 endpoints at SS (`g_quadrant[2].u_edge/sharp[2]`, in a copied edge-unit cone); hold +8.1 ps at FF, slew, equiv, frozen, bench, coverage, mutants, LVS, drc (36 of 144 windows, as the command samples them), power (28.6 mW) and drop (0.86%) pass, 28 checks in all | `signoff run` of `sca_stats_eco` on the three repair rounds of d08b0bf |
+| ECO 2: size | about 100 gates and four flops, cells moved at most 2% | ECO stage: 4,523 cells added (34 flops), 840 removed, 539 resized; repair rounds: 465 and 279 cells changed (550 of them threshold swaps in place), with 41 slew buffers, 36 buffers on long nets and 94 hold delay cells, then 29 copied cells moved onto their paths; base cells moved 0.25% | ECO stage at 6d78dc9, repair rounds at 7d0197e and d08b0bf |
+| ECO 2: scan shift | pattern out equals pattern in | pass, 6,337 flops | `make scan-shift-sca_stats_eco` at d08b0bf |
+| ECO top | SIGNOFF PASS | not signed off: SIGNOFF OPEN with 28 checks passed, open on levels (`sca_stats_eco`'s own setup miss) and on the throughput and latency goals; setup +10.0 ps at SS, hold +2.4 ps at FF, 329.7 mW, drop 1.99%, frozen, LVS and drc pass | `signoff run` of `inhassoro_sca_eco` at d08b0bf |
 | ECO top: scan shift | pattern out equals pattern in | pass on the top's own chains, 7,008 (`core_clk`) and 45 (`enc_clk`) flops | `make scan-shift-inhassoro_sca_eco` at 8c7dc3c (the top's database is the base's) |
-| ECO revision: flat timing | setup and hold met in both modes | func SS setup -16.0 ps (inside `u_stats`) and -3.3 ps (`core_rst_n` into the reset synchronizer), hold +23.0 ps; func FF hold +2.4 ps; shift setup +850.4 ps (SS), hold +7.6 ps (FF) | `make flat-timing MEASURE_REVISION=eco` on the sign-off run of 3830ac0 |
+| ECO revision: flat timing | setup and hold met in both modes | func SS setup -16.0 ps (inside `u_stats`) and -3.3 ps (`core_rst_n` into the reset synchronizer), hold +23.0 ps; func FF hold +2.4 ps; shift setup +850.4 ps (SS), hold +7.6 ps (FF) | `make flat-timing MEASURE_REVISION=eco` on the sign-off run of d08b0bf |
 | ECO revision: clock skew | 80 ps inside a partition, 100 ps across levels | `sca_stats_eco` 112.5 ps at SS (169.5 to 282.0 ps; four new ECO 2 flops on early leaves), 117.0 ps across the levels at SS, 99.4 ps at FF; insertion 512.2 ps at most | `make clock-tree MEASURE_REVISION=eco`, same run |
 | ECO revision: SLVT share | at most 35% | lane 28.8%, `sca_stats_eco` 26.0%, top 21.5%, whole chip 26.8% of 192,204 cells | `make cell-report MEASURE_REVISION=eco`, same run |
 
@@ -162,7 +162,7 @@ setup, long nets buffered; copied cells moved onto their paths) take its
 setup from -199 ps to -16.0 ps at one endpoint, so it is not signed off
 (`signoff/pending`). The ECO top's sign-off, scan shift of every ECO level,
 and the ECO revision's flat timing, clock and cell reports and hand-off
-views have been run on the ECO databases of 3830ac0. Open in the ECO revision besides the goals: that setup
+views have been run on the ECO databases of d08b0bf. Open in the ECO revision besides the goals: that setup
 miss, clock skew at SS (112.5 ps inside `sca_stats_eco` against 80 ps and
 117.0 ps across the levels against 100 ps, from four new ECO 2 flops that
 the ECO stage hung on early leaves; a trial fourth repair round moves them
