@@ -1122,9 +1122,9 @@ and ``stream.sh``.
 The stage repairs on the placement estimate, which does not know the
 detours of the routed patch. For ``sca_stats_eco`` (``ECO_REPAIR_TARGETS``
 in ``flow/eco_flow.mk``) ``flow/scripts/eco_repair.tcl`` therefore repairs
-once more on the routed database and its extraction, in three rounds
-(``repaired/``, ``repaired2/`` and ``repaired3/``, the last of which the
-finish stage takes), with eight threads (``ECO_REPAIR_THREADS``), since the
+once more on the routed database and its extraction, in four rounds
+(``repaired/``, ``repaired2/``, ``repaired3/`` and ``repaired4/``, the last
+of which the finish stage takes), with eight threads (``ECO_REPAIR_THREADS``), since the
 rounds run alone. Each round reads the last round's extraction, repairs
 slew, runs its own steps (``flow/scripts/eco_repair_STEPS.tcl``), legalizes
 the cells that it adds, sizes or moves with one free site on each side and
@@ -1164,8 +1164,8 @@ of its scripts changes.
   endpoint at -16.0 ps against three at -18.7 ps. Forms without the cap
   (a slew miss) and with a weighted median (-60.4 and -29.7 ps) did worse.
 
-- Round 4 (``leaves``, target ``repaired4``) is a trial that the finish
-  stage does not take. The ECO stage hangs each new register on the
+- Round 4 (``leaves``, target ``repaired4``), which the finish stage
+  takes. The ECO stage hangs each new register on the
   nearest leaf of its clock, and four of ECO 2's stayed on early leaves
   (250 to 267 ps at SS against 305 to 362 ps for the base registers), which
   makes 112.5 ps of skew inside ``sca_stats_eco``. Round 4 moves each new
