@@ -1122,9 +1122,9 @@ and ``stream.sh``.
 The stage repairs on the placement estimate, which does not know the
 detours of the routed patch. For ``sca_stats_eco`` (``ECO_REPAIR_TARGETS``
 in ``flow/eco_flow.mk``) ``flow/scripts/eco_repair.tcl`` therefore repairs
-once more on the routed database and its extraction, in four rounds
-(``repaired/``, ``repaired2/``, ``repaired3/`` and ``repaired4/``, the last
-of which the finish stage takes), with eight threads (``ECO_REPAIR_THREADS``), since the
+once more on the routed database and its extraction, in six rounds
+(``repaired/`` to ``repaired6/``, the last of which the finish stage
+takes), with eight threads (``ECO_REPAIR_THREADS``), since the
 rounds run alone. Each round reads the last round's extraction, repairs
 slew, runs its own steps (``flow/scripts/eco_repair_STEPS.tcl``), legalizes
 the cells that it adds, sizes or moves with one free site on each side and
@@ -1164,8 +1164,7 @@ of its scripts changes.
   endpoint at -16.0 ps against three at -18.7 ps. Forms without the cap
   (a slew miss) and with a weighted median (-60.4 and -29.7 ps) did worse.
 
-- Round 4 (``leaves``, target ``repaired4``), which the finish stage
-  takes. The ECO stage hangs each new register on the
+- Round 4 (``leaves``). The ECO stage hangs each new register on the
   nearest leaf of its clock, and four of ECO 2's stayed on early leaves
   (250 to 267 ps at SS against 305 to 362 ps for the base registers), which
   makes 112.5 ps of skew inside ``sca_stats_eco``. Round 4 moves each new
@@ -1173,6 +1172,23 @@ of its scripts changes.
   base register within 30 um that keeps the best setup on both sides, and
   repairs the hold that the shift takes. Its result is in the run record
   *ECO revision*.
+
+- Rounds 5 and 6 (``pull``, the same steps twice) take out the detours
+  that round 3 left because side inputs held the copied cells in place.
+  After round 4 the one path that missed (into ``sharp[2]``, -16.0 ps) ran
+  from y = 65 um up to three copied cells at y = 130 um and back down to
+  y = 84 um, about 100 um of wire more than the straight line, and those
+  cells' other inputs were nets of 8 to 16 loads around y = 120 um with
+  300 ps or more of slack. Each path that misses is cut into windows of up
+  to four copied cells in a row; a window at least 30 um (half perimeter)
+  off the straight line between its neighbours moves onto that line, the
+  largest detours first, when every link that grows keeps its slack less
+  0.7 ps a micron, and a link that ends longer than 30 um still has 50 ps
+  left after a buffer's 20 ps. Such a link gets a BUFx4f: on an input, beside
+  the net's pin nearest to the moved pins, so that it drives the long wire
+  to them alone. Each round ends with the hold repair of the others. The
+  second round finds the next detour on the path that the first one
+  exposes.
 
 With ``ECO_PLACED_ONLY=1`` the ECO stage saves ``14_eco_placed.odb``
 before routing.

@@ -73,10 +73,11 @@ $(BUILD_DIR)/$(1)/14_eco.odb: $(BUILD_DIR)/$(1)/14_eco.sum
 	@tail -1 $(BUILD_DIR)/$(1)/logs/14_eco.log
 
 # Repair setup and slew on the routed wires, where the targets ask for it
-# Four rounds: the first sizes and routes every signal net again, the
+# Six rounds: the first sizes and routes every signal net again, the
 # second mends the copied paths at their causes and repairs hold, the
 # third pulls the copied cells of the paths that still miss onto them,
-# the fourth moves new registers off early clock leaves.
+# the fourth moves new registers off early clock leaves, and the fifth and
+# sixth take out the detours that side inputs held in place.
 # The later rounds route only what they changed, or every signal net if
 # the router stops with DRT-1231. Each round reads the last round's
 # extraction and is redone when the content of its input database or of
@@ -99,13 +100,28 @@ $(BUILD_DIR)/$(1)/repaired3/14_eco.sum: $(BUILD_DIR)/$(1)/repaired2/14_eco.odb F
 $(BUILD_DIR)/$(1)/repaired3/14_eco.odb: $(BUILD_DIR)/$(1)/repaired3/14_eco.sum
 	$$(call eco_repair,$(1),$(2),$(BUILD_DIR)/$(1)/repaired2,repaired3,changed,straighten)
 
-# The fourth round, which the finish stage takes, moves new registers into
-# the base registers' clock window (run record ECO revision)
+# The fourth round moves new registers into the base registers' clock
+# window (run record ECO revision)
 $(BUILD_DIR)/$(1)/repaired4/14_eco.sum: $(BUILD_DIR)/$(1)/repaired3/14_eco.odb FORCE
 	$$(call content_sum,$(call eco_repair_inputs,leaves) $(call sdc_inputs,$(2)) $(BUILD_DIR)/$(1)/patch.txt $(BUILD_DIR)/$(1)/repaired3/14_eco.odb,$(3) changed)
 
 $(BUILD_DIR)/$(1)/repaired4/14_eco.odb: $(BUILD_DIR)/$(1)/repaired4/14_eco.sum
 	$$(call eco_repair,$(1),$(2),$(BUILD_DIR)/$(1)/repaired3,repaired4,changed,leaves)
+
+# The fifth and sixth rounds, the last of which the finish stage takes, run
+# the same steps twice: copied cells that their side inputs hold off their
+# path move onto it, and the side inputs that grow long get a buffer
+$(BUILD_DIR)/$(1)/repaired5/14_eco.sum: $(BUILD_DIR)/$(1)/repaired4/14_eco.odb FORCE
+	$$(call content_sum,$(call eco_repair_inputs,pull) $(call sdc_inputs,$(2)) $(BUILD_DIR)/$(1)/patch.txt $(BUILD_DIR)/$(1)/repaired4/14_eco.odb,$(3) changed)
+
+$(BUILD_DIR)/$(1)/repaired5/14_eco.odb: $(BUILD_DIR)/$(1)/repaired5/14_eco.sum
+	$$(call eco_repair,$(1),$(2),$(BUILD_DIR)/$(1)/repaired4,repaired5,changed,pull)
+
+$(BUILD_DIR)/$(1)/repaired6/14_eco.sum: $(BUILD_DIR)/$(1)/repaired5/14_eco.odb FORCE
+	$$(call content_sum,$(call eco_repair_inputs,pull) $(call sdc_inputs,$(2)) $(BUILD_DIR)/$(1)/patch.txt $(BUILD_DIR)/$(1)/repaired5/14_eco.odb,$(3) changed)
+
+$(BUILD_DIR)/$(1)/repaired6/14_eco.odb: $(BUILD_DIR)/$(1)/repaired6/14_eco.sum
+	$$(call eco_repair,$(1),$(2),$(BUILD_DIR)/$(1)/repaired5,repaired6,changed,pull)
 
 # Fill and stream with the level's own scripts
 $(BUILD_DIR)/$(1)/final.odb: $(ECO_ROUTED_$(1))/14_eco.odb $(FLOW_DIR)/scripts/finish.tcl
@@ -138,14 +154,14 @@ gds-$(1): $(BUILD_DIR)/$(1)/final.gds
 signoff-$(1): $(BUILD_DIR)/$(1)/final.gds
 	signoff run signoff/$(1).toml -j $(JOBS) --record
 endef
-# Targets whose routed patch is repaired on its own extraction, in four rounds
+# Targets whose routed patch is repaired on its own extraction, in six rounds
 # ECO 2's copied cones left 23 endpoints of sca_stats up to 199 ps short
 # and 35 pins over the slew limit after routing, against +25 ps on the
 # placement estimate, and still 46 ps short after the first round's route.
 # ECO_ROUTED is the folder of a target's last routed database and
 # extraction.
 ECO_REPAIR_TARGETS := sca_stats_eco
-$(foreach target,$(ECO_TARGETS),$(eval ECO_ROUTED_$(target) := $(BUILD_DIR)/$(target)$(if $(filter $(target),$(ECO_REPAIR_TARGETS)),/repaired4)))
+$(foreach target,$(ECO_TARGETS),$(eval ECO_ROUTED_$(target) := $(BUILD_DIR)/$(target)$(if $(filter $(target),$(ECO_REPAIR_TARGETS)),/repaired6)))
 $(foreach target,$(ECO_TARGETS),$(eval $(call eco_rules,$(target),$(word 1,$(subst _eco, ,$(target))),eco$(word 2,$(subst _eco, ,$(target))))))
 
 # ECO revision views of the changed partitions, one corner a session
