@@ -186,8 +186,9 @@ views-eco: $(foreach p,$(ECO_VIEW_LEVELS),$(foreach c,ss ff tt,$(ECO_VIEW_DIR)/$
 
 # ECO revision of the top
 # Neither ECO changes the top's RTL, and the ECO stages keep the partitions'
-# pins and outlines, so the ECO top is the base top's routed database,
-# streamed with the ECO partitions' GDS and timed with their views. The top
+# pins and outlines, so the ECO top is the base top's routed database, with
+# the reset ports' input buffers swapped to SLVT in place, streamed with
+# the ECO partitions' GDS and timed with their views. The top
 # is synthesized again from the ECO revision's sources, and the rule stops
 # when that netlist or a partition's abstract differs from the base's: the
 # top would then need an ECO stage of its own. The netlists are compared
@@ -207,7 +208,13 @@ $(ECO_TOP_BUILD)/1_synth.v: $(BUILD_DIR)/eco/source.done $(BUILD_DIR)/inhassoro_
 	cp $(ECO_TOP_BUILD)/orfs/results/asap7/inhassoro_sca/base/1_2_yosys.v $@
 	@echo "inhassoro_sca_eco: top netlist equal to the base's"
 
-$(ECO_TOP_BUILD)/final.odb: $(ECO_TOP_BUILD)/1_synth.v $(BUILD_DIR)/inhassoro_sca/final.odb \
+# Its one ECO stage (flow/scripts/eco_top.tcl) swaps the reset ports' input
+# buffers to SLVT in place, and is redone when the content of its inputs
+# changes.
+$(ECO_TOP_BUILD)/final.sum: $(ECO_TOP_BUILD)/1_synth.v $(BUILD_DIR)/inhassoro_sca/final.odb FORCE
+	$(call content_sum,$(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/eco_top.tcl $(BUILD_DIR)/inhassoro_sca/final.odb,eco top)
+
+$(ECO_TOP_BUILD)/final.odb: $(ECO_TOP_BUILD)/final.sum \
   $(foreach p,$(ECO_VIEW_LEVELS),$(ECO_VIEW_DIR)/$(p).lef $(BUILD_DIR)/views/$(p).lef)
 	@for p in $(ECO_VIEW_LEVELS); do \
 	  if ! cmp $(ECO_VIEW_DIR)/$$p.lef $(BUILD_DIR)/views/$$p.lef; then \
@@ -215,8 +222,11 @@ $(ECO_TOP_BUILD)/final.odb: $(ECO_TOP_BUILD)/1_synth.v $(BUILD_DIR)/inhassoro_sc
 	  echo "inhassoro_sca_eco: abstract of $$p equal to the base's"; \
 	done
 	@mkdir -p $(ECO_TOP_BUILD)/logs
-	cp $(BUILD_DIR)/inhassoro_sca/final.def $(BUILD_DIR)/inhassoro_sca/final.v $(BUILD_DIR)/inhassoro_sca/scan_chains.txt $(ECO_TOP_BUILD)/
-	cp $(BUILD_DIR)/inhassoro_sca/final.odb $@
+	cp $(BUILD_DIR)/inhassoro_sca/scan_chains.txt $(ECO_TOP_BUILD)/
+	cd $(PROJECT_DIR) && LEVEL=inhassoro_sca PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(ECO_TOP_BUILD) \
+	  ECO_TOP_BASE=$(BUILD_DIR)/inhassoro_sca $(ECO_OPENROAD) $(FLOW_DIR)/scripts/eco_top.tcl \
+	  > $(ECO_TOP_BUILD)/logs/15_eco_top.log 2>&1 || (tail -20 $(ECO_TOP_BUILD)/logs/15_eco_top.log; exit 1)
+	@grep -E "^eco_top:" $(ECO_TOP_BUILD)/logs/15_eco_top.log
 
 # Stream with the ECO partitions' GDS
 ECO_TOP_GDS := $(foreach p,$(PARTITIONS),$(if $(filter $(p),$(ECO_VIEW_LEVELS)),$(BUILD_DIR)/$(p)_eco/final.gds,$(BUILD_DIR)/$(p)/final.gds))

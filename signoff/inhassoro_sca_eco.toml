@@ -100,4 +100,4 @@ plusargs = ["+test=stream_limit", "+test=stream_flip"]
 start = "build/inhassoro_sca/14_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = []
-reason = "Both ECOs change only the partitions: the top's netlist, synthesized again from the ECO revision's sources, and the partitions' abstracts equal the base's."
+reason = "Both ECOs change only the partitions: the top's netlist, synthesized again from the ECO revision's sources, and the partitions' abstracts equal the base's. The top's ECO stage only swaps the two reset input buffers to their SLVT twins in place, which keeps every cell, place, pin and wire."
