@@ -277,7 +277,9 @@ The ECO revision adds two configuration registers, ``DITHER_TOLERANCE`` at
 0x02 and ``EDGE_RULE`` at 0x03 (*Interface*, section "ECO revision"). You set
 them with configuration packets on the pixel port like any other register.
 The top already carries every address from 0x02 to 0x0F to the partitions,
-so neither ECO changes the top's RTL, its pins or its packet format. Both
+so neither ECO changes the top's RTL, its pins or its packet format; the
+ECO top's layout differs from the base's only in the threshold of the two
+reset input buffers (*Physical design*, section "Functional ECO"). Both
 registers reset to 0, which gives the base revision's results, and a write
 takes effect at the first CTU that starts after it. Software that drives both
 revisions can write them unconditionally, since the base revision ignores

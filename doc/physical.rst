@@ -1193,19 +1193,26 @@ of its scripts changes.
 With ``ECO_PLACED_ONLY=1`` the ECO stage saves ``14_eco_placed.odb``
 before routing.
 
-The ECO top needs no stage of its own. Neither ECO changes the top's RTL,
-and the ECO stages keep the partitions' pins, so ``make
-gds-inhassoro_sca_eco`` synthesizes the top from the ECO revision's sources,
-stops unless that netlist equals the base's (source attributes aside) and
-the ECO partitions' abstracts equal the base's, and then streams the base
-top's routed database with the ECO partitions' GDS. ``make views-eco``
-writes the ECO partitions' timing views from the ECO stage's extraction, one
-corner a session, and the ECO top's sign-off times the top with them.
+Neither ECO changes the top's RTL, and the ECO stages keep the partitions'
+pins, so ``make gds-inhassoro_sca_eco`` synthesizes the top from the ECO
+revision's sources, stops unless that netlist equals the base's (source
+attributes aside) and the ECO partitions' abstracts equal the base's, and
+then takes the base top's routed database through the top's one ECO stage
+(``flow/scripts/eco_top.tcl``) and streams it with the ECO partitions' GDS.
+That stage swaps the buffers between each reset port and its synchronizer
+(``input13`` and ``input15``) to their SLVT twins in place, which keeps
+every cell, place, pin and wire. It is there for flat timing across the
+levels: the reset ports' budget counts from the mean clock arrival of
+every flop, ECO 2's routed patch puts ``sca_stats_eco``'s flops 22 to
+26 ps later than the base's, and the bound from ``core_rst_n`` to its
+synchronizer, +2.6 ps in the base revision, read -2.2 ps in the ECO
+revision before the swap. ``make views-eco`` writes the ECO partitions'
+timing views from the ECO stage's extraction, one corner a session, and
+the ECO top's sign-off times the top with them.
 
-ECO 1 on the lane passes sign-off with 44 new cells and no cell moved. ECO
-2's routed patch on ``sca_stats`` misses setup by 16.0 ps at one endpoint
-after the three repair rounds. The figures are in the run record
-*ECO revision* in ``runs/``.
+ECO 1 on the lane passes sign-off with 44 new cells and no cell moved. The
+figures of ECO 2's routed patch on ``sca_stats`` after each repair round
+are in the run record *ECO revision* in ``runs/``.
 
 Results
 ~~~~~~~

@@ -586,11 +586,11 @@ misses:
 - SLVT: 28.8% lane, 26.0% ``sca_stats_eco``, 21.5% top, 26.8% of the
   whole chip's 192,204 cells, all within 35%.
 
-Round 4: new registers into the base clock window (trial)
----------------------------------------------------------
+Round 4: new registers into the base clock window
+-------------------------------------------------
 
 A fourth round (``flow/scripts/eco_repair_leaves.tcl``, target
-``repaired4``, not taken by the finish stage) moves each new register whose
+``repaired4``) moves each new register whose
 clock arrival lies outside the base registers' window (305.5 to 362.1 ps,
 late, at SS, clock gates left out) to the ungated leaf of a base register
 within 30 um that keeps the best setup on both of its sides, then repairs
@@ -615,11 +615,96 @@ ones). Run on round 3's database in a folder of its own (eight threads,
 Setup stays at round 3's one miss, FF hold rises from +8.1 to +10.0 ps,
 and the incremental route is clean. The partition's flops now reach their
 clock pins between 305.5 and 362.1 ps (late, at SS, read in the
-partition), 56.6 ps apart, against 249.6 to 362.1 ps on round 3. The
-project's clock report, which reads the top's sign-off run, was not run on
-it: taking round 4 means a new finish, views, the sign-off of
-``sca_stats_eco`` and of the ECO top, and the measures, about 1 hour 45
-minutes, which did not fit this session's time.
+partition), 56.6 ps apart, against 249.6 to 362.1 ps on round 3.
+
+Commit b1b91b3 gave round 4 to the finish stage. In the main build folder,
+make's round 4 (956 s) wrote a database byte-identical to the trial's (the
+extractions differ only in their date line). On it:
+
+- ``sca_stats_eco`` sign-off (``-j 10``, 1,450 s; summary in
+  ``runs/signoff/sca_stats_eco_b1b91b3.txt``): SIGNOFF OPEN on setup alone,
+  -16.0 ps at ``sharp[2]`` as before, 28 checks passed, hold +10.0 ps at
+  FF, 28.6 mW, drop 0.86%, cells moved 0.25%, frozen 7 of 7.
+- Scan shift through its chain of 6,337 flops passes (1,429 s).
+- A run of the ECO top's checks without bench, coverage, mutants, gate
+  simulation, RTL, drc and LVS (``--only``, ``-j 6``, 769 s; summary in
+  ``runs/signoff/inhassoro_sca_eco_b1b91b3_partial.txt``): 21 passed, setup
+  +10.0 ps at SS, hold +2.4 ps at FF, 329.7 mW, drop 1.99%; levels open on
+  ``sca_stats_eco``'s own miss.
+- ``make flat-timing clock-tree cell-report MEASURE_REVISION=eco`` on that
+  run: clock skew now passes, 56.5 ps inside ``sca_stats_eco`` at SS
+  (internal insertion 225.5 to 282.0 ps; 36.4 ps at FF) and 92.5 ps across
+  the levels at SS (87.7 ps at FF), against 112.5 and 117.0 ps on round 3.
+  Flat timing at SS still misses: -16.0 ps at ``sharp[2]`` and -2.2 ps from
+  ``core_rst_n`` to ``u_reset/u_core_sync/stage`` (TNS -18.1 ps; the input
+  delay counts from 467.7 ps, the flop nearest the mean arrival, against
+  462.9 ps in the base revision, whose margin there is +2.6 ps). FF hold
+  +2.4 ps, shift +850.4 ps (SS) and hold +7.6 ps (FF) pass. SLVT 26.0% in
+  ``sca_stats_eco``, 26.8% of the whole chip's 192,208 cells.
+
+Rounds 5 and 6: detours held by side inputs
+-------------------------------------------
+
+After round 4 the one path that missed (``g_luma[10].u_luma/luma[1]`` to
+``g_quadrant[2].u_edge/sharp[2]``, -16.0 ps) ran through copied cells at
+y = 28, 41, 67, 90, 64, 130, 84, 61 and 50 um. At y = 130 um sat
+``eco_3297`` (AO21), ``eco_3296`` (AO32) and ``eco_drive_26802``, between
+``eco_drive_36803`` at y = 65 um and ``eco_3295`` at y = 84 um, held there by
+their other inputs: ``g_quadrant[0].u_edge/_1464_``, ``net6457`` and
+``net6446``, nets of 16, 12 and 8 loads around y = 115 to 137 um with 301 to
+368 ps of slack at those pins. Round 3's 30 um cap on a link's end kept
+them from moving. ``flow/scripts/eco_repair_pull.tcl`` moves such a window
+of copied cells onto the straight line between its neighbours and buffers
+each side input that grows past 30 um (the method in *Physical design*,
+section "Functional ECO").
+
+Trial on a copy of round 4's database in a folder of its own (eight
+threads, at a lower priority beside other runs): the first form judged
+every link of a moved cell, including links that got shorter, and so kept
+the window above for ``eco_drive_26802``'s other load ``eco_3306/B``
+(-5.5 ps, a link that shortened); it was stopped during its route, and a
+link that does not grow is no longer judged. The committed form, run once
+(1,399 s) and again on its own output (1,178 s):
+
+.. code-block:: text
+
+   round 5: eco: window of 3 cells at eco_drive_26802 (g_quadrant[2].u_edge/sharp[2]$_DFF_P_/D, -16.0 ps) moved onto its path, 104.4 um of detour, worst side link 237.1 ps
+            eco: buffer eco_pull_1 on g_quadrant\[0\].u_edge/_1464_ (input) for eco_3296/A1 eco_3297/A1
+            eco: buffer eco_pull_2 on net6457 (input) for eco_3296/A2
+            eco: buffer eco_pull_3 on net6446 (input) for eco_3296/B1
+            eco: window of 3 cells at eco_3299 (g_quadrant[2].u_edge/sharp[2]$_DFF_P_/D, -16.0 ps) moved onto its path, 61.1 um of detour, worst side link 11.7 ps
+            eco: detailed route left 0 DRC violations
+            timing after repair ss: setup WNS -1.8 ps, TNS -1.8 ps, hold WNS 29.3 ps
+            timing after repair ff: setup WNS 167.5 ps, TNS 0.0 ps, hold WNS 9.9 ps
+   round 6: eco: window of 4 cells at eco_3317 (g_quadrant[2].u_edge/sharp[2]$_DFF_P_/D, -1.8 ps) moved onto its path, 52.1 um of detour, worst side link 40.0 ps
+            eco: 2 side links buffered
+            eco: detailed route left 0 DRC violations
+            timing after repair ss: setup WNS 12.5 ps, TNS 0.0 ps, hold WNS 29.3 ps
+            timing after repair ff: setup WNS 167.5 ps, TNS 0.0 ps, hold WNS 10.1 ps
+
+Round 5 left ``sharp[2]`` at -1.8 ps on its next path, which went up to
+``eco_3331`` (MAJ) at y = 122 um through two wire buffers; round 6 could
+not move ``eco_3331`` (its input from ``eco_3332`` has too little slack to
+grow) and moved the four copied cells after it instead. The next worst
+endpoints read +14.8 to +16.7 ps (``g_quadrant[1].u_edge/sharp[0]`` and
+``sharp[2]``, ``capture_data[23]``, ``g_quadrant[3].u_edge/sharp[1]``).
+insert_buffer appends a number to each name (``eco_pull_16936`` and so on).
+
+Commit d832e65 gave rounds 5 and 6 to the finish stage. In the main build
+folder make's rounds (1,107 and 1,123 s, eight threads) wrote databases
+byte-identical to the trial's. On them:
+
+- ``sca_stats_eco`` sign-off (``-j 8``, at 8c69587 with the pending row of
+  its setup miss taken out of ``signoff/pending``; summary in
+  ``runs/signoff/sca_stats_eco_8c69587.txt``): SIGNOFF PASS, 29 checks
+  passed. Setup +8.1 ps at SS, now at the input port path ``in_data[23]``
+  to ``capture_data[23]``, which round 4's miss had hidden; hold +10.1 ps at
+  FF; 28.6 mW; drop 0.86%; cells moved 0.25%; frozen 7 of 7 (placement
+  except allows 961 changes); drc, LVS, equiv, bench, mutants and coverage
+  pass.
+- Scan shift through its chain of 6,337 flops passes (1,109 s).
+- Its views read 259.6 ps of mean flop insertion at SS, 172.4 ps at FF and
+  203.3 ps at TT, as on round 4 within 0.3 ps.
 
 Hand-off views of the ECO revision
 ----------------------------------
@@ -643,9 +728,7 @@ Not run
 -------
 
 - ``make signoff`` over both revisions from a clean checkout, and release
-  1.0 (no ``v1.0`` tag).
-- Round 4 taken by the finish stage, with the sign-off runs and measures
-  after it; it should close the skew misses above and is the first thing
-  for the next run. The same leaf choice belongs in the ECO stage itself.
-- A buffer or copy near the path of the inputs that hold
-  ``sharp[2]``'s copied cells at y = 130 um.
+  1.0 (no ``v1.0`` tag); see the run record *Sign-off from a clean
+  checkout*.
+- The ECO stage's own leaf choice (``eco_functional.tcl`` hangs a new
+  register on the nearest leaf of its clock); round 4 mends it afterwards.

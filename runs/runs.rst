@@ -684,6 +684,46 @@ macros.
      - pass
      -
      - *ECO revision*
+   * - ECO 2 repair round 4, trial and make (b1b91b3)
+     - ``sca_stats_eco``
+     - GDS and sign-off
+     - -16.0
+     - -16.0
+     - +10.0 FF
+     -
+     - 0
+     -
+     - *ECO revision*
+   * - ECO top on round 4, checks without drc and LVS (b1b91b3)
+     - ``inhassoro_sca_eco``
+     - sign-off, 21 checks
+     - +10.0
+     - 0
+     - +2.4 FF
+     -
+     - not run
+     -
+     - *ECO revision*
+   * - ECO 2 repair round 5, first form stopped in its route (trial)
+     - ``sca_stats_eco``
+     - detailed route
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - *ECO revision*
+   * - ECO 2 repair rounds 5 and 6, trial and make (d832e65)
+     - ``sca_stats_eco``
+     - detailed route (round 6: GDS and sign-off)
+     - -1.8, +12.5
+     - -1.8, 0
+     - +9.9, +10.1 FF
+     -
+     - 0, 0
+     -
+     - *ECO revision*
    * - Base revision from a clean checkout (fe864d8)
      - every level
      - GDS and sign-off

@@ -76,18 +76,18 @@ sca_stats,timed_endpoints,27106
 sca_stats,wire_length_um,242102
 sca_stats_eco,bench_cycles_per_ctu,525
 sca_stats_eco,bench_latency_cycles,310
-sca_stats_eco,cell_area_um2,6918.44
-sca_stats_eco,cells_added_per_estimate,47.02
-sca_stats_eco,cells_moved_pct,0.246285
+sca_stats_eco,cell_area_um2,6919.1
+sca_stats_eco,cells_added_per_estimate,47.08
+sca_stats_eco,cells_moved_pct,0.246255
 sca_stats_eco,core_area_um2,11720.9
 sca_stats_eco,die_area_um2,12168.8
 sca_stats_eco,excepted_endpoints,0
 sca_stats_eco,exceptions,1
-sca_stats_eco,hold_slack_ns,0.010021
+sca_stats_eco,hold_slack_ns,0.010057
 sca_stats_eco,period_ns,1
-sca_stats_eco,power_mw,28.6145
+sca_stats_eco,power_mw,28.614
 sca_stats_eco,registers_added_per_estimate,7.5
-sca_stats_eco,setup_slack_ns,-0.015981
+sca_stats_eco,setup_slack_ns,0.008058
 sca_stats_eco,synth_cells,42375
 sca_stats_eco,timed_endpoints,27226
-sca_stats_eco,wire_length_um,327633
+sca_stats_eco,wire_length_um,327621
