@@ -79,3 +79,89 @@ SS and 87.7 ps at FF.
 So the base revision rebuilds from its committed files to the same
 databases and figures. The whole run, both revisions together, has not been
 made.
+
+Both revisions, started at b1b91b3
+----------------------------------
+
+``make signoff`` (both revisions: ``ECO_PARTITIONS`` and ``ECO_TOP`` at
+their defaults) ran on a fresh clone beside the project's checkout, so that
+the lock check had its lock, with an empty ``HOME``, only ``PATH``,
+``FLOW_HOME``, ``PDK_ROOT``, ``PDK`` and ``PYTHON_EXE`` in its environment,
+and its own ``build/`` folder, empty at the start. It started at commit
+b1b91b3. The clone was fast-forwarded twice while it ran, to d832e65 (repair
+rounds 5 and 6) before any step of ``sca_stats_eco`` had started, and to
+8c69587 and then 4f14e04 (the ECO top's stage, records) before the ECO
+top's steps; the commits between change only the ECO revision's rules and
+scripts, records and documents, and every step reads its files when it
+starts. From about 80 minutes in, the run had a lower scheduling priority
+than the ECO runs in the main build folder. Steps that need no other step
+ran side by side, three at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - base-partitions (both partitions to GDS)
+     - pass
+     - 4,638 s
+   * - four-state
+     - pass
+     - 73 s
+   * - base-views
+     - pass
+     - 271 s
+   * - signoff-sca_hash_lane
+     - pass (SIGNOFF PASS, 28 checks)
+     - 1,560 s
+   * - signoff-sca_stats
+     - pass (SIGNOFF PASS, 28 checks)
+     - 1,965 s
+   * - floorplan check, lane
+     - pass
+     - 23 s
+   * - floorplan check, ``sca_stats``
+     - pass
+     - 30 s
+   * - eco-sca_hash_lane_eco (ECO 1 to GDS)
+     - pass
+     - 1,955 s
+   * - eco-sca_stats_eco (ECO 2 and its repair rounds to GDS)
+     - running when this record was written
+     - -
+   * - base-top (the top to GDS)
+     - pass
+     - 7,827 s
+   * - signoff-sca_hash_lane_eco
+     - pass (SIGNOFF PASS, 29 checks)
+     - 1,654 s
+   * - scan-shift-sca_hash_lane_eco
+     - pass
+     - 283 s
+   * - signoff-inhassoro_sca
+     - running when this record was written
+     - -
+   * - cell-report
+     - pass
+     - 13 s
+   * - scan-shift
+     - running when this record was written
+     - -
+   * - every other step
+     - not started (each needs an unfinished step)
+     - -
+
+The layouts that it finished are byte-identical to those of the main build
+folder (``final.odb`` of ``sca_hash_lane``, ``sca_stats``,
+``sca_hash_lane_eco`` and ``inhassoro_sca``; the top's GDS differs only in
+its date stamp), and the sign-off runs wrote the same figures to
+``runs/signoff.csv`` (the clone's copy shows no change). The run needs
+about seven hours on this machine: the two partitions take 77 minutes,
+ECO 2's stage 64 minutes and its six repair rounds about two and a half
+hours on eight threads, before the sign-off of ``sca_stats_eco`` and the
+ECO top (about 25 and 75 minutes). It was stopped with the steps above
+unfinished (this record was written while it ran). Since every stage is redone only when the content of its
+inputs changes, running ``make signoff`` again in the same clone and
+folder redoes the sign-off runs and measures and only the stages that
+were not finished.

@@ -678,6 +678,7 @@ link that does not grow is no longer judged. The committed form, run once
             timing after repair ff: setup WNS 167.5 ps, TNS 0.0 ps, hold WNS 9.9 ps
    round 6: eco: window of 4 cells at eco_3317 (g_quadrant[2].u_edge/sharp[2]$_DFF_P_/D, -1.8 ps) moved onto its path, 52.1 um of detour, worst side link 40.0 ps
             eco: 2 side links buffered
+            [INFO RSZ-0032] Inserted 1 hold buffers.
             eco: detailed route left 0 DRC violations
             timing after repair ss: setup WNS 12.5 ps, TNS 0.0 ps, hold WNS 29.3 ps
             timing after repair ff: setup WNS 167.5 ps, TNS 0.0 ps, hold WNS 10.1 ps
@@ -706,23 +707,84 @@ byte-identical to the trial's. On them:
 - Its views read 259.6 ps of mean flop insertion at SS, 172.4 ps at FF and
   203.3 ps at TT, as on round 4 within 0.3 ps.
 
+ECO top with the reset buffer swap
+----------------------------------
+
+On round 4, the ECO revision's flat timing missed from ``core_rst_n`` to
+its synchronizer by 2.2 ps (above), with the top itself unchanged: the
+port's input delay counts from the flop nearest the mean clock arrival of
+every flop, and ``sca_stats_eco``'s flops arrive 22 to 26 ps later than the
+base's (453.0 to 509.6 ps against 431.2 to 483.6 ps at SS in flat timing).
+Commit 8c69587 gave the ECO top a stage of its own
+(``flow/scripts/eco_top.tcl``), which swaps the buffers between each reset
+port and its synchronizer, ``input13`` and ``input15`` (BUFx2, LVT), to
+their SLVT twins in place. A probe of ``frozen`` alone on the swapped
+database passed 6 of 6 before it was committed. In the main build folder
+(``make gds-inhassoro_sca_eco``, 60 s):
+
+.. code-block:: text
+
+   eco_top: input13 from BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL
+   eco_top: core_rst_n reaches u_reset/u_core_sync/stage$_DFF_P_ (DFFHQNx1_ASAP7_75t_L)
+   eco_top: input15 from BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL
+   eco_top: enc_rst_n reaches u_reset/u_enc_sync/stage$_DFF_P_ (DFFHQNx1_ASAP7_75t_L)
+   eco_top: 2 reset input buffers swapped to SLVT
+
+The whole sign-off run of the ECO top at 4f14e04, on ``sca_stats_eco``
+with six repair rounds (``-j 8``, 4,499 s beside other runs; summary in
+``runs/signoff/inhassoro_sca_eco_4f14e04.txt``):
+
+.. code-block:: text
+
+   PASS  levels       2 of 2 items passed, 0 s
+   OPEN  goals        1 of 3 items passed, 0 s
+   SIGNOFF OPEN inhassoro_sca_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+Setup +13.3 ps at SS (+10.0 ps before the swap, whose worst path was the
+reset bound), hold +2.4 ps at FF, shift setup +670.8 ps, 329.7 mW, drop
+1.99% (13.9 mV at a tree macro), 2 cells resized and none moved, frozen,
+drc (145 of 722 windows, as the command samples them) and LVS pass, and
+levels passes with both ECO partitions at SIGNOFF PASS. It is open only on
+the throughput and latency goals of both revisions. ``make
+scan-shift-inhassoro_sca_eco`` passes the top's own chains, 7,008 flops on
+``core_clk`` and 45 on ``enc_clk`` (646 s).
+
+The project's measures on that run (``make flat-timing clock-tree
+cell-report MEASURE_REVISION=eco MEASURE_FAIL_ON_MISS=1``) all pass:
+
+- Flat timing: func SS setup +0.2 ps, on the core reset bound (the input
+  buffer gained 2.4 ps; the next path, ``sharp[2]`` inside ``u_stats``,
+  reads +12.5 ps), hold +23.0 ps; func FF setup +172.0 ps, hold +2.4 ps;
+  shift setup +850.4 ps (SS) and +924.5 ps (FF), hold +25.3 ps (SS) and
+  +7.6 ps (FF). The reset bound's 0.2 ps is the thinnest margin of the
+  design.
+- Clock at SS: 56.2 ps of skew inside ``sca_stats_eco`` (internal
+  insertion up to 281.4 ps), 92.5 ps across the levels, insertion up to
+  514.0 ps (``u_lane3``); at FF 36.2 and 87.7 ps.
+- SLVT: lane 28.8%, ``sca_stats_eco`` 26.1%, top 21.5%, 26.8% of the whole
+  chip's 192,214 cells.
+
 Hand-off views of the ECO revision
 ----------------------------------
 
 ``make -j 2 handoff HANDOFF_REVISION=eco`` (one thread a session, about
-12 minutes) wrote GDS, LEF, Liberty at SS, FF and TT, the netlist, SPEF of
+10 minutes) wrote GDS, LEF, Liberty at SS, FF and TT, the netlist, SPEF of
 each corner, the SDC of each mode, timing and static IR reports of every
-level into ``build/handoff/eco/`` (102 files; none is committed). The
-partitions' views read the ECO flow's own extraction (round 3's for
-``sca_stats_eco``) and give the mean flop insertion of ``make views-eco``.
-From ``timing/summary.txt`` and ``ir/summary.txt`` of each level, in ps:
+level into ``build/handoff/eco/`` (none is committed), on the databases of
+4f14e04 (six repair rounds for ``sca_stats_eco``, the reset buffer swap at
+the top). The partitions' views read the ECO flow's own extraction and
+give the mean flop insertion of ``make views-eco``. From
+``timing/summary.txt`` and ``ir/summary.txt`` of each level, in ps:
 
 .. code-block:: text
 
    sca_hash_lane func ss setup wns_ps 4.6 / hold 29.4; func ff setup 180.0 / hold 4.3; shift ff hold 8.9
-   sca_stats     func ss setup wns_ps -16.0 tns_ps -16.0 violations 1 / hold 28.2; func ff hold 8.1; shift ff hold 9.9
-   inhassoro_sca func ss setup wns_ps 10.0 / hold 23.0; func ff hold 2.4; shift ss setup 850.4; shift ff hold 7.6
+   sca_stats     func ss setup wns_ps 8.1 / hold 29.3; func ff setup 173.2 / hold 10.1; shift ff hold 10.4
+   inhassoro_sca func ss setup wns_ps 13.3 / hold 23.0; func ff setup 180.5 / hold 2.4; shift ss setup 850.4; shift ff hold 7.6
    drop: lane VDD 0.78%, sca_stats VSS 0.86%, top VDD 1.99% (13.95 mV at u_tree/g_walker[1].u_macro/u_ram)
+
+The same target on round 3's databases (d08b0bf) had read -16.0 ps of setup
+in ``sca_stats`` and +10.0 ps at the top.
 
 Not run
 -------

@@ -724,6 +724,16 @@ macros.
      - 0, 0
      -
      - *ECO revision*
+   * - ECO top with the reset buffer swap, whole sign-off (4f14e04)
+     - ``inhassoro_sca_eco``
+     - GDS and sign-off
+     - +13.3
+     - 0
+     - +2.4 FF
+     -
+     - pass
+     -
+     - *ECO revision*
    * - Base revision from a clean checkout (fe864d8)
      - every level
      - GDS and sign-off

@@ -24,8 +24,8 @@ inhassoro_sca_eco,exceptions,8
 inhassoro_sca_eco,hold_slack_ns,0.002357
 inhassoro_sca_eco,max_delays_ns,1
 inhassoro_sca_eco,period_ns,1
-inhassoro_sca_eco,power_mw,329.668
-inhassoro_sca_eco,setup_slack_ns,0.00996
+inhassoro_sca_eco,power_mw,329.671
+inhassoro_sca_eco,setup_slack_ns,0.013255
 inhassoro_sca_eco,synth_cells,25989
 inhassoro_sca_eco,timed_endpoints,31138
 inhassoro_sca_eco,wire_length_um,338985

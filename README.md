@@ -10,19 +10,20 @@ levels: the top `inhassoro_sca` and the hardened partitions `sca_hash_lane`
 
 ![sca_stats after detailed routing](runs/pictures/sca_stats_routed.png)
 
-The design is not signed off. Both partitions pass every check of a whole
-`signoff` run (SIGNOFF PASS at 28d316e, and again at fe864d8 from a clean
-checkout by `make signoff`; the run records *Frozen outlines and a rebuild
-on a new machine* and *Sign-off from a clean checkout*). The top, built on them, is SIGNOFF
-OPEN at 701c3e2 with 28 checks passed, the same figures as at 8cdbc1c and a559134. It misses only its throughput and latency goals,
-which stay open after three attempts (the run records *Lane throughput* and
-*Streamed issue in the frozen outline*). Every miss is listed in
-`signoff/pending`. In the ECO revision, the lane with ECO 1 passes sign-off
-(SIGNOFF PASS at 6d78dc9); `sca_stats` with ECO 2 is SIGNOFF OPEN on
-setup alone (-16.0 ps at one endpoint after three repair rounds on its
-routed wires), and the ECO top is SIGNOFF OPEN at d08b0bf on that miss and
-on the goals. The ECO revision's own measures miss clock skew inside
-`sca_stats_eco` and across the levels, and flat timing at SS (see Status).
+The design is not signed off: the top of both revisions is SIGNOFF OPEN on
+its throughput and latency goals alone, which stay open after three
+attempts (the run records *Lane throughput* and *Streamed issue in the
+frozen outline*) and are listed in `signoff/pending`. Every other level
+passes. In the base revision both partitions are SIGNOFF PASS (28d316e, and
+again at fe864d8 from a clean checkout by `make signoff`), and the top,
+built on them, is OPEN at 701c3e2 with 28 checks passed. In the ECO
+revision the lane with ECO 1 is SIGNOFF PASS (6d78dc9), `sca_stats` with
+ECO 2 is SIGNOFF PASS after six repair rounds on its routed wires
+(8c69587), and the ECO top is OPEN at 4f14e04 on the goals alone, with 29 checks
+passed; the project's own measures pass in both revisions. `make signoff` over both
+revisions from a clean checkout has not finished, so release 1.0 is not
+made and no `v1.0` tag exists (the run record *Sign-off from a clean
+checkout*).
 
 RTL freeze: the RTL was frozen at commit ddd38c1 (lane `NUM_BANKS` = 4), and
 the outlines are held at their freeze sizes (lane 119.232 x 81.0 um,
@@ -65,14 +66,14 @@ ECO revision (both ECOs, built on the base's routed databases):
 | ECO 1 (dither tolerance) on the lane: sign-off | SIGNOFF PASS | PASS: setup +4.6 ps at SS, hold +4.3 ps at FF, drop 0.78%, mutants 28 and 18, equiv and frozen pass | `signoff run` of `sca_hash_lane_eco` at 6d78dc9 |
 | ECO 1: size | about 40 gates a lane, cells moved at most 2% | 44 cells added (2 flops), 3 resized, 0 moved | same run |
 | ECO 1: scan shift | pattern out equals pattern in | pass, 4,125 flops | `make scan-shift-sca_hash_lane_eco` at 6d78dc9 |
-| ECO 2 (flat-neighbour edge rule) on `sca_stats`: sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN on setup alone, -16.0 ps at 1 of 13,038 endpoints at SS (`g_quadrant[2].u_edge/sharp[2]`, in a copied edge-unit cone); hold +8.1 ps at FF, slew, equiv, frozen, bench, coverage, mutants, LVS, drc (36 of 144 windows, as the command samples them), power (28.6 mW) and drop (0.86%) pass, 28 checks in all | `signoff run` of `sca_stats_eco` on the three repair rounds of d08b0bf |
-| ECO 2: size | about 100 gates and four flops, cells moved at most 2% | ECO stage: 4,523 cells added (34 flops), 840 removed, 539 resized; repair rounds: 465 and 279 cells changed (550 of them threshold swaps in place), with 41 slew buffers, 36 buffers on long nets and 94 hold delay cells, then 29 copied cells moved onto their paths; base cells moved 0.25% | ECO stage at 6d78dc9, repair rounds at 7d0197e and d08b0bf |
-| ECO 2: scan shift | pattern out equals pattern in | pass, 6,337 flops | `make scan-shift-sca_stats_eco` at d08b0bf |
-| ECO top | SIGNOFF PASS | not signed off: SIGNOFF OPEN with 28 checks passed, open on levels (`sca_stats_eco`'s own setup miss) and on the throughput and latency goals; setup +10.0 ps at SS, hold +2.4 ps at FF, 329.7 mW, drop 1.99%, frozen, LVS and drc pass | `signoff run` of `inhassoro_sca_eco` at d08b0bf |
-| ECO top: scan shift | pattern out equals pattern in | pass on the top's own chains, 7,008 (`core_clk`) and 45 (`enc_clk`) flops | `make scan-shift-inhassoro_sca_eco` at 8c7dc3c (the top's database is the base's) |
-| ECO revision: flat timing | setup and hold met in both modes | func SS setup -16.0 ps (inside `u_stats`) and -3.3 ps (`core_rst_n` into the reset synchronizer), hold +23.0 ps; func FF hold +2.4 ps; shift setup +850.4 ps (SS), hold +7.6 ps (FF) | `make flat-timing MEASURE_REVISION=eco` on the sign-off run of d08b0bf |
-| ECO revision: clock skew | 80 ps inside a partition, 100 ps across levels | `sca_stats_eco` 112.5 ps at SS (169.5 to 282.0 ps; four new ECO 2 flops on early leaves), 117.0 ps across the levels at SS, 99.4 ps at FF; insertion 512.2 ps at most | `make clock-tree MEASURE_REVISION=eco`, same run |
-| ECO revision: SLVT share | at most 35% | lane 28.8%, `sca_stats_eco` 26.0%, top 21.5%, whole chip 26.8% of 192,204 cells | `make cell-report MEASURE_REVISION=eco`, same run |
+| ECO 2 (flat-neighbour edge rule) on `sca_stats`: sign-off | SIGNOFF PASS | PASS, 29 checks: setup +8.1 ps at SS, hold +10.1 ps at FF, slew, equiv, frozen, bench, coverage, mutants, LVS, drc (36 of 144 windows, as the command samples them), power (28.6 mW) and drop (0.86%) | `signoff run` of `sca_stats_eco` at 8c69587, after six repair rounds on its routed wires |
+| ECO 2: size | about 100 gates and four flops, cells moved at most 2% | ECO stage: 4,523 cells added (34 flops), 840 removed, 539 resized; repair rounds: 465 and 279 cells changed (550 of them threshold swaps in place), with 41 slew buffers, 36 buffers on long nets and 94 hold delay cells; 29 copied cells moved onto their paths; 4 new flops moved to later clock leaves with 4 hold buffers; 10 copied cells moved off detours with 5 side-input buffers and 1 hold buffer; base cells moved 0.25% | ECO stage at 6d78dc9, repair rounds at 7d0197e, d08b0bf, b1b91b3 and d832e65 |
+| ECO 2: scan shift | pattern out equals pattern in | pass, 6,337 flops | `make scan-shift-sca_stats_eco` at 8c69587 |
+| ECO top | SIGNOFF PASS | not signed off: SIGNOFF OPEN on the throughput and latency goals alone, 29 checks passed; setup +13.3 ps at SS, hold +2.4 ps at FF, 329.7 mW, drop 1.99%, levels (both ECO partitions PASS), frozen, LVS and drc pass; its one ECO stage swaps the two reset input buffers to SLVT in place (2 cells resized, none moved) | `signoff run` of `inhassoro_sca_eco` at 4f14e04 |
+| ECO top: scan shift | pattern out equals pattern in | pass on the top's own chains, 7,008 (`core_clk`) and 45 (`enc_clk`) flops | `make scan-shift-inhassoro_sca_eco` at 4f14e04 |
+| ECO revision: flat timing | setup and hold met in both modes | func SS setup +0.2 ps (`core_rst_n` into the reset synchronizer, the thinnest margin of the design; +12.5 ps inside `u_stats`), hold +23.0 ps; func FF setup +172.0 ps, hold +2.4 ps; shift setup +850.4 ps (SS), hold +7.6 ps (FF) | `make flat-timing MEASURE_REVISION=eco` on the sign-off run of 4f14e04 |
+| ECO revision: clock skew | 80 ps inside a partition, 100 ps across levels | `sca_stats_eco` 56.2 ps at SS (internal insertion up to 281.4 ps), 92.5 ps across the levels at SS, 87.7 ps at FF; insertion 514.0 ps at most | `make clock-tree MEASURE_REVISION=eco`, same run |
+| ECO revision: SLVT share | at most 35% | lane 28.8%, `sca_stats_eco` 26.1%, top 21.5%, whole chip 26.8% of 192,214 cells | `make cell-report MEASURE_REVISION=eco`, same run |
 
 ## Using the repository
 
@@ -134,7 +135,7 @@ Closed: the specification and interface, the reference model and cases, the
 full-size RTL of every level, the testbench, mutants and coverage at every
 level (in CI), Murphi models of the lane pipeline, SDC by mode, every level
 placed, routed to GDS and through a whole sign-off run, both partitions
-signed off, the partitions' views, scan shift through every chain, the
+signed off in both revisions, the partitions' views, scan shift through every chain, the
 four-state reset check, flat timing, the clock report across the levels and
 the cell report. `make signoff` runs all of it, and the base revision's part
 was run from a clean checkout at fe864d8 (the run record *Sign-off from a
@@ -155,19 +156,20 @@ revision's sources), with their model options, cases and registers
 either, since it already forwards every partition address. ECO 1's stage
 masks the 24 low color bits of a beat under the new bit and is signed off
 (44 cells). ECO 2's stage copies the changed cones of the edge units (4,523
-cells against an estimate of 100 gates); three repair rounds on its routed
+cells against an estimate of 100 gates); six repair rounds on its routed
 wires (sizing with every signal net routed again; copied inputs taken from
-ahead of delay cells, new flops moved off early leaves when they miss
-setup, long nets buffered; copied cells moved onto their paths) take its
-setup from -199 ps to -16.0 ps at one endpoint, so it is not signed off
-(`signoff/pending`). The ECO top's sign-off, scan shift of every ECO level,
-and the ECO revision's flat timing, clock and cell reports and hand-off
-views have been run on the ECO databases of d08b0bf. Open in the ECO revision besides the goals: that setup
-miss, clock skew at SS (112.5 ps inside `sca_stats_eco` against 80 ps and
-117.0 ps across the levels against 100 ps, from four new ECO 2 flops that
-the ECO stage hung on early leaves; a trial fourth repair round moves them
-into the base flops' window but is not taken yet), and flat timing at SS (the same miss,
-and -3.3 ps from `core_rst_n` into the reset synchronizer, whose base margin
-was +2.6 ps). `make signoff` over both revisions from a clean checkout and
-release 1.0 are not done, and no `v1.0` tag exists (the run record *ECO
-revision*).
+ahead of delay cells and long nets buffered; copied cells moved onto their
+paths; new flops moved off early clock leaves; twice, detours that side
+inputs held in place taken out) take its setup from -199 ps to +8.1 ps and
+its internal clock skew from 112.5 to 56.2 ps, and it is signed off. The
+ECO top's one stage swaps the two reset input buffers to SLVT, which brings
+the ECO revision's flat reset bound from -2.2 to +0.2 ps. Both ECO
+partitions, the ECO top (open on the goals alone), scan shift of every ECO
+level, and the ECO revision's flat timing, clock and cell reports and
+hand-off views have been run on the ECO databases of 4f14e04 (the run
+record *ECO revision*).
+
+Release: `make signoff` over both revisions was started on a fresh clone
+(the run record *Sign-off from a clean checkout*). It builds both revisions
+from the sources in about seven hours on this machine, and had not
+finished at this commit; the steps that it finished are recorded there. Release 1.0 and its `v1.0` tag wait for that run.
