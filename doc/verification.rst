@@ -918,6 +918,10 @@ encoder cycle from 10.337 ns until ``dec_ready`` clears it, and ends with
 ``scripts/four_state_reset.sh --replace FILE``, which uses ``FILE`` in place
 of the RTL file of the same name.
 
+``make four-state-eco`` runs the same check on the ECO revision's sources
+(``make eco-source``), each of its files given with ``--replace``; an empty
+source folder fails it.
+
 Scan shift simulation
 ---------------------
 

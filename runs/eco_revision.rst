@@ -764,6 +764,18 @@ cell-report MEASURE_REVISION=eco MEASURE_FAIL_ON_MISS=1``) all pass:
 - SLVT: lane 28.8%, ``sca_stats_eco`` 26.1%, top 21.5%, 26.8% of the whole
   chip's 192,214 cells.
 
+Four-state reset check of the ECO revision
+------------------------------------------
+
+``make four-state-eco`` runs the project's four-state reset simulation with
+every file of the ECO revision's sources (``make eco-source``, 37 files, 4
+of them changed) in place of the base's: pass in 57 s at db19cdf, with the
+same power-up and reset sequence as the base check. Given an empty source
+folder, the same command fails (``no file '.../*.sv' to replace with``,
+FOUR-STATE FAIL). ``make signoff`` runs it as the step ``four-state-eco``
+from the next commit on; the run of both revisions in the record *Sign-off
+from a clean checkout* had read its list of steps before.
+
 Hand-off views of the ECO revision
 ----------------------------------
 

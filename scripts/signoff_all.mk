@@ -43,7 +43,7 @@ BASE_STEPS := base-partitions base-views base-top \
   flat-timing cell-report scan-shift four-state \
   floorplan-sca_hash_lane floorplan-sca_stats floorplan-inhassoro_sca
 ECO_STEPS := $(foreach t,$(ECO_PARTITIONS) $(ECO_TOP),eco-$(t) signoff-$(t) scan-shift-$(t)) \
-  $(if $(ECO_TOP),flat-timing-eco cell-report-eco)
+  $(if $(ECO_TOP),flat-timing-eco cell-report-eco four-state-eco)
 
 .PHONY: all
 all: $(foreach s,$(BASE_STEPS) $(ECO_STEPS),$(call pass,$(s)))
@@ -102,6 +102,8 @@ $(call pass,scan-shift-$(1)): $(call pass,eco-$(1))
 	$$(call step,scan-shift-$(1),$(SUBMAKE) scan-shift-$(1))
 $(call pass,flat-timing-eco): $(call pass,signoff-$(1))
 	$$(call step,flat-timing-eco,$(SUBMAKE) flat-timing clock-tree MEASURE_REVISION=eco MEASURE_FAIL_ON_MISS=1)
+$(call pass,four-state-eco):
+	$$(call step,four-state-eco,$(SUBMAKE) four-state-eco)
 $(call pass,cell-report-eco): $(call pass,eco-$(1))
 	$$(call step,cell-report-eco,$(SUBMAKE) cell-report MEASURE_REVISION=eco MEASURE_FAIL_ON_MISS=1)
 endef

@@ -15,15 +15,18 @@ its throughput and latency goals alone, which stay open after three
 attempts (the run records *Lane throughput* and *Streamed issue in the
 frozen outline*) and are listed in `signoff/pending`. Every other level
 passes. In the base revision both partitions are SIGNOFF PASS (28d316e, and
-again at fe864d8 from a clean checkout by `make signoff`), and the top,
+again from clean checkouts by `make signoff` at fe864d8 and in the run of
+both revisions started at b1b91b3), and the top,
 built on them, is OPEN at 701c3e2 with 28 checks passed. In the ECO
 revision the lane with ECO 1 is SIGNOFF PASS (6d78dc9), `sca_stats` with
 ECO 2 is SIGNOFF PASS after six repair rounds on its routed wires
-(8c69587), and the ECO top is OPEN at 4f14e04 on the goals alone, with 29 checks
-passed; the project's own measures pass in both revisions. `make signoff` over both
-revisions from a clean checkout has not finished, so release 1.0 is not
-made and no `v1.0` tag exists (the run record *Sign-off from a clean
-checkout*).
+(8c69587), and the ECO top is OPEN at 4f14e04 on the goals alone, with 29
+checks passed. The project's own flat timing, clock, SLVT, scan shift and
+four-state reset checks pass in both revisions; the floorplan check has run
+on the base revision only (the ECO levels keep the base floorplans, which
+sign-off's frozen check compares). `make signoff` over both revisions
+from a clean checkout has not finished, so release 1.0 is not made and no
+`v1.0` tag exists (the run record *Sign-off from a clean checkout*).
 
 RTL freeze: the RTL was frozen at commit ddd38c1 (lane `NUM_BANKS` = 4), and
 the outlines are held at their freeze sizes (lane 119.232 x 81.0 um,
@@ -74,6 +77,7 @@ ECO revision (both ECOs, built on the base's routed databases):
 | ECO revision: flat timing | setup and hold met in both modes | func SS setup +0.2 ps (`core_rst_n` into the reset synchronizer, the thinnest margin of the design; +12.5 ps inside `u_stats`), hold +23.0 ps; func FF setup +172.0 ps, hold +2.4 ps; shift setup +850.4 ps (SS), hold +7.6 ps (FF) | `make flat-timing MEASURE_REVISION=eco` on the sign-off run of 4f14e04 |
 | ECO revision: clock skew | 80 ps inside a partition, 100 ps across levels | `sca_stats_eco` 56.2 ps at SS (internal insertion up to 281.4 ps), 92.5 ps across the levels at SS, 87.7 ps at FF; insertion 514.0 ps at most | `make clock-tree MEASURE_REVISION=eco`, same run |
 | ECO revision: SLVT share | at most 35% | lane 28.8%, `sca_stats_eco` 26.1%, top 21.5%, whole chip 26.8% of 192,214 cells | `make cell-report MEASURE_REVISION=eco`, same run |
+| ECO revision: four-state reset | no control output unknown | pass, power-up and each reset alone, on the ECO revision's sources | `make four-state-eco` at db19cdf |
 
 ## Using the repository
 
@@ -95,7 +99,7 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, Python 3, and `rumur`
 | `make views` | Abstracts and timing views of the routed partitions, one corner a session |
 | `make signoff-LEVEL` | Whole `signoff` run of one level, recorded in `runs/signoff.csv` (partitions before the top) |
 | `make signoff` | Every level of both revisions from the sources to GDS, a `signoff` run of each (a pass only on SIGNOFF PASS) and the project's own checks, side by side where they can, with a summary; `ECO_PARTITIONS= ECO_TOP=` leaves the ECO revision out |
-| `make scan-shift-final`, `make four-state` | Scan shift through every routed chain; four-state reset check |
+| `make scan-shift-final`, `make four-state`, `make four-state-eco` | Scan shift through every routed chain; four-state reset check of the base and of the ECO revision's sources |
 | `make flat-timing`, `make clock-tree`, `make cell-report` | Flat timing across the levels, clock insertion and skew across them, SLVT share and utilization |
 | `make check-floorplan-LEVEL` | Floorplan, pin, macro, layer and scan check of a placed level |
 | `make model` | Murphi models of the lane's table pipeline (outside CI, about 5 minutes) |
