@@ -139,8 +139,8 @@ Closed: the specification and interface, the reference model and cases, the
 full-size RTL of every level, the testbench, mutants and coverage at every
 level (in CI), Murphi models of the lane pipeline, SDC by mode, every level
 placed, routed to GDS and through a whole sign-off run, both partitions
-signed off in both revisions, the partitions' views, scan shift through every chain, the
-four-state reset check, flat timing, the clock report across the levels and
+signed off in both revisions, the partitions' views, scan shift through
+every chain, the four-state reset check, flat timing, the clock report across the levels and
 the cell report. `make signoff` runs all of it, and the base revision's part
 was run from a clean checkout at fe864d8 (the run record *Sign-off from a
 clean checkout*).
@@ -167,13 +167,14 @@ paths; new flops moved off early clock leaves; twice, detours that side
 inputs held in place taken out) take its setup from -199 ps to +8.1 ps and
 its internal clock skew from 112.5 to 56.2 ps, and it is signed off. The
 ECO top's one stage swaps the two reset input buffers to SLVT, which brings
-the ECO revision's flat reset bound from -2.2 to +0.2 ps. Both ECO
-partitions, the ECO top (open on the goals alone), scan shift of every ECO
-level, and the ECO revision's flat timing, clock and cell reports and
-hand-off views have been run on the ECO databases of 4f14e04 (the run
-record *ECO revision*).
+the ECO revision's flat reset bound from -2.2 to +0.2 ps. The ECO top's
+sign-off (open on the goals alone), scan shift of every ECO level, and the
+ECO revision's flat timing, clock and cell reports and hand-off
+views have been run on the ECO databases of 4f14e04 (the run record *ECO
+revision*).
 
 Release: `make signoff` over both revisions was started on a fresh clone
 (the run record *Sign-off from a clean checkout*). It builds both revisions
 from the sources in about seven hours on this machine, and had not
-finished at this commit; the steps that it finished are recorded there. Release 1.0 and its `v1.0` tag wait for that run.
+finished at this commit; the steps that it finished are recorded there.
+Release 1.0 and its `v1.0` tag wait for that run.
