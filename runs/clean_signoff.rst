@@ -88,10 +88,10 @@ their defaults) ran on a fresh clone beside the project's checkout, so that
 the lock check had its lock, with an empty ``HOME``, only ``PATH``,
 ``FLOW_HOME``, ``PDK_ROOT``, ``PDK`` and ``PYTHON_EXE`` in its environment,
 and its own ``build/`` folder, empty at the start. It started at commit
-b1b91b3. The clone was fast-forwarded twice while it ran, to d832e65 (repair
-rounds 5 and 6) before any step of ``sca_stats_eco`` had started, and to
-8c69587 and then 4f14e04 (the ECO top's stage, records) before the ECO
-top's steps; the commits between change only the ECO revision's rules and
+b1b91b3. The clone was fast-forwarded four times while it ran: to d832e65
+(repair rounds 5 and 6) before any step of ``sca_stats_eco`` had started,
+and to 8c69587 (the ECO top's stage), 4f14e04 and db19cdf (records) before
+any step of the ECO top; the commits between change only the ECO revision's rules and
 scripts, records and documents, and every step reads its files when it
 starts. From about 80 minutes in, the run had a lower scheduling priority
 than the ECO runs in the main build folder. Steps that need no other step
@@ -128,7 +128,7 @@ ran side by side, three at a time.
      - pass
      - 1,955 s
    * - eco-sca_stats_eco (ECO 2 and its repair rounds to GDS)
-     - running when this record was written
+     - not finished when the run was stopped
      - -
    * - base-top (the top to GDS)
      - pass
@@ -140,28 +140,34 @@ ran side by side, three at a time.
      - pass
      - 283 s
    * - signoff-inhassoro_sca
-     - running when this record was written
+     - not finished when the run was stopped
      - -
    * - cell-report
      - pass
      - 13 s
    * - scan-shift
-     - running when this record was written
-     - -
+     - pass
+     - 1,157 s
+   * - floorplan check, top
+     - pass
+     - 64 s
    * - every other step
      - not started (each needs an unfinished step)
      - -
 
-The layouts that it finished are byte-identical to those of the main build
+When this record was written, ``signoff-inhassoro_sca`` had passed 26
+checks and was in drc, and ``eco-sca_stats_eco`` was in its fourth repair
+round; the run was stopped soon after. The
+layouts that it finished are byte-identical to those of the main build
 folder (``final.odb`` of ``sca_hash_lane``, ``sca_stats``,
-``sca_hash_lane_eco`` and ``inhassoro_sca``; the top's GDS differs only in
-its date stamp), and the sign-off runs wrote the same figures to
+``sca_hash_lane_eco`` and ``inhassoro_sca``, and ``14_eco.odb`` of ECO 2's
+stage and its first three repair rounds; the top's GDS differs only in its
+date stamp), and the sign-off runs wrote the same figures to
 ``runs/signoff.csv`` (the clone's copy shows no change). The run needs
 about seven hours on this machine: the two partitions take 77 minutes,
 ECO 2's stage 64 minutes and its six repair rounds about two and a half
 hours on eight threads, before the sign-off of ``sca_stats_eco`` and the
-ECO top (about 25 and 75 minutes). It was stopped with the steps above
-unfinished (this record was written while it ran). Since every stage is redone only when the content of its
+ECO top (about 25 and 75 minutes). Since every stage is redone only when the content of its
 inputs changes, running ``make signoff`` again in the same clone and
 folder redoes the sign-off runs and measures and only the stages that
 were not finished.

@@ -744,6 +744,16 @@ macros.
      -
      -
      - *Sign-off from a clean checkout*
+   * - Both revisions from a clean checkout (b1b91b3 to db19cdf), stopped
+     - every level
+     - partitions and lane ECO signed off, top to GDS; ECO 2 and the tops unfinished
+     - as in the main build folder
+     -
+     -
+     -
+     -
+     -
+     - *Sign-off from a clean checkout*
 
 .. toctree::
 
