@@ -140,8 +140,8 @@ ran side by side, three at a time.
      - pass
      - 283 s
    * - signoff-inhassoro_sca
-     - not finished when the run was stopped
-     - -
+     - open (SIGNOFF OPEN on the goals alone, 28 checks passed)
+     - 5,061 s
    * - cell-report
      - pass
      - 13 s
@@ -151,17 +151,20 @@ ran side by side, three at a time.
    * - floorplan check, top
      - pass
      - 64 s
+   * - flat-timing (flat timing and clock report, base revision)
+     - pass (func SS setup +2.6 ps, FF hold +2.4 ps, as in the main build folder)
+     - 857 s
    * - every other step
      - not started (each needs an unfinished step)
      - -
 
-When this record was written, ``signoff-inhassoro_sca`` had passed 26
-checks and was in drc, and ``eco-sca_stats_eco`` was in its fourth repair
-round; the run was stopped soon after. The
+When this record was written, the base revision's steps had all finished
+as before (the top OPEN on its goals alone), and ``eco-sca_stats_eco`` was
+in its fifth repair round; the run was stopped soon after. The
 layouts that it finished are byte-identical to those of the main build
 folder (``final.odb`` of ``sca_hash_lane``, ``sca_stats``,
 ``sca_hash_lane_eco`` and ``inhassoro_sca``, and ``14_eco.odb`` of ECO 2's
-stage and its first three repair rounds; the top's GDS differs only in its
+stage and its first four repair rounds; the top's GDS differs only in its
 date stamp), and the sign-off runs wrote the same figures to
 ``runs/signoff.csv`` (the clone's copy shows no change). The run needs
 about seven hours on this machine: the two partitions take 77 minutes,

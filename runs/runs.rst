@@ -746,7 +746,7 @@ macros.
      - *Sign-off from a clean checkout*
    * - Both revisions from a clean checkout (b1b91b3 to db19cdf), stopped
      - every level
-     - partitions and lane ECO signed off, top to GDS; ECO 2 and the tops unfinished
+     - base revision complete (top OPEN on its goals), lane ECO signed off; ECO 2 and the ECO top unfinished
      - as in the main build folder
      -
      -
