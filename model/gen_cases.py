@@ -1490,6 +1490,177 @@ def case_stream_flip(banks):
     return stimulus, "set flips with colors still probing, after a saturated CTU and after short CTUs", kinds
 
 
+# Latency: work left in the lanes at the last beat
+
+def case_bank_fill(banks):
+    # Keep every quadrant on one background color, then send 128 new colors
+    # of one bank of each lane in the last 32 beats
+    rng = Random(0xC0DE000E)
+    stimulus = Stimulus()
+    size = 256 // banks
+    quadrants = []
+    for quadrant in range(4):
+        bank = quadrant % banks
+        background = window_colors(rng, 0, banks, 1, (bank + 1) % banks, set(range(size)))
+        crowd = window_colors(rng, 0, banks, 128, bank, set(range(size)), background)
+        pixels = background * (4 * 224) + crowd
+        result = QuadrantCount(pixels, 0, banks)
+        require(len(set(crowd)) == 128, "the last 32 beats do not hold 128 distinct colors")
+        require(result.parked == PARK_LIMIT, "the crowded bank leaves the overflow buffer free")
+        quadrants.append(pixels)
+    stimulus.ctu(from_quadrants(quadrants), 0)
+    stimulus.drain()
+    stimulus.end()
+    return stimulus, "one CTU at full rate whose last 32 beats send 128 new colors into one bank of every lane", ["background, then 128 colors in one bank"]
+
+
+TAIL_BEATS = 16
+
+TAIL_TEMPLATES = {
+    "probe 4": ["S0 S1 S2 S3", "S1 S2 S3 S0", "S2 S3 S0 S1", "S3 S0 S1 S2"],
+    "parked": ["P P P P"],
+    "refused": ["N N N N"],
+    "parks": ["S0 P S1 P", "S2 P S3 P"],
+    "mixed": ["S0 P N S1", "P S2 S3 N", "N S0 P S2", "S3 N S1 P"],
+}
+
+
+def tail_quadrant(rng, banks, bank, variant):
+    # Store five colors on one home of the bank and park seven more of it
+    # (three in the parks variant), and stack three more homes of the bank.
+    # The last beats then hold four distinct colors of that bank that each
+    # probe all five entries: hits at probe 4 (S), parked hits (P) and new
+    # colors of the first home (N), which are refused, or park in beat 255.
+    layout = Layout(rng, banks)
+    parked_count = 3 if variant == "parks" else PARK_LIMIT
+    main, main_home = layout.stack(bank, PROBES + parked_count)
+    stacks = [main[:PROBES]] + [layout.stack(bank, PROBES)[0] for _ in range(3)]
+    planned = main + [value for colors in stacks[1:] for value in colors]
+    beats, colors = fill_beats(layout, planned, 48)
+    quick = colors[len(planned):]
+    parked = main[PROBES:]
+    turn = [0]
+
+    def symbol(name):
+        if name == "P":
+            turn[0] += 1
+            return parked[turn[0] % len(parked)]
+        if name == "N":
+            return layout.at(bank, main_home)[0]
+        return stacks[int(name[1])][PROBES - 1]
+
+    templates = TAIL_TEMPLATES[variant]
+    first = 256 - TAIL_BEATS
+    plan = {}
+    for offset in range(TAIL_BEATS):
+        plan[first + offset] = [symbol(name) for name in templates[offset % len(templates)].split()]
+    if variant == "parks":
+        plan[255] = [symbol("N") for _ in range(4)]
+    while len(beats) < 256:
+        beats.append(plan.get(len(beats)) or [rng.choice(quick) for _ in range(4)])
+    pixels = flatten(beats)
+
+    result = QuadrantCount(pixels, 0, banks)
+    require(result.parked == PARK_LIMIT, "overflow buffer not full at the end")
+    for beat in range(first, 256):
+        values = pixels[4 * beat:4 * beat + 4]
+        require(len(set(values)) == 4, "beat %d holds equal colors" % beat)
+        require(all(hash_slot(value, banks)[0] == bank for value in values), "beat %d leaves the bank" % beat)
+        require(all(outcome[1] == PROBES - 1 for outcome in result.outcomes[4 * beat:4 * beat + 4]),
+                "a color of beat %d stops before probe 4" % beat)
+    last = [outcome[0] for outcome in result.outcomes[4 * 255:]]
+    expected = {"probe 4": {"hit"}, "parked": {"parked hit"}, "refused": {"refused"}, "parks": {"parked"},
+                "mixed": {"hit", "parked hit", "refused"}}[variant]
+    require(set(last) == expected, "beat 255 gives %s" % ", ".join(last))
+    return pixels
+
+
+def deep_tree_writes(rng, count):
+    # Draw new words for tree nodes that keep every walk six nodes deep
+    writes = []
+    for index in sorted(rng.below(63) for _ in range(count)):
+        if index < 31:
+            word = random_node(rng, 2 * index + 1, 2 * index + 2)
+        elif index == 47:
+            word = random_node(rng, 63, random_leaf(rng))
+        else:
+            word = random_node(rng, random_leaf(rng), random_leaf(rng))
+        writes.append(tree_step(index, word))
+    return writes
+
+
+def diagonal_gradient(rng, banks, mirrored):
+    # Blend two colors along x + y, so that every beat holds four colors.
+    # Of 16 pairs of end colors, keep the one whose beats crowd their banks most.
+    best = None
+    for _ in range(16):
+        start = rng.color()
+        stop = rng.color()
+        image = blank(start)
+        for y in range(64):
+            for x in range(64):
+                step = (63 - x if mirrored else x) + y
+                value = 0
+                for shift in (20, 10, 0):
+                    low = (start >> shift) & 0x3FF
+                    high = (stop >> shift) & 0x3FF
+                    value |= (low + (high - low) * step // 126) << shift
+                image[y][x] = value
+        quadrants = [quadrant_of(image, quadrant) for quadrant in range(4)]
+        load = 0
+        for pixels in quadrants:
+            for position in range(0, 1024, 4):
+                beat_banks = [hash_slot(value, banks)[0] for value in set(pixels[position:position + 4])]
+                load += max(beat_banks.count(bank) for bank in range(banks))
+        if best is None or load > best[0]:
+            best = (load, image)
+    return best[1]
+
+
+TREE_WRITE_BEATS = {
+    "early": [number for number in range(16)],
+    "spread": [15 * number + 7 for number in range(16)],
+    "late": [238 + number for number in range(16)],
+    "before the last beat": [254] * 16,
+}
+
+
+def case_latency_tail(banks):
+    rng = Random(0xC0DE000F)
+    stimulus = Stimulus()
+    stimulus.tree(full_tree(rng))
+    kinds = []
+    plans = [
+        (["probe 4"] * 4, "late"),
+        (["parked"] * 4, "spread"),
+        (["refused"] * 4, "early"),
+        (["parks"] * 4, "before the last beat"),
+        (["mixed", "probe 4", "parked", "refused"], "late"),
+        (["mixed"] * 4, "spread"),
+    ]
+    images = []
+    for number, (variants, placement) in enumerate(plans):
+        quadrants = [tail_quadrant(rng, banks, (quadrant + number) % banks, variant)
+                     for quadrant, variant in enumerate(variants)]
+        images.append((from_quadrants(quadrants), placement))
+        kinds.append("%s, tree writes %s" % ("/".join(variants), placement))
+    images.append((diagonal_gradient(rng, banks, False), "spread"))
+    images.append((diagonal_gradient(rng, banks, True), "late"))
+    kinds += ["gradient along x + y, tree writes spread", "gradient along y - x, tree writes late"]
+    images.append((from_quadrants([scatter(rng, distinct_colors(rng, 60)) for _ in range(4)]), "early"))
+    kinds.append("60 random colors in every quadrant, tree writes early")
+
+    # Send the CTUs back to back, each with 16 tree writes
+    for number, (image, placement) in enumerate(images):
+        inserts = {}
+        for beat, step in zip(TREE_WRITE_BEATS[placement], deep_tree_writes(rng, 16)):
+            inserts.setdefault(beat, []).append(step)
+        stimulus.ctu(image, number, inserts=inserts)
+    stimulus.drain()
+    stimulus.end()
+    return stimulus, "CTUs back to back under a six-deep tree with 16 tree writes each, whose last beats hold colors that probe five entries of one bank, then two gradients and a 60-color palette", kinds
+
+
 CASE_BUILDERS = [
     ("workload", case_workload),
     ("backpressure", case_backpressure),
@@ -1504,6 +1675,8 @@ CASE_BUILDERS = [
     ("skid_reset", case_skid_reset),
     ("stream_limit", case_stream_limit),
     ("stream_flip", case_stream_flip),
+    ("bank_fill", case_bank_fill),
+    ("latency_tail", case_latency_tail),
 ]
 
 

@@ -47,12 +47,12 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# The streamed-issue cases run beside the design's twelve runs, the most that
-# one bench holds, until they share a run with another case
+# The streamed-issue and latency cases run beside the design's twelve runs,
+# the most that one bench holds, until they share a run with another case
 [[extra_bench]]
 top = "sca_tb"
 files = ["build/eco/src/rtl/inhassoro_sca.sv", "build/eco/src/rtl/sca_top_*.sv", "build/eco/src/rtl/sca_stats*.sv", "build/eco/src/rtl/sca_sp_64x28.sv", "build/eco/src/rtl/sca_sync.sv", "build/eco/src/rtl/sca_reset_sync.sv", "models/fakeram7_64x28.sv", "build/eco/src/tb/sca_tb.sv"]
-plusargs = ["+test=stream_limit", "+test=stream_flip"]
+plusargs = ["+test=stream_limit", "+test=stream_flip", "+test=bank_fill", "+test=latency_tail"]
 
 # The ECO starts from the base's routed database before fill
 [frozen]

@@ -46,9 +46,9 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# The streamed-issue cases run beside the design's twelve runs, the most that
-# one bench holds, until they share a run with another case
+# The streamed-issue and latency cases run beside the design's twelve runs,
+# the most that one bench holds, until they share a run with another case
 [[extra_bench]]
 top = "sca_tb"
 files = ["rtl/inhassoro_sca.sv", "rtl/sca_top_*.sv", "rtl/sca_hash_lane.sv", "rtl/sca_lane_*.sv", "rtl/sca_rf_64x64.sv", "rtl/sca_sync.sv", "rtl/sca_reset_sync.sv", "models/fakeregfile_64x64.sv", "tb/sca_tb.sv"]
-plusargs = ["+test=stream_limit", "+test=stream_flip"]
+plusargs = ["+test=stream_limit", "+test=stream_flip", "+test=bank_fill", "+test=latency_tail"]

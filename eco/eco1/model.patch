@@ -23,7 +23,7 @@
      def tree(self, nodes):
          for index, word in nodes:
              self.write(ADDR_TREE + index, word)
-@@ -1740,6 +1743,207 @@
+@@ -1911,6 +1914,207 @@
      return stimulus, "flat-neighbour edge rule on and off, neighbour thresholds 0 to 1023, stalls and writes between the two beats of a segment", kinds
  
  
@@ -231,16 +231,16 @@
  CASE_BUILDERS = [
      ("workload", case_workload),
      ("backpressure", case_backpressure),
-@@ -1755,6 +1959,8 @@
-     ("stream_limit", case_stream_limit),
-     ("stream_flip", case_stream_flip),
+@@ -1928,6 +2132,8 @@
+     ("bank_fill", case_bank_fill),
+     ("latency_tail", case_latency_tail),
      ("edge_rule", case_edge_rule),
 +    ("dither", case_dither),
 +    ("eco_rules", case_eco_rules),
  ]
  
  
-@@ -1822,7 +2028,7 @@
+@@ -1995,7 +2201,7 @@
          raise RuntimeError("%s: the written stimulus does not give the same decisions" % name)
      if verbose:
          summary(name, ops, results, model.discarded)

@@ -151,8 +151,8 @@
  # Crafted colors
  
  def slot_colors(rng, seed, banks, count, slot=None, exclude=()):
-@@ -1490,6 +1498,248 @@
-     return stimulus, "set flips with colors still probing, after a saturated CTU and after short CTUs", kinds
+@@ -1661,6 +1669,248 @@
+     return stimulus, "CTUs back to back under a six-deep tree with 16 tree writes each, whose last beats hold colors that probe five entries of one bank, then two gradients and a 60-color palette", kinds
  
  
 +def gray(level):
@@ -400,15 +400,15 @@
  CASE_BUILDERS = [
      ("workload", case_workload),
      ("backpressure", case_backpressure),
-@@ -1504,6 +1754,7 @@
-     ("skid_reset", case_skid_reset),
-     ("stream_limit", case_stream_limit),
+@@ -1677,6 +1927,7 @@
      ("stream_flip", case_stream_flip),
+     ("bank_fill", case_bank_fill),
+     ("latency_tail", case_latency_tail),
 +    ("edge_rule", case_edge_rule),
  ]
  
  
-@@ -1571,6 +1822,9 @@
+@@ -1744,6 +1995,9 @@
          raise RuntimeError("%s: the written stimulus does not give the same decisions" % name)
      if verbose:
          summary(name, ops, results, model.discarded)
