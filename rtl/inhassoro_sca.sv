@@ -40,6 +40,7 @@ module inhassoro_sca (
   logic         accept_enable;
   logic         credits_ok;
   logic         lanes_ready;
+  logic         lanes_drained;
   logic         tree_ready;
   logic         next_set_busy;
   logic         queue_full;
@@ -70,6 +71,7 @@ module inhassoro_sca (
     .pix_data      (pix_data),
     .pix_ready     (pix_ready),
     .accept_enable (accept_enable),
+    .lanes_drained (lanes_drained),
     .head_valid    (head_valid),
     .head_data     (head_data),
     .head_pop      (head_pop)
@@ -104,15 +106,18 @@ module inhassoro_sca (
   // Lane credits
   logic [3:0] lane_in_ready;
   logic [3:0] lane_in_credit;
+  logic [3:0] lane_in_idle;
 
   sca_top_credits u_credits (
     .core_clk       (core_clk),
     .rst_n          (core_reset_n),
     .lane_in_ready  (lane_in_ready),
     .lane_in_credit (lane_in_credit),
+    .lane_in_idle   (lane_in_idle),
     .entry_sent     (entry_sent),
     .credits_ok     (credits_ok),
-    .lanes_ready    (lanes_ready)
+    .lanes_ready    (lanes_ready),
+    .lanes_drained  (lanes_drained)
   );
 
   // Statistics partition
@@ -223,6 +228,7 @@ module inhassoro_sca (
     .cfg_data  (lane_cfg_data),
     .in_ready  (lane_in_ready[0]),
     .in_credit (lane_in_credit[0]),
+    .in_idle   (lane_in_idle[0]),
     .cnt_valid (cnt_valid[0]),
     .cnt_index (cnt_index[0]),
     .cnt_value (cnt_value[0]),
@@ -245,6 +251,7 @@ module inhassoro_sca (
     .cfg_data  (lane_cfg_data),
     .in_ready  (lane_in_ready[1]),
     .in_credit (lane_in_credit[1]),
+    .in_idle   (lane_in_idle[1]),
     .cnt_valid (cnt_valid[1]),
     .cnt_index (cnt_index[1]),
     .cnt_value (cnt_value[1]),
@@ -267,6 +274,7 @@ module inhassoro_sca (
     .cfg_data  (lane_cfg_data),
     .in_ready  (lane_in_ready[2]),
     .in_credit (lane_in_credit[2]),
+    .in_idle   (lane_in_idle[2]),
     .cnt_valid (cnt_valid[2]),
     .cnt_index (cnt_index[2]),
     .cnt_value (cnt_value[2]),
@@ -289,6 +297,7 @@ module inhassoro_sca (
     .cfg_data  (lane_cfg_data),
     .in_ready  (lane_in_ready[3]),
     .in_credit (lane_in_credit[3]),
+    .in_idle   (lane_in_idle[3]),
     .cnt_valid (cnt_valid[3]),
     .cnt_index (cnt_index[3]),
     .cnt_value (cnt_value[3]),

@@ -19,6 +19,7 @@ module sca_hash_lane #(
   input  logic [31:0]  cfg_data,
   output logic         in_ready,
   output logic         in_credit,
+  output logic         in_idle,
 
   output logic         cnt_valid,
   output logic [4:0]   cnt_index,
@@ -349,11 +350,31 @@ module sca_hash_lane #(
     .count_sat       (count_sat)
   );
 
+  // Count the entries whose colors are not all decided
+  // Retire comes from the read data compare, so it is registered before it
+  // counts, which reports the lane idle one cycle late.
+  logic       retired;
+  logic [3:0] held_beats;
+  logic [3:0] held_next;
+
+  assign held_next = held_beats + 4'(channel_valid) - 4'(retired);
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      retired    <= 1'b0;
+      held_beats <= '0;
+    end else begin
+      retired    <= retire;
+      held_beats <= held_next;
+    end
+  end
+
   // Register the outputs at the boundary
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       in_ready  <= 1'b0;
       in_credit <= 1'b0;
+      in_idle   <= 1'b0;
       cnt_valid <= 1'b0;
       cnt_index <= '0;
       cnt_value <= '0;
@@ -361,6 +382,7 @@ module sca_hash_lane #(
     end else begin
       in_ready  <= cleared;
       in_credit <= pop;
+      in_idle   <= cleared & (held_next == 4'd0) & ~issue_group & ~(|update_valid);
       cnt_valid <= count_valid;
       cnt_index <= {5{count_valid}} & count_index;
       cnt_value <= {11{count_valid}} & count_value;

@@ -9,6 +9,7 @@ module sca_top_skid (
   input  logic [489:0] pix_data,
   output logic         pix_ready,
   input  logic         accept_enable,
+  input  logic         lanes_drained,
   output logic         head_valid,
   output logic [489:0] head_data,
   input  logic         head_pop
@@ -54,6 +55,46 @@ module sca_top_skid (
     end
   end
 
+  // Count the pixel beats of the open CTU as they are taken
+  logic       pixel_push;
+  logic       input_open;
+  logic       input_open_next;
+  logic [7:0] input_beats;
+  logic [7:0] input_beats_next;
+  logic       final_next;
+  logic       final_release;
+
+  assign pixel_push = push && (pix_data[489:488] == 2'd0);
+
+  always_comb begin
+    input_open_next = input_open;
+    input_beats_next = input_beats;
+    if (pixel_push && pix_data[487]) begin
+      input_open_next = !pix_data[486];
+      input_beats_next = 8'd1;
+    end else if (pixel_push && input_open) begin
+      input_open_next = !pix_data[486] && (input_beats != 8'd255);
+      input_beats_next = input_beats + 8'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      input_open <= 1'b0;
+      input_beats <= 8'd0;
+    end else begin
+      input_open <= input_open_next;
+      input_beats <= input_beats_next;
+    end
+  end
+
+  // Hold the last beat of a CTU until every earlier beat has left this
+  // buffer and the lanes have decided all their colors. The latency bound
+  // counts from that beat, and a lane's probing of the beats queued ahead
+  // of it could otherwise take hundreds of cycles.
+  assign final_next = input_open_next && (input_beats_next == 8'd255);
+  assign final_release = lanes_drained && (count == 2'd0) && !push;
+
   // Raise ready only when a beat taken next cycle has a free entry. Ready
   // falls with the early reset, so no beat is taken in the first cycle in
   // which the rest of the input is in reset.
@@ -71,7 +112,7 @@ module sca_top_skid (
         read_pointer <= !read_pointer;
       end
       count <= count_next;
-      pix_ready <= reset_early_n && accept_enable && (count_next != 2'd2);
+      pix_ready <= reset_early_n && accept_enable && (count_next != 2'd2) && (!final_next || final_release);
     end
   end
 

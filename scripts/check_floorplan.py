@@ -132,7 +132,7 @@ odb.write_db(db, os.environ["CHECK_BAD"])
 # Pin sides of each level: port prefixes and the die edge they must lie on
 PIN_SIDES = {
     "sca_hash_lane": [("in_valid", "west"), ("in_first", "west"), ("in_last", "west"), ("in_abort", "west"),
-                      ("in_data", "west"), ("cfg_", "west"), ("in_ready", "east"), ("in_credit", "east"),
+                      ("in_data", "west"), ("cfg_", "west"), ("in_ready", "east"), ("in_credit", "east"), ("in_idle", "east"),
                       ("cnt_", "east"), ("core_clk", "south"), ("rst_n", "south"), ("scan_", "south")],
     "sca_stats": [("in_", "west"), ("cfg_", "west"), ("fwd_", "east"), ("ft", "east"),
                   ("core_clk", "south"), ("rst_n", "south"), ("scan_", "south")],

@@ -83,9 +83,9 @@ from = ["u_output_fifo.u_storage.g_word[*].stored"]
 to = ["u_output_fifo.u_read.dec_data"]
 reason = "FIFO words written on core_clk and read on enc_clk only after the write pointer's Gray code has crossed through its synchroniser; a word is not written again until the read pointer, crossed back the same way, has passed it"
 
-# The streamed-issue cases run beside the design's twelve runs, the most that
-# one bench holds, until they share a run with another case
+# The streamed-issue and latency cases run beside the design's twelve runs,
+# the most that one bench holds, until they share a run with another case
 [[extra_bench]]
 top = "sca_tb"
 files = ["tb/sca_tb.sv"]
-plusargs = ["+test=stream_limit", "+test=stream_flip"]
+plusargs = ["+test=stream_limit", "+test=stream_flip", "+test=bank_fill"]

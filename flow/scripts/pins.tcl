@@ -88,7 +88,7 @@ switch $level {
     edge_group left 1.0 $macro_row [concat [ports in_valid in_first in_last in_abort] [bits in_data 0 119] [ports cfg_*]]
 
     # Send counts and credits from the east edge towards the decision logic
-    edge_group right 1.0 $macro_row [ports in_ready in_credit cnt_*]
+    edge_group right 1.0 $macro_row [ports in_ready in_credit in_idle cnt_*]
 
     # Put clock, reset and scan on the inner edge
     clock_pin core_clk bottom [expr {$width / 2}]
