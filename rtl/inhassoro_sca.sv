@@ -323,6 +323,12 @@ module inhassoro_sca (
   logic [3:0] lane_done;
   logic [3:0] lane_done_set;
   logic       queue_hold;
+  logic       copies_ready;
+  logic       walk_hold;
+
+  // Start no walk while a tree write is due or the tree's register copies
+  // are read again after one
+  assign walk_hold = queue_hold || !copies_ready;
 
   sca_top_sets u_sets (
     .core_clk       (core_clk),
@@ -335,7 +341,7 @@ module inhassoro_sca (
     .lane_done_set  (lane_done_set),
     .ft_done        (ft_done_q),
     .tree_ready     (tree_ready),
-    .queue_hold     (queue_hold),
+    .queue_hold     (walk_hold),
     .walk_finished  (walk_finished),
     .walk_start     (walk_start),
     .walking        (walking),
@@ -374,17 +380,18 @@ module inhassoro_sca (
   logic [27:0] node_copy [3];
 
   sca_top_tree u_tree (
-    .core_clk    (core_clk),
-    .rst_n       (core_reset_n),
-    .scan_en     (scan_en),
-    .apply_valid (apply_valid),
-    .apply_addr  (apply_addr),
-    .apply_data  (apply_data),
-    .tree_ready  (tree_ready),
-    .read_enable (tree_read_enable),
-    .read_addr   (tree_read_addr),
-    .read_data   (tree_read_data),
-    .node_copy   (node_copy)
+    .core_clk     (core_clk),
+    .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
+    .apply_valid  (apply_valid),
+    .apply_addr   (apply_addr),
+    .apply_data   (apply_data),
+    .tree_ready   (tree_ready),
+    .read_enable  (tree_read_enable),
+    .read_addr    (tree_read_addr),
+    .read_data    (tree_read_data),
+    .node_copy    (node_copy),
+    .copies_ready (copies_ready)
   );
 
   // Count collection

@@ -194,50 +194,12 @@ module sca_lane_update #(
   logic [NUM_BANKS-1:0] own_saturate;
   logic [NUM_BANKS-1:0] live;
 
-  // Occupancy of every entry of both sets
-  // Once 128 colors are stored no entry changes, so a colliding color whose
-  // next entry is empty is neither in the table nor parked. It saturates its
-  // block at once instead of probing on in a detached group. The bits are
-  // set from the write register, and an insert still there is matched
-  // directly.
-  localparam int ENTRIES = 1 << INDEX_BITS;
-
-  logic [1:0][NUM_BANKS-1:0][ENTRIES-1:0] occupied;
-  logic [NUM_BANKS-1:0]                   insert_pending;
-  logic [NUM_BANKS-1:0][INDEX_BITS-1:0]   next_index;
-  logic [NUM_BANKS-1:0]                   next_occupied;
-  logic [NUM_BANKS-1:0]                   absent;
-
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      next_index[b]    = update_index[b] + INDEX_BITS'(1);
-      next_occupied[b] = occupied[update_set][b][next_index[b]] |
-                         (insert_pending[b] & (write_set == update_set) & (write_index[b] == next_index[b]));
-      absent[b]        = frozen & relaxed & ~next_occupied[b];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      occupied <= '0;
-    end else begin
-      if (flip) begin
-        occupied[~update_set] <= '0;
-      end
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        if (insert_pending[b]) begin
-          occupied[write_set][b][write_index[b]] <= 1'b1;
-        end
-      end
-    end
-  end
-
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       own[b]          = active & update_valid[b];
       own_hit[b]      = own[b] & ~parked_hit[b] & hit[b];
-      own_collide[b]  = own[b] & ~parked_hit[b] & ~empty[b] & ~hit[b] & (update_probe[b] != 3'd4) & ~absent[b];
-      own_fresh[b]    = own[b] & ~parked_hit[b] & ~hit[b] & (empty[b] | (update_probe[b] == 3'd4) | absent[b]);
+      own_collide[b]  = own[b] & ~parked_hit[b] & ~empty[b] & ~hit[b] & (update_probe[b] != 3'd4);
+      own_fresh[b]    = own[b] & ~parked_hit[b] & ~hit[b] & (empty[b] | (update_probe[b] == 3'd4));
       gets_place[b]   = own_fresh[b] & room & (empty[b] | parking_room);
       own_saturate[b] = own_fresh[b] & ~gets_place[b];
     end
@@ -315,7 +277,6 @@ module sca_lane_update #(
       forward_match <= '0;
       forward_write <= '0;
       older_match   <= '0;
-      insert_pending <= '0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         forward_match[b] <= issue_valid[b] & update_valid[b] & (issue_set == update_set) &
@@ -324,7 +285,6 @@ module sca_lane_update #(
                             (issue_index[b] == write_index[b]);
       end
       forward_write <= decide_write;
-      insert_pending <= bank_insert;
     end
   end
 

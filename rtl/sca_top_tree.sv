@@ -16,8 +16,9 @@ module sca_top_tree (
   input  logic [5:0]  read_addr [2],
   output logic [27:0] read_data [2],
 
-  // Register copies of tree nodes 0 to 2
-  output logic [27:0] node_copy [3]
+  // Register copies of tree node 0 and of its low and high child
+  output logic [27:0] node_copy [3],
+  output logic        copies_ready
 );
 
   localparam logic [27:0] RESET_NODE = 28'h1FFE040;
@@ -44,30 +45,66 @@ module sca_top_tree (
     end
   end
 
+  // Read both children of node 0 again after writes, one from each macro
+  // A write can change node 0 or either child, so every write marks the
+  // child copies stale. The reads come only between walks, like the writes.
+  logic reload_read;
+  logic reload_capture;
+  logic stale;
+
+  assign reload_read = stale && !apply_valid && !init_active;
+  assign copies_ready = !stale && !reload_capture;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      stale <= 1'b0;
+      reload_capture <= 1'b0;
+    end else begin
+      reload_capture <= reload_read;
+      if (apply_valid) begin
+        stale <= 1'b1;
+      end else if (reload_read) begin
+        stale <= 1'b0;
+      end
+    end
+  end
+
   assign write_enable = init_active || apply_valid;
   assign write_addr = init_active ? init_addr : apply_addr;
   assign write_data = init_active ? RESET_NODE : apply_data;
 
   // Writes come only between walks, so they never meet a read
   for (genvar walker = 0; walker < 2; walker++) begin : g_walker
+    logic [5:0] child_addr;
+
+    assign child_addr = (walker == 0) ? node_copy[0][12:7] : node_copy[0][5:0];
+
     sca_sp_64x28 u_macro (
       .clk          (core_clk),
       .scan_en      (scan_en),
-      .enable       (write_enable || read_enable[walker]),
+      .enable       (write_enable || read_enable[walker] || reload_read),
       .write_enable (write_enable),
-      .addr         (write_enable ? write_addr : read_addr[walker]),
+      .addr         (write_enable ? write_addr : (reload_read ? child_addr : read_addr[walker])),
       .write_data   (write_data),
       .read_data    (read_data[walker])
     );
   end
 
-  // Keep tree nodes 0 to 2 in registers as well
-  for (genvar node = 0; node < 3; node++) begin : g_copy
+  // Keep tree node 0 and its children in registers as well
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      node_copy[0] <= RESET_NODE;
+    end else if (apply_valid && (apply_addr == 6'd0)) begin
+      node_copy[0] <= apply_data;
+    end
+  end
+
+  for (genvar child = 1; child < 3; child++) begin : g_child
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
-        node_copy[node] <= RESET_NODE;
-      end else if (apply_valid && (apply_addr == node)) begin
-        node_copy[node] <= apply_data;
+        node_copy[child] <= RESET_NODE;
+      end else if (reload_capture) begin
+        node_copy[child] <= read_data[child - 1];
       end
     end
   end

@@ -56,13 +56,6 @@ module sca_top_walker #(
     return 2'd3;
   endfunction
 
-  function automatic logic [27:0] copy_word(input logic [27:0] copies [3], input logic [1:0] index);
-    case (index)
-      2'd1: return copies[1];
-      2'd2: return copies[2];
-      default: return copies[0];
-    endcase
-  endfunction
 
   function automatic logic [STATE_WIDTH-1:0] advance(input logic [STATE_WIDTH-1:0] state, input logic [6:0] child);
     logic [2:0] depth;
@@ -75,6 +68,28 @@ module sca_top_walker #(
       return {6'd0, depth, 1'b1, 3'd0};
     end
     return {child[5:0], depth, 1'b0, 3'd0};
+  endfunction
+
+  // Find a tree node among the register copies: node 0 and the nodes that
+  // its low and high child name
+  logic [6:0] root_low;
+  logic [6:0] root_high;
+
+  assign root_low = node_copy[0][13:7];
+  assign root_high = node_copy[0][6:0];
+
+  function automatic logic on_copy(input logic [5:0] index, input logic [6:0] low, input logic [6:0] high);
+    return (index == 6'd0) || (!low[6] && index == low[5:0]) || (!high[6] && index == high[5:0]);
+  endfunction
+
+  function automatic logic [27:0] copy_word(input logic [27:0] copies [3], input logic [5:0] index,
+                                            input logic [6:0] low);
+    if (index == 6'd0) begin
+      return copies[0];
+    end else if (!low[6] && index == low[5:0]) begin
+      return copies[1];
+    end
+    return copies[2];
   endfunction
 
   // Issue feature requests while the front has room for the replies,
@@ -185,15 +200,15 @@ module sca_top_walker #(
     y_state <= advance({6'd0, 3'd0, 1'b0, 3'd0}, x_child);
   end
 
-  // Evaluate a second register copy when the root leads to one
+  // Evaluate the root's child from its register copy
   logic                   y_on_copy;
   logic [6:0]             y_child;
   logic [STATE_WIDTH-1:0] y_next;
 
-  assign y_on_copy = !y_state[3] && (y_state[12:7] < 6'd3);
+  assign y_on_copy = !y_state[3] && on_copy(y_state[12:7], root_low, root_high);
 
   sca_top_node_eval u_eval_copy (
-    .tree_node (copy_word(node_copy, y_state[8:7])),
+    .tree_node (copy_word(node_copy, y_state[12:7], root_low)),
     .features  (y_info[47:20]),
     .count     (y_info[19:12]),
     .sat       (y_info[11]),
@@ -258,7 +273,7 @@ module sca_top_walker #(
   logic                   c_leave;
   logic                   c_return;
 
-  assign tree_read_enable = a_valid && !a_state[3] && (a_state[12:7] >= 6'd3);
+  assign tree_read_enable = a_valid && !a_state[3] && !on_copy(a_state[12:7], root_low, root_high);
   assign tree_read_addr = a_state[12:7];
 
   sca_top_node_eval u_eval_loop (
@@ -302,7 +317,7 @@ module sca_top_walker #(
     b_from_macro <= tree_read_enable;
     c_info <= b_info;
     c_state <= b_state;
-    c_tree_node <= b_from_macro ? tree_read_data : copy_word(node_copy, b_state[8:7]);
+    c_tree_node <= b_from_macro ? tree_read_data : copy_word(node_copy, b_state[12:7], root_low);
   end
 
   // Hold one decision for the merge
