@@ -1575,6 +1575,27 @@ def tail_quadrant(rng, banks, bank, variant):
     return pixels
 
 
+def last_beat_quadrant(rng, banks, bank):
+    # Stack five colors on one home of the bank in the first two beats and
+    # give every later beat four colors of four banks, so that the lane holds
+    # back the input as little as possible. Beat 255 then holds four new
+    # colors of that home, which each probe all five entries and park.
+    layout = Layout(rng, banks)
+    stack, home = layout.stack(bank, PROBES)
+    quick = [layout.singles(4, [other]) for other in range(banks)]
+    beats = in_beats(stack)
+    while len(beats) < 255:
+        beats.append([rng.choice(quick[(bank + slot) % banks]) for slot in range(4)])
+    beats.append(layout.at(bank, home, 4))
+    pixels = flatten(beats)
+
+    result = QuadrantCount(pixels, 0, banks)
+    last = result.outcomes[4 * 255:]
+    require(all(outcome[0] == "parked" and outcome[1] == PROBES - 1 for outcome in last),
+            "a color of beat 255 does not park after probe 4")
+    return pixels
+
+
 def deep_tree_writes(rng, count):
     # Draw new words for tree nodes that keep every walk six nodes deep
     writes = []
@@ -1587,6 +1608,32 @@ def deep_tree_writes(rng, count):
             word = random_node(rng, random_leaf(rng), random_leaf(rng))
         writes.append(tree_step(index, word))
     return writes
+
+
+def distinct_leaves(rng):
+    low = random_leaf(rng)
+    high = random_leaf(rng)
+    while high == low:
+        high = random_leaf(rng)
+    return low, high
+
+
+def chain_nodes(rng, first, length=5):
+    # Link nodes first to first + length - 1 in a row whose last node splits
+    # by level, so every walk evaluates all of them
+    nodes = [(first + step, random_node(rng, first + step + 1, first + step + 1)) for step in range(length - 1)]
+    nodes.append((first + length - 1, tree_node(FEATURE_LEVEL, rng.between(0, 2), *distinct_leaves(rng))))
+    return nodes
+
+
+def chain_tree(rng):
+    # Lead the root to node 3 alone, so no walk uses nodes 1 and 2
+    return [(0, tree_node(FEATURE_LEVEL, 2047, 3, 3))] + chain_nodes(rng, 3)
+
+
+def split_chain_tree(rng):
+    # Send levels up to the root's threshold down one chain and the rest down another
+    return [(0, tree_node(FEATURE_LEVEL, rng.between(0, 2), 9, 40))] + chain_nodes(rng, 9) + chain_nodes(rng, 40)
 
 
 def diagonal_gradient(rng, banks, mirrored):
@@ -1656,9 +1703,55 @@ def case_latency_tail(banks):
         for beat, step in zip(TREE_WRITE_BEATS[placement], deep_tree_writes(rng, 16)):
             inserts.setdefault(beat, []).append(step)
         stimulus.ctu(image, number, inserts=inserts)
+
+    # Send the same tails under a chain tree whose root skips nodes 1 and 2,
+    # then under one whose root splits into two chains of the same depth
+    def tails(variants, number):
+        quadrants = [tail_quadrant(rng, banks, (quadrant + number) % banks, variant)
+                     for quadrant, variant in enumerate(variants)]
+        return from_quadrants(quadrants)
+
+    def writes_at(beats, nodes):
+        inserts = {}
+        for beat, (index, word) in zip(beats, nodes):
+            inserts.setdefault(beat, []).append(tree_step(index, word))
+        return inserts
+
+    stimulus.tree(chain_tree(rng))
+    split = writes_at(TREE_WRITE_BEATS["early"], split_chain_tree(rng))
+    chained = [
+        (["probe 4"] * 4, {}, "the chain tree"),
+        (["mixed"] * 4, {}, "the chain tree"),
+        (["parks"] * 4, {}, "the chain tree"),
+        (["refused", "parked", "mixed", "probe 4"], split, "the chain tree, split tree written early"),
+        (["mixed"] * 4, {}, "the split tree"),
+        (["parks", "probe 4", "parked", "refused"], {}, "the split tree"),
+    ]
+    number = len(images)
+    for variants, inserts, tree in chained:
+        stimulus.ctu(tails(variants, number), number, inserts=inserts)
+        kinds.append("%s under %s" % ("/".join(variants), tree))
+        number += 1
+
+    # Fill the tree-write queue with the 16 writes of CTU 15, which fall due
+    # when its walks end. The write after beat 254 of CTU 16 then finds the
+    # queue full, so beat 255 waits for those walks and writes.
+    rewrite = chain_tree(rng) + chain_nodes(rng, 9) + chain_nodes(rng, 40)
+    stimulus.ctu(tails(["probe 4"] * 4, number), number, inserts=writes_at(TREE_WRITE_BEATS["late"], rewrite))
+    kinds.append("probe 4, chain tree written late")
+    number += 1
+    last_node = chain_nodes(rng, 3)[-1]
+    quadrants = [last_beat_quadrant(rng, banks, (quadrant + number) % banks) for quadrant in range(4)]
+    stimulus.ctu(from_quadrants(quadrants), number, inserts=writes_at([254], [last_node]))
+    kinds.append("quick beats, a tree write after beat 254 and four colors that park in beat 255")
+    number += 1
+
+    # Read the write of CTU 16
+    stimulus.ctu(from_quadrants([scatter(rng, distinct_colors(rng, 60)) for _ in range(4)]), number)
+    kinds.append("60 random colors in every quadrant")
     stimulus.drain()
     stimulus.end()
-    return stimulus, "CTUs back to back under a six-deep tree with 16 tree writes each, whose last beats hold colors that probe five entries of one bank, then two gradients and a 60-color palette", kinds
+    return stimulus, "CTUs back to back under a six-deep tree with 16 tree writes each, whose last beats hold colors that probe five entries of one bank, then two gradients and a 60-color palette. The same tails follow under trees whose root skips nodes 1 and 2, and a CTU's last beat waits behind a full tree-write queue", kinds
 
 
 CASE_BUILDERS = [

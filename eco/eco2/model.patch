@@ -151,8 +151,8 @@
  # Crafted colors
  
  def slot_colors(rng, seed, banks, count, slot=None, exclude=()):
-@@ -1661,6 +1669,248 @@
-     return stimulus, "CTUs back to back under a six-deep tree with 16 tree writes each, whose last beats hold colors that probe five entries of one bank, then two gradients and a 60-color palette", kinds
+@@ -1754,6 +1762,248 @@
+     return stimulus, "CTUs back to back under a six-deep tree with 16 tree writes each, whose last beats hold colors that probe five entries of one bank, then two gradients and a 60-color palette. The same tails follow under trees whose root skips nodes 1 and 2, and a CTU's last beat waits behind a full tree-write queue", kinds
  
  
 +def gray(level):
@@ -400,7 +400,7 @@
  CASE_BUILDERS = [
      ("workload", case_workload),
      ("backpressure", case_backpressure),
-@@ -1677,6 +1927,7 @@
+@@ -1770,6 +2020,7 @@
      ("stream_flip", case_stream_flip),
      ("bank_fill", case_bank_fill),
      ("latency_tail", case_latency_tail),
@@ -408,7 +408,7 @@
  ]
  
  
-@@ -1744,6 +1995,9 @@
+@@ -1837,6 +2088,9 @@
          raise RuntimeError("%s: the written stimulus does not give the same decisions" % name)
      if verbose:
          summary(name, ops, results, model.discarded)
