@@ -47,7 +47,8 @@
       "+test=malformed",
       "+test=core_reset",
       "+test=enc_reset",
-      "+test=skid_reset"
+      "+test=skid_reset",
+      "+test=latency_tail"
     ]
   },
   "spec": "doc/interface.rst",

@@ -235,3 +235,83 @@ cases") says how a fault of the streamed stage shows in them.
      - Moderate
      - Both sets' bits are cleared during the table clear after reset.
      - ``make four-state``, gate simulation of sign-off
+
+Last-beat wait
+--------------
+
+The change that holds the last beat of a CTU until the lanes are idle
+(*Top level*, section "Input and decode", and *Color-hash lane*, section
+"Idle report") was reviewed in the same way, with only the requirements and
+the plan. The review worked aborts, early ``last``, the 17th tree write,
+configuration and reserved beats during the wait, both resets in mid-wait,
+the first CTU after reset, saturated quadrants whose beats are dropped,
+detached groups, the width of the entry count, back-to-back CTUs, due tree
+writes, the output FIFO backlog and ``NUM_BANKS`` = 2. It also checked the
+lane's occupancy bits, which the plan then held and which were later taken
+out for their area, and found no fault in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R4-1
+     - Tree node 0 leads to node 3, and nodes 3 to 7 form a chain. Every
+       walk then reads five tree nodes from the macro, walker 0 needs about
+       234 cycles, and the latency reaches about 373 cycles.
+     - Serious
+     - The register copies hold node 0 and the two nodes that its children
+       name, read again after every batch of tree writes, so a walk reads
+       at most four nodes from a macro.
+     - ``latency_tail``
+   * - R4-2
+     - A full tree-write queue, then a tree write at the head of the skid
+       buffer right after the 255th beat. If the 256th beat were taken into
+       the second entry, it would wait there for about 60 cycles inside the
+       latency.
+     - Serious
+     - The 256th beat is taken only into an empty skid buffer, one beat at a
+       time after the wait, so no tree write can stand before it.
+     - ``latency_tail``
+   * - R4-3
+     - The plan did not say how aborts and beats dropped at 16 saturated
+       blocks retire. If they retired elsewhere than the update stage, the
+       entry count would miss a retire or see two in one cycle, and the
+       wait would never end.
+     - Moderate
+     - Every beat retires in the update stage, one per cycle at most, and
+       aborts and dropped beats pass it as groups without colors. The plan
+       now says so.
+     - ``malformed``, ``stream_flip`` (a CTU that saturates every block)
+   * - R4-4
+     - A CTU without bank conflicts takes about 270 cycles instead of the
+       256 that the specification's function paragraph gives, since the
+       wait drains the lane pipeline.
+     - Moderate
+     - None in this revision. A wait that does not drain the pipeline would
+       have to bound the probing of beats not yet looked up, which only a
+       faster issue stage can. The figures of the plan give 270.
+     - ``flat``
+   * - R4-5
+     - "Configuration beats taken during the wait do not end it" named no
+       case, since ``pix_ready`` is low during the wait.
+     - Minor
+     - The plan says that ``pix_ready`` is computed from the beat taken in
+       the same cycle and what happens when the wait ends.
+     - ``config``, ``latency_tail``
+   * - R4-6
+     - The budget gave the walk as 190 and 191 cycles in two places, and did
+       not show why its case is the worst.
+     - Minor
+     - One figure, and the argument for the worst case, in *Top level*.
+     - ``latency_tail``
+   * - R4-7
+     - "No wait with walks of at most three macro reads per node" is false
+       for a slow last beat (about 16 cycles).
+     - Minor
+     - The sentence is removed.
+     - None needed

@@ -336,23 +336,33 @@ The specification's limit is 340 core cycles.
 
    * - Step
      - Cycles
-   * - Skid buffer, distribution registers, feed-through, lane input FIFO
-     - 5
-   * - Lane pipeline drain, with the probes of the colors still in it
-     - 40
+   * - Input registers, ``u_stats`` forward and lane front end
+     - 10
+   * - Colors of the last beat, at most four that each read five entries
+     - 36
    * - Scan of 64 entries, then 22 count words with the last at the top
      - 91
-   * - Walks on the busier walker, with pipeline fill
-     - 176
-   * - Channel pipeline and FIFO write
-     - 4
+   * - Count register and arrival flags
+     - 2
+   * - Walks on the busier walker, with pipeline fill and drain, to the last
+       FIFO write
+     - 190
    * - Total
-     - 316
+     - 329
+
+The top takes the last beat of a CTU only once the lanes have decided every
+color of the beats before it (*Top level*, section "Input and decode"). So
+no backlog of probing work is left in the lanes when the latency starts,
+only the colors of that beat. The total leaves 11 cycles (3%) of margin, and
+the ``dec_`` handshake follows the last FIFO write by at most 28 core cycles
+(*Interface*, section "Throughput and latency"). The testbench prints
+``FIGURE latency_cycles`` as the worst CTU of every run without output
+back-pressure.
 
 The walks set most of the latency. Walker 0 takes the 43 even node numbers.
-The root and its two children are held in registers, so a tree of depth six
-needs at most four macro reads per node, and 43 nodes at four reads and one
-read per cycle take 172 cycles. Four cycles of fill give 176.
+Tree node 0 and the two nodes that its children name are held in registers,
+so a walk of six tree nodes needs at most four macro reads, and 43 nodes at
+four reads and one read per cycle take 172 cycles. Fill and drain give 190.
 
 The first count word reaches the top about 70 cycles after the scan starts
 (64 entries and the boundary registers). The dominant count is the last of the
@@ -360,20 +370,15 @@ The first count word reaches the top about 70 cycles after the scan starts
 The walks of a CTU therefore start once every lane's count words and the
 CTU's features have arrived.
 
-The 40-cycle drain is the planned allowance for eight colors that need all
-four probes, plus the pipeline. Probing colors are taken one at a time with
-the younger colors replayed behind them, and *Color-hash lane* gives the
-lane's own worst case against this allowance. The total leaves 24 cycles
-(7%) of margin. The testbench prints ``FIGURE latency_cycles`` as the worst
-CTU of every run without output back-pressure.
-
 Throughput
 ~~~~~~~~~~
 
-The input takes one beat per cycle, so a CTU without bank conflicts takes 256
-cycles. The specification's limit is an average of 400 cycles per CTU on the
-desktop-capture workload, which leaves an average of 144 stall cycles per CTU.
-The stalls come from these sources:
+The input takes one beat per cycle, and the last beat of a CTU waits about
+14 cycles until the lanes have decided the colors before it, so a CTU without
+bank conflicts takes about 270 cycles. The specification's limit is an
+average of 400 cycles per CTU on the desktop-capture workload, which leaves
+an average of 130 more stall cycles per CTU. The stalls come from these
+sources:
 
 - Bank conflicts. Colors of one beat in the same bank are taken one per cycle.
   Four random distinct colors keep the busiest of four banks for 2.1 cycles on
@@ -386,21 +391,19 @@ The stalls come from these sources:
 - The feature set of ``u_stats``. It is written again two CTUs later, so the
   first beat of CTU n+2 waits until the walks of CTU n have ended.
 
-The last item ties the chain of drain, scan and walks to the CTU period. At
-full rate the first beat of CTU n+2 comes 257 cycles after the last beat of
-CTU n, and the walks of CTU n end 5 + D + 91 + W cycles after it, where D is
-the lane drain and W the walk time. With the deepest trees (W = 176) the
-first beat waits up to 15 + D cycles. With walks of at most three macro reads
-per node (W = 133) the chain fits whenever the drain is under 28 cycles. In
-either case the wait is well inside the allowance. The scan alone (91 cycles)
-and the walks alone (176 cycles) fit in a CTU period, and the lane sets and
-count banks are free again long before they are needed.
+The last item ties the chain of the last beat, scan and walks to the CTU
+period. At full rate the first beat of CTU n+2 comes about 271 cycles after
+the last beat of CTU n, and the walks of CTU n end at most 329 cycles after
+it, so the first beat waits up to about 60 cycles with the deepest trees and
+the slowest last beat. The scan alone (91 cycles) and the walks alone (190
+cycles) fit in a CTU period, and the lane sets and count banks are free again
+long before they are needed.
 
 The output side does not limit the rate. ``enc_clk`` takes 0.8 words per core
 cycle, so the 85 words of a CTU leave in 106 core cycles. The FIFO is written
 at most once per cycle, so even the fastest walks (85 cycles) leave a backlog
 of about 17 words, inside the 32-word FIFO, and the rest of the FIFO absorbs
-short pauses of ``dec_ready``. The walks take at most 176 of every 256 or more
+short pauses of ``dec_ready``. The walks take at most 190 of every 270 or more
 cycles, which leaves at least 80 cycles in which queued tree writes reach the
 macros.
 

@@ -29,8 +29,9 @@ specified in *Interface*.
    * - Signal pins
      - 545
    * - Corners
-     - SS (0.63 V, 100 C, max RC) for setup, FF (0.77 V, 0 C, min RC) for
-       hold, TT (0.70 V) for power and IR drop, with 5% OCV
+     - SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold, both
+       with the kit's one set of RC rules and no RC corner, TT (0.70 V) for
+       power and IR drop, with 5% OCV
 
 The block uses every layer up to M9, so chip signals must be routed around it.
 
@@ -198,8 +199,34 @@ analysis. The specification allows 3% static drop per rail, 21 mV at TT,
 from those points to any cell or macro pin of the block. It is divided as 2.0%
 (14 mV) in the top grid and 1.0% (7 mV) in each partition's grid, and the
 derivation is in *Inhassoro-SCA* (section "Static IR drop"). The drop of the
-chip grid up to the feed points is outside this budget, and the chip grid must
-reach the block's M9 straps at least as often as the analysis assumes.
+chip grid up to the feed points is outside this budget.
+
+The top's share holds only at the feed points that its analysis uses, so the
+chip must feed every instance of the block at exactly those points. Each
+point is a 16 um bump pad that contacts every M9 strap of its rail under it.
+The pads stand in columns 48 um apart, and along a column 50 um apart. The
+table gives their centres from the block's lower-left corner, unrotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Column centres, x (um)
+     - Pad centres, y (um)
+   * - ``VDD``
+     - 25.864 + 48k, k = 0 to 7
+     - 45, 95, 145 in even columns, 20, 70, 120, 170 in odd columns
+   * - ``VSS``
+     - 28.864 + 48k, k = 0 to 7
+     - 20, 70, 120, 170 in even columns, 45, 95, 145 in odd columns
+
+The same columns moved by one or more M9 strap pitches (6 um) give up to
+2.60% in the top (the run record *Sixth routing pass*), so a chip bump grid
+that meets the block at another phase is outside the analysed case. Both
+analyzers of the chip must therefore be placed so that the chip's bumps fall
+on these centres, that is, with their origins on the chip's bump lattice at
+the same offset. ``make power-sources`` writes the same points into the top's
+sign-off configuration.
 
 The macros draw a fixed 70 mW in the analysis, and the logic's power comes
 from the power analysis of the final netlist on the desktop-capture workload.

@@ -417,10 +417,11 @@ the pin changes. Both clocks must run during reset.
        release. Configuration registers return to their reset values.
    * - ``enc_rst_n`` low
      - Both sides of the output FIFO and the ``dec_`` registers are reset and
-       ``dec_valid`` is 0. Words produced while the FIFO is in reset are lost,
-       and so is the rest of the CTU that was being written. Output restarts
-       with the first word of the next CTU whose first word is produced after
-       the FIFO leaves reset. Pixel input continues.
+       ``dec_valid`` is 0. Every CTU whose last beat is accepted after
+       ``enc_rst_n`` rises leaves whole. A CTU that has not wholly left when
+       ``enc_rst_n`` falls, or whose last beat is accepted while it is low,
+       may be lost, and a CTU whose words had begun to leave never continues
+       after the reset. Pixel input continues.
 
 The FIFO's write side (``core_clk``) is the master of its reset. It enters
 reset on a core reset, or on an encoder reset synchronized into
@@ -434,14 +435,23 @@ side could sample it torn.
 Throughput and latency
 ----------------------
 
-A CTU takes 256 cycles at the input when no lane stalls. The desktop-capture
-workload must average at most 400 cycles per CTU. The latency from the
-acceptance of a CTU's last beat to the write of its last decision word into
-the output FIFO is at most 340 core cycles without stalls. Stalls at the
-block's ports, gaps in ``pix_valid`` and ``dec_ready`` low, are outside the
-bound. Stalls that the block makes itself, such as probing, bank conflicts
-and a full tree-write queue, are inside it. The bound therefore holds for the
-worst CTU of any input stream with ``dec_ready`` held high.
+The desktop-capture workload, the reference model's ``workload`` case
+(*Reference model and test cases*, section "Cases"), must average at most 400
+cycles per CTU. The latency from the acceptance of a CTU's last beat to the
+write of its last decision word into the output FIFO is at most 340 core
+cycles without stalls. Stalls at the block's ports, gaps in ``pix_valid`` and
+``dec_ready`` low, are outside the bound. Stalls that the block makes itself,
+such as probing, bank conflicts and a full tree-write queue, are inside it.
+The bound therefore holds for the worst CTU of any input stream with
+``dec_ready`` held high. With ``dec_ready`` held high, the last word of a CTU
+is taken at ``dec_`` at most 28 core cycles after that write, because the
+FIFO holds at most about 17 words more than it has sent when the walks are
+fastest, sends 0.8 words a core cycle and adds about 6 cycles of crossing.
+
+``pix_ready`` stays low before the 256th beat of a CTU until the lanes have
+decided every color of the beats before it. The latency therefore starts with
+only that beat's colors in the lanes. A CTU without lane stalls takes 256
+cycles at the input plus about 14 cycles of this wait.
 
 Partition boundaries
 --------------------
@@ -533,6 +543,11 @@ Color-hash lane (``sca_hash_lane``)
      - out
      - 1
      - One pulse for each channel entry that leaves the input FIFO
+   * - ``in_idle``
+     - out
+     - 1
+     - High while every pixel and abort entry taken is decided, one cycle
+       late
    * - ``cnt_valid``
      - out
      - 1
@@ -552,9 +567,11 @@ Color-hash lane (``sca_hash_lane``)
      - ``count_saturated`` of the node (0 for index 21)
 
 The input FIFO holds 8 entries. The top holds 8 credits per lane and sends an
-entry only when every lane has a credit. After the last entry of a CTU, the
+entry only when every lane has a credit. It takes the 256th beat of a CTU at
+``pix_`` only while it holds all credits of every lane and every lane's
+``in_idle`` is high. After the last entry of a CTU, the
 lane gives 22 count words in index order, one per cycle at most, with no
-back-pressure.
+back-pressure (after an abort too, with the counts of the pixels received).
 
 Statistics partition (``sca_stats``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -434,6 +434,26 @@ group that would end it, and the stall reaches the input through the beat
 queue and the FIFO credits. With no stall, count word 0 leaves about 77 cycles
 and word 21 about 98 cycles after the last entry reaches the lane.
 
+Idle report
+-----------
+
+``in_idle`` tells the top that the lane holds no undecided colors. The lane
+counts the pixel and abort entries that enter its FIFO and the beats that
+retire from the beat queue. Every beat retires in the update stage, at most
+one per cycle: an abort entry and a beat dropped once all blocks are
+saturated pass the issue and update stages as a group without colors.
+``in_idle`` is high when the count is 0 and the issue and update registers
+hold no group, which covers detached colors whose beat has retired. The retire signal comes from the read data compare, so it
+is registered before it counts, and ``in_idle`` rises one cycle late. The
+count needs four bits: the top's 8 credits cover the boundary register and
+the FIFO, and the merge stage, the key register and the beat queue hold six
+more.
+
+The top takes the last beat of a CTU only while every lane reports
+``in_idle`` and all credits are home (*Top level*, section "Input"). The
+latency of a CTU then holds the colors of that one beat, at most four colors
+that each read five entries, or about 36 cycles.
+
 Reset
 -----
 
@@ -482,48 +502,51 @@ Throughput
 
 A beat costs one cycle per group. Until the table is full each collision costs
 two more cycles, and after that one cycle for each detached group that no
-colors join. Colors found at probe 1 to 3 are looked up at that probe the next
-time, while they are remembered. A CTU with one or two colors per beat in
-distinct banks takes 256 cycles. Random colors need about two groups per beat,
-and in a table that holds 128 colors a lookup probes several entries, so
-photographic quadrants take several times longer until all their blocks are
-saturated. Use ``NUM_BANKS`` = 4 where the workload has many distinct colors
-per beat.
+colors join. Colors found at probe 1 to 3 are looked up at that
+probe the next time, while they are remembered. A CTU with one or two colors
+per beat in distinct banks takes 256 cycles at the input, plus the wait of its
+last beat at the top (*Top level*, section "Input and decode"). Random colors
+need about two groups per beat, and in a table that holds 128 colors a lookup
+probes several entries, so photographic quadrants take several times longer
+until all their blocks are saturated. Use ``NUM_BANKS`` = 4 where the
+workload has many distinct colors per beat.
 
-The table gives the cycles per CTU of one lane, measured between the last
-count words of successive CTUs, on quadrants of each kind of the
-desktop-capture workload and on random colors (five CTUs each).
+The table gives the cycles per CTU of the desktop-capture workload by its
+content, measured between the last count words of successive CTUs (the
+slowest lane) in the bench run ``workload`` at commit 3a07709, with
+``NUM_BANKS`` = 2 in a copy of the RTL and the cases written for two banks.
 
 .. list-table::
    :header-rows: 1
 
    * - Content
+     - CTUs
      - 4 banks
      - 2 banks
    * - Flat
-     - 256
-     - 256
+     - 4
+     - 270 to 273
+     - 270 to 273
    * - Text
-     - 260 to 428
-     - 296 to 499
+     - 12
+     - 270 to 417
+     - 387 to 503
    * - Interface
-     - 256 to 358
-     - 256 to 412
+     - 11
+     - 300 to 404
+     - 347 to 420
    * - Gradient
-     - 612 to 2322
-     - 873 to 2625
+     - 4
+     - 270 to 889
+     - 270 to 1159
    * - Photographic
-     - 1092 to 1126
-     - 1312 to 1353
-   * - 12 random colors in runs
-     - 279 to 298
-     - 308 to 317
-   * - 16-color palette, random pixels
-     - 494 to 552
-     - 654 to 715
-   * - Every pixel a new color
-     - 1090 to 1188
-     - 1323 to 1461
+     - 8
+     - 1102 to 1176
+     - 1350 to 1445
+   * - Mean of the run
+     - 39
+     - 538
+     - 641
 
 Below 128 stored colors every collision still stops the whole lane for two
 cycles, and colors in one bank of a beat still take a group each. That is
@@ -535,7 +558,7 @@ Streamed issue
 This section is the plan for a new issue stage, planned because of the
 throughput and latency misses of the grouped stage (525 cycles per CTU on the
 workload, 363 cycles of latency in ``collide``, sign-off run of the top at
-8cdbc1c). The RTL of this revision still issues groups as the sections above
+8cdbc1c). The RTL of this revision issues groups as the sections above
 describe. The plan was built as RTL (commit fad9e5f) and reached 387 cycles
 per CTU and 352 cycles of latency on the bench, but it does not route inside
 the lane's frozen outline, so it is not part of this revision (the run record
@@ -547,9 +570,9 @@ Where the cycles go
 ``model/lane_cycles.py`` replays the sequential procedure of the interface
 specification on the colors of a bench case, counts the reads that each
 merged color needs, and charges them to the issue rules cycle by cycle. With
-the grouped rules of this revision it gives 535 cycles per CTU on the
-workload, 2% above the bench's 525, so it is used to compare rules, not to
-sign anything off.
+the grouped rules it gives 535 cycles per CTU on the workload where the bench
+of 8cdbc1c, before the top held the last beat of a CTU, gave 525, so it is
+used to compare rules, not to sign anything off.
 
 .. list-table:: Grouped issue, workload, 4 banks (``model/lane_cycles.py --per-ctu``)
    :header-rows: 1
@@ -742,6 +765,11 @@ Budget
      - 535
      - 123
      - 88
+   * - Grouped, occupancy bits
+     - 4
+     - 495
+     - 123
+     - 88
    * - Grouped
      - 2
      - 622
@@ -764,21 +792,22 @@ Budget
      - 42
 
 The rows are runs of ``model/lane_cycles.py --case CASE --rules RULES``,
-with ``--remember 2 --occupancy`` for the last two and ``--banks 2`` where the
-table says so. A CTU's figure is that of its slowest lane, because the top
+with ``--occupancy`` for the second row, ``--remember 2 --occupancy`` for
+the last two and ``--banks 2`` where the table says so. Occupancy bits in the
+grouped stage were built and gave 508 cycles per CTU on the bench, but their
+256 flops raise the lane's starting utilization to 50.4% in its frozen
+outline, so they are not part of this revision (the run record *Latency of
+the last beat*). A CTU's figure is that of its slowest lane, because the top
 sends a beat only when every lane has a credit. The backlog is the time,
 beyond one cycle a beat, that the lane takes for the last 14 beats of a CTU,
 which is what its FIFO, merge and hash stages and queue hold when the last
 pixel arrives.
 
-The bench's latency is the stall-free 226 cycles plus this backlog and the
-top's share of it. With the grouped rules the estimate reads 123 and 88
-cycles where the bench measures 137 and 136 beyond 226, so it is low by 14 to
-48 cycles. For ``collide`` the streamed estimate gives 226 + 95 = 321 cycles,
-and 335 with the smaller of those gaps, so the latency bound is not shown to
-hold by the estimate. The bench figure of the RTL decides it. With two banks
-the workload misses 400 by the estimate, so the lane keeps ``NUM_BANKS`` = 4
-unless the bench at 2 shows otherwise.
+The backlog no longer adds to the latency, because the top takes the last
+beat of a CTU only once the lanes are idle (section "Idle report"). It
+delays that beat at the input instead, and so counts in the cycles per CTU.
+With two banks the workload misses 400 by the estimate, so the lane keeps
+``NUM_BANKS`` = 4 unless the bench at 2 shows otherwise.
 
 ECO revision
 ------------

@@ -225,13 +225,32 @@ Cases
        at once by a CTU that opens with the same colors, a CTU whose last
        block saturates at pixel 1 of beat 198, and two CTUs of 128 colors
        cut after 40 and 36 beats, whose beats open the CTU after them.
+   * - ``bank_fill``
+     - 1
+     - One background color per quadrant for 224 beats, then 128 new colors
+       of one bank of each lane at random home indices in the last 32 beats.
+       The bank fills, seven colors park and the rest are refused.
+   * - ``latency_tail``
+     - 18
+     - Nine CTUs back to back under a tree of depth six, each with 16 tree
+       writes that keep that depth. In six CTUs every lane ends with 16 beats
+       of four colors of one bank that each probe five entries, as hits at
+       probe 4, parked hits, refused new colors or, in beat 255 of one CTU, new
+       colors that park. Two diagonal gradients and a CTU of 60 random colors
+       per quadrant follow. Seven CTUs with the same tails run under a chain
+       tree whose root leads to node 3 alone, so that walks skip nodes 1 and 2,
+       and under a tree whose root splits into two chains of that depth. The
+       last of them carries 16 tree writes, which fill the queue, and the CTU
+       after it sends a tree write between beats 254 and 255 and four colors in
+       beat 255 that park after five probes. A CTU of 60 random colors ends the
+       case.
 
-The quadrants of ``stream_limit`` and ``stream_flip`` are planned color by
-color: each color is drawn for a bank and home index under the reset seed,
-so that it stores, hits, parks or is refused at a chosen probe. The model
-records the outcome, the probe and the stored count of every pixel, and the
-generator stops with an error when a planned quadrant does not give the
-outcome it was drawn for.
+The quadrants of ``stream_limit`` and ``stream_flip`` and the lane tails of
+``latency_tail`` are planned color by color: each color is drawn for a bank
+and home index under the reset seed, so that it stores, hits, parks or is
+refused at a chosen probe. The model records the outcome, the probe and the
+stored count of every pixel, and the generator stops with an error when a
+planned quadrant does not give the outcome it was drawn for.
 
 The workload is drawn from a fixed seed. Text CTUs have light or dark themes,
 glyphs with soft edges on both sides of every stroke, and in some cases
@@ -264,9 +283,11 @@ To compare partition outputs, run the model on one case:
 
 The first two print, for each CTU, the 22 count words of every lane
 (``cnt_index:cnt_value``, with ``s`` where ``cnt_sat`` is set) and the 85
-feature words in hex. Discarded CTUs are listed without words, because the
-interface does not define the partitions' results for them. ``--compare``
-checks ``expect.hex`` against the model.
+feature words in hex. Discarded CTUs are listed without words. After an
+abort a lane still gives the counts of the pixels it received (*Interface*,
+section "Color-hash lane"), but no decision word depends on them, so the
+model does not print them. ``--compare`` checks ``expect.hex`` against the
+model.
 
 Throughput estimate
 ~~~~~~~~~~~~~~~~~~~

@@ -20,7 +20,7 @@ can follow a beat or a decision through its registers.
    * - ``sca_top_decode``
      - Tag decode, CTU framing and the partition channel registers
    * - ``sca_top_credits``
-     - Lane credits and ``in_ready`` collection
+     - Lane credits and the collection of ``in_ready`` and ``in_idle``
    * - ``sca_top_forward``
      - Registers between the ``fwd_`` port of ``u_stats`` and the lanes
    * - ``sca_top_sets``
@@ -28,7 +28,8 @@ can follow a beat or a decision through its registers.
    * - ``sca_top_tree_queue``
      - Tree-write queue
    * - ``sca_top_tree``
-     - Two tree macros, their reset fill and the copies of tree nodes 0 to 2
+     - Two tree macros, their reset fill and the register copies of tree
+       node 0 and its two children
    * - ``sca_top_counts``
      - Count banks and the node 0 summary
    * - ``sca_top_walker``
@@ -48,6 +49,20 @@ will have a free entry in the next cycle, every lane reports ``in_ready`` and
 the tree macros hold the reset tree. A beat taken while the head is blocked
 waits in the second entry, so the decoder never loses a beat to the register
 delay of ``pix_ready``.
+
+The skid buffer also counts the pixel beats of the open CTU as they are taken,
+from the tag of ``pix_data``. A first beat starts the count at 1, and a beat
+with ``last`` or the 256th beat closes the CTU. After the 255th beat
+``pix_ready`` stays low until the skid buffer is empty, every lane's credits
+are home and every lane reports ``in_idle``. The lanes have then decided
+every color of the CTU but those of its last beat, so their probing can no
+longer add a backlog to the latency. The wait costs about 14 cycles per CTU:
+three to see the lanes idle and eleven for the last beat to reach the lanes'
+issue stages. ``pix_ready`` is computed from the beat taken in the same
+cycle, so it is already low in the cycle after the 255th beat. When the wait
+ends, ``pix_ready`` is high for one cycle and falls again if a configuration
+beat is taken then, so the 256th beat is only ever taken into an empty skid
+buffer and never waits behind a tree write.
 
 The decoder works on the head of the skid buffer. In each cycle it sends at
 most one entry on the partition channel (a pixel beat, an abort or a
@@ -98,9 +113,12 @@ Tree-write queue
 Tree writes wait in a 16-entry queue. Each write is tagged with the number of
 CTUs started before it (4 bits, wrapping), and becomes due when as many CTUs
 have retired. A due write is applied between walks, one per cycle, to both
-tree macros and, for tree nodes 0 to 2, to their register copies. A walk does
-not start while a due write is still in the queue, so a CTU always walks with
-every write that preceded its first beat and with none that followed.
+tree macros and, for tree node 0, to its register copy. After the last write
+of a batch, walker 0's macro reads the node that node 0's low child names and
+walker 1's macro the node that its high child names, and the words go to the
+other two register copies. A walk does not start while a due write is still
+in the queue or these reads are pending, so a CTU always walks with every
+write that preceded its first beat and with none that followed.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +159,8 @@ Walker pipeline
 
 Each walker handles its own nodes in increasing order (walker 0 the 43 even
 nodes, walker 1 the 42 odd ones) and has its own tree in one
-``sca_sp_64x28``. The register copies of tree nodes 0 to 2 are shared.
+``sca_sp_64x28``. The register copies of tree node 0 and of its two
+children are shared.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +177,7 @@ nodes, walker 1 the 42 odd ones) and has its own tree in one
    * - X
      - Evaluates tree node 0 from its register copy
    * - Y
-     - Evaluates the register copy of node 1 or 2 when the root leads there
+     - Evaluates the register copy of the root's child
    * - Front queue
      - Four entries, waiting for a free loop slot
    * - A, B, C
@@ -169,34 +188,47 @@ The loop holds three nodes, so the macro is read in every cycle when the tree
 is deep. A node is done at a leaf or after its sixth evaluated tree node. A
 done node leaves at C when the walker's output register is free, and otherwise
 goes round the loop once more, so back-pressure from the FIFO never freezes
-the loop or loses a macro word. A tree child that names node 0, 1 or 2 inside
-the loop is taken from the register copies without a macro read.
+the loop or loses a macro word. A tree child that names node 0 or one of the
+root's children inside the loop is taken from the register copies without a
+macro read.
 
 The request and reply registers on the feature port cost two cycles over the
 three-cycle latency of ``u_stats``. Because ``u_stats`` cannot be stalled,
 a request is issued only when the front queue has room for every reply in
 flight.
 
-With a tree whose root leads to nodes 1 and 2 and which reaches depth six on
-every walk, each node needs four macro reads. Walker 0 then needs
+A walk evaluates at most six tree nodes, and the first two come from
+registers, so each node needs at most four macro reads. Walker 0 then needs
 43 x 4 = 172 loop cycles, plus about 10 cycles to fill the pipeline and 9 to
-drain it. The measured walk is 191 cycles from the start to the last word.
+drain it. The measured walk is 190 cycles from the start to the last FIFO
+write.
 
 .. list-table::
    :header-rows: 1
 
    * - Step, from the last beat accepted
      - Cycles
-   * - Skid buffer, channel, ``u_stats`` forward, lane input register
-     - 7
-   * - Lane drain, scan and count words (lane budget)
-     - 130
+   * - Skid buffer, channel, ``u_stats`` forward and lane front end, then
+       four colors of the last beat that each read five entries, to the flip
+     - 46
+   * - Scan and count words, to word 21 at the top
+     - 91
    * - Count register and arrival flags
      - 2
    * - Walk of a full-depth tree, to the last FIFO write
-     - 191
+     - 190
    * - Total, against the specification's 340
-     - 330
+     - 329
+
+The figures are those of CTU 0 of the bench run ``latency_tail`` at commit
+a08f726, read from the flip, count and FIFO write signals in a copy of the
+testbench. Because the last beat is taken only after the lanes have decided
+every earlier color, no stall before it reaches this chain. Its two variable
+steps are then at their worst together: four colors of one bank that each
+read five entries (36 cycles from the first read, the most that four colors
+can take) and walks that read four tree nodes from the macros for every
+quadtree node. The bench figure of that CTU, 333 cycles, ends at the
+``dec_`` handshake five cycles after the FIFO write.
 
 Decision words and merge
 ------------------------

@@ -238,21 +238,42 @@ its case, so the table names only what each one adds.
        128 colors cut short that end while the scan of the CTU before still
        runs (see below)
      - R3-2
+   * - ``+test=bank_fill`` (extra bench)
+     - One CTU after reset at full rate. Each quadrant holds one background
+       color for 224 beats and then 128 new colors of one bank of its lane,
+       so the lane has the most probing work left when the last beat is
+       accepted. The latency figure of this run must meet the target.
+     - R3-3
+   * - ``+test=latency_tail``
+     - CTUs back to back under a tree in which every walk reads six nodes,
+       with 16 tree writes in each of the first nine CTUs. Their last beats
+       hold four colors of one bank in every lane that each probe all five
+       entries (see below), and two gradient CTUs and a CTU of 60 random
+       colors follow. The same tails then run under trees whose root leads
+       away from nodes 1 and 2, and one CTU's last beat waits behind a full
+       tree-write queue. The latency figure of this run must meet the
+       target.
+     - R3-3, R4-1, R4-2
 
-The eleven runs take about 3 s together on the RTL (Verilator, one thread),
-inside the 40 s that sign-off allows for all runs. At commit 1e9268e they
-took 2.7 s when built and run as shown above, and every run passes. ``signoff
+The runs take a few seconds together on the RTL (Verilator, one thread),
+inside the 40 s that sign-off allows for all runs. At commit 1e9268e the
+eleven runs of that time took 2.7 s when built and run as shown above, and
+every run passed. ``signoff
 run signoff/inhassoro_sca.toml --only lock,design,bench -j 4 --out
 build/signoff/bench`` on the same commit passes the design and bench checks
 (15 of 15 bench items, 14 s with the build). Its lock check had no locked
 limits to compare in that checkout and reported N/A.
 
-A design description holds twelve runs at most, and ``stream_limit`` and
-``stream_flip`` would make thirteen. They are therefore listed as an
-``[[extra_bench]]`` of the same testbench in each level's sign-off
-configuration. Sign-off runs an extra bench in the coverage and mutant
-checks, both in CI, but not in the bench check and not at a release, so the
-two cases must share a run with another case before the release.
+A design description holds twelve runs at most. The top's twelfth run is
+``latency_tail``, so that sign-off's latency figure includes the worst case
+of the plan. ``stream_limit``, ``stream_flip`` and ``bank_fill`` are listed
+as an ``[[extra_bench]]`` of the same testbench in each level's sign-off
+configuration, and so is ``latency_tail`` in the ECO revision, whose
+descriptions are full. Sign-off runs an extra bench in the
+coverage and mutant checks, both in CI, but not in the bench check and not
+at a release, so these cases must share a run with another case before the
+release. Until then the latency of ``bank_fill``, and that of
+``latency_tail`` in the ECO revision, are read from their runs by hand.
 
 Other seeds and stall rates can be run by hand with the same
 cases, for example ``+test=enc_reset +seed=8 +pix_gap=25 +dec_stall=30``.
@@ -446,6 +467,115 @@ below and passes the others, and the unmodified RTL passes all twelve.
    * - The next CTU's beats are not dropped under the old CTU's state
      - ``drop`` without ``~end_pending``
      - ``stream_flip`` (CTU 4), ``workload``
+
+Latency cases
+~~~~~~~~~~~~~
+
+The latency bound holds for the worst CTU of any input stream, so these two
+cases give a lane the most probing work it can still hold when the last beat
+of a CTU is accepted. Their colors are chosen by bank and home index in the
+same way as those of the streamed issue cases, and every word is checked as
+in the other runs.
+
+``bank_fill`` sends one CTU after reset. For beats 0 to 223 each quadrant
+holds one background color of its own. In beats 224 to 255 each of its 128
+pixels is a new, distinct color of one bank of its lane, at a random home
+index. The 64-entry bank fills, seven colors park and the rest are refused,
+each after its probes.
+
+``latency_tail`` first writes a complete tree of depth six, so every walk
+reads six tree nodes, and each of CTUs 0 to 8 then carries 16 tree writes
+that keep that depth. The CTUs follow each other without idle cycles. In
+CTUs 0 to 5 and 9 to 15 every lane stores five colors on one home index of
+one bank, parks seven more colors of that home and stacks five colors on
+three more homes of the same bank. Each of the last 16 beats then holds four
+distinct colors of that bank, and each of them probes all five entries.
+Lane ``q`` uses bank ``(q + n) mod 4`` in CTU ``n``.
+
+Six tree writes between CTUs 8 and 9 give the chain tree. Node 0 compares
+the level with threshold 2047 and leads to node 3 on both sides, nodes 3 to
+6 each lead to the next node on both sides, and node 7 chooses between two
+different leaves by level. Every walk of CTUs 9 to 12, 16 and 17 therefore
+evaluates nodes 0 and 3 to 7 and never nodes 1 and 2. CTU 12 carries the
+writes of the split tree, whose root sends the levels up to its threshold to
+node 9 and the others to node 40. Nodes 9 to 13 and 40 to 44 form two chains
+of the same depth, so CTUs 13 to 15 use both children of the root, and every
+walk still evaluates six nodes.
+
+CTU 15 carries 16 tree writes that restore the chain tree and rewrite both
+chains of the split tree. They fall due only when the walks of CTU 15 end,
+so they fill the queue. CTU 16 follows at once. In beats 0 and 1 every lane
+stacks five colors on one home index of one bank, and beats 2 to 254 hold
+four colors of four banks each, so that the lanes hold back the input as
+little as possible. A write of node 7 follows beat 254 and finds the queue
+still full, so beat 255 waits for the walks of CTU 15 and then for their
+writes. Its four new colors of that home each probe all five entries and
+park. The queue is full at that write only while the walks of CTU 15 last
+longer than the first 255 beats of CTU 16 take to arrive. Faster walks or
+more stalls in those beats would let the write in at once, and the run would
+still pass. CTU 17 is decided with the new node 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CTU
+     - Last 16 beats of every lane
+     - Tree writes
+   * - 0
+     - Hits at probe 4 of the four homes
+     - After beats 238 to 253
+   * - 1
+     - Parked hits
+     - One every 15 beats from beat 7
+   * - 2
+     - New colors of the first home, all refused
+     - After beats 0 to 15
+   * - 3
+     - Hits at probe 4 and parked hits, with three parked colors. The four
+       new colors of beat 255 park.
+     - All 16 between beats 254 and 255
+   * - 4
+     - Lanes 0 to 3 take the tails of CTUs 5, 0, 1 and 2
+     - After beats 238 to 253
+   * - 5
+     - Hits at probe 4, parked hits and refused colors in every beat
+     - One every 15 beats from beat 7
+   * - 6, 7
+     - A gradient along x + y and one along y - x. Each takes, of 16 drawn
+       pairs of end colors, the pair that puts the most colors into the
+       busiest bank of each beat, summed over the beats.
+     - As in CTUs 1 and 0
+   * - 8
+     - 60 random colors in every quadrant
+     - After beats 0 to 15
+   * - 9
+     - As in CTU 0, under the chain tree
+     - None
+   * - 10
+     - As in CTU 5
+     - None
+   * - 11
+     - As in CTU 3
+     - None
+   * - 12
+     - Lanes 0 to 3 take the tails of CTUs 2, 1, 5 and 0
+     - The 11 nodes of the split tree after beats 0 to 10
+   * - 13
+     - As in CTU 5, under the split tree
+     - None
+   * - 14
+     - Lanes 0 to 3 take the tails of CTUs 3, 0, 1 and 2
+     - None
+   * - 15
+     - As in CTU 0
+     - After beats 238 to 253
+   * - 16
+     - Beats 2 to 254 without probing. Four new colors of one home that
+       park in beat 255.
+     - One between beats 254 and 255, with the queue full
+   * - 17
+     - 60 random colors in every quadrant
+     - None
 
 Feature probes
 ~~~~~~~~~~~~~~
@@ -838,16 +968,19 @@ the RTL's ``if``.
 
    * - RTL file and lines
      - Icarus 13 message
-   * - ``sca_lane_issue.sv`` 121, 249, 278
+   * - ``sca_lane_issue.sv`` 121, 249, 286
      - A reference to a net or variable is not allowed in a constant
        expression (loop variable as an array index)
+   * - ``sca_lane_update.sv`` 214, 229
+     - A reference to a net or variable (``update_set``, ``write_set``) is
+       not allowed in a constant expression
    * - ``sca_top_counts.sv`` 57, 58
      - The type of the variable doesn't match the context type
    * - ``sca_top_counts.sv`` 101, 102, 105
      - A reference to a net or variable (``set``) is not allowed in a
        constant expression
    * - ``sca_top_fifo_storage.sv`` 20, 29; ``sca_top_tree_queue.sv`` 53,
-       66 to 68; ``sca_top_skid.sv`` 44
+       66 to 68; ``sca_top_skid.sv`` 45
      - A reference to a net or variable (``index``) is not allowed in a
        constant expression
    * - ``sca_top_walker.sv`` 59, 196, 305
@@ -856,35 +989,14 @@ the RTL's ``if``.
 
 Icarus also prints "constant selects in always_* processes are not fully
 supported" for lines of ``sca_lane_issue.sv``, ``sca_lane_merge.sv``,
-``sca_lane_scan.sv``, ``sca_lane_tables.sv``, ``sca_lane_update.sv`` and
-``sca_top_node_eval.sv``. These are warnings only.
+``sca_lane_scan.sv``, ``sca_lane_tables.sv``, ``sca_lane_update.sv``,
+``sca_top_node_eval.sv`` and ``sca_top_skid.sv``. These are warnings only.
 
 Results
 ~~~~~~~
 
-The simulation fails on the current RTL. No output is ever unknown, but the
-lanes stop taking entries 16 beats after each reset, so ``pix_ready`` stays
-low and no decision word leaves the design:
-
-.. code-block:: text
-
-   FAIL power-up: CTU 0 beat 16 not taken within 2000 cycles, skipping the remaining beats
-   FAIL core reset: CTU 3 beat 16 not taken within 2000 cycles, skipping the remaining beats
-   FAIL no decision word left the design, so dec_data was never checked
-   FOUR-STATE FAIL
-
-The unknown value starts at ``risky`` in ``sca_lane_issue.sv`` (line 264),
-which shifts a one by ``current_block``, ``issue_block`` and
-``update_block``. These block numbers are registers without reset (or queue
-entries not yet written), so ``risky`` and ``pixel_mode`` are unknown from
-reset on. The first group issued then makes ``issue_valid`` unknown, and the
-unknown spreads through the lane's pipeline to its input FIFO and credits.
-In hardware ``risky`` is 0 whatever the block numbers hold, because at most
-three of the 16 bits can come from the shifts while ``saturated`` is 0. The
-fault is therefore one of simulation, but it hides every later check. To
-confirm the cause, ``risky`` was also ANDed with ``$countones(saturated) >=
-13`` in a copy of the file under ``build/fourstate/``. With that copy, the
-run passes:
+``make four-state`` at commit a08f726 passes in 49 s. No output is unknown
+at any checked edge, and each step takes beats and gives words:
 
 .. list-table::
    :header-rows: 1
@@ -897,18 +1009,18 @@ run passes:
      - 640
      - 170
      - 72 cycles
-   * - Core reset, asserted at 170 words
+   * - Core reset, asserted at 170 words (2,802 ns)
      - 896
      - 170
      - 72 cycles
-   * - Encoder reset, asserted at 210 words
+   * - Encoder reset, asserted at 210 words (4,075.5 ns)
      - 1,664
-     - 465
+     - 466
      - taken without a stop
 
-The fix belongs in ``sca_lane_issue.sv``, for example by resetting the block
-registers or by qualifying each shift with its valid bit. Until then the
-check stays listed as failing.
+The run ends after 8,095 core cycles with ``FOUR-STATE PASS``. The lane's
+issue stage qualifies the block numbers of its last-free-block test with
+their valid bits, so the test reads no register that reset leaves unknown.
 
 The check was shown to fail on an unknown output with a copy of
 ``sca_top_fifo_read.sv`` in ``build/fourstate/`` whose output register has
