@@ -412,7 +412,8 @@ the level's limits to each macro, and feeds the top at the bump points of its
 configuration and a partition over its supply pins.
 
 Note that in ``shift`` mode OpenSTA passes no clock edge through a clock gate
-whose SE is held at 1, so the shift reports leave the registers behind clock
-gates unconstrained and count them in the summary. Sign-off times those
-registers, and its shift figures are the binding ones. Every figure through a
+whose SE is held at 1. The shift reports therefore hold the SE pin of every
+clock gate at 0, which passes the clock as scan shift does, and the written
+SDC keeps ``scan_en`` at 1 alone. Apply the same to a shift session of your
+own, or the registers behind the gates go untimed. Every figure through a
 macro rests on the macro's typical-only view and is an estimate.

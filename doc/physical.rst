@@ -558,8 +558,10 @@ leaves ``scan_en`` free, so that a view keeps its scan arcs for both modes.
 
 Note that with ``scan_en`` held at 1, OpenSTA passes no clock edge through an
 ``ICGx1`` whose SE is 1, so a session of your own in shift mode reports the
-registers behind clock gates as unconstrained (3,301 endpoints in the lane,
-7,086 in ``u_stats``). Sign-off times them.
+registers behind clock gates as unconstrained (7,086 endpoints in
+``sca_stats``). Sign-off times them, and so do flat timing and the hand-off
+reports, which hold the SE pin of every clock gate at 0 in shift: a gate
+passes the clock whatever its enable, and the flops keep ``scan_en`` at 1.
 
 Flow
 ----
@@ -1325,7 +1327,9 @@ nothing, such as the dummy loads of a clock tree, are not counted.
 
 A session prints the worst setup and hold slack (``PASS`` when it is not
 negative), the total negative slack and the number of unconstrained
-endpoints. The examples in this section come from
+endpoints, and it fails when any endpoint is unconstrained. In shift mode it
+first holds the SE pin of every clock gate at 0 (see *Constraints*), so that
+the registers behind the gates are timed too. The examples in this section come from
 ``make -j2 flat-timing clock-tree FLAT_TOP=sca_stats`` on the trial tree of
 ``sca_stats`` (its ``12_cts.odb`` written out as a netlist, with the
 placement estimate of its wires as SPEF), so they are trial figures, not
@@ -1340,8 +1344,10 @@ sign-off figures:
    flat func ss: unconstrained_endpoints 0
    flat func ss: parasitics spef
 
-In shift mode the registers behind clock gates are reported as
-unconstrained (see *Constraints*), so that count is large there.
+On the routed ``sca_stats`` of 3a07709 without parasitics, the shift session
+held 220 gates and timed every endpoint (7,086 were unconstrained before), and
+a func session with the input delays taken out of a copy of the constraints
+failed on 534 unconstrained endpoints.
 
 With ``MEASURE_WITHOUT_SPEF=1`` wires count as zero, and every report says
 that its figures are no sign-off figures. Use it only to try the scripts on

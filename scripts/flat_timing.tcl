@@ -183,6 +183,28 @@ if {[regexp {not found|no valid objects} $messages]} {
 }
 set_propagated_clock [all_clocks]
 
+# Pass the clock through every clock gate in scan shift
+# With scan_en held at 1 on a gate's test enable, OpenSTA passes no clock
+# edge through the gate and the flops behind it go untimed. A gate passes
+# the clock whatever its enable, so the test enable is held at 0 here and
+# the enable is left as data. The flops' own scan enables keep the value 1,
+# and the warning that each test enable's case differs from scan_en is
+# expected.
+if {$mode eq "shift"} {
+  suppress_msg 1521
+  set gates 0
+  foreach cell [get_cells -hierarchical -quiet *] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set_case_analysis 0 [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+      incr gates
+    }
+  }
+  puts "flat $run: test enable held at 0 on $gates clock gates"
+  if {$gates == 0} {
+    fail "no clock gate found in a design that gates its clocks"
+  }
+}
+
 # Derate every typical-only macro
 # The top's file names only its own macro, so the lane's register files get
 # the same 10% here.
@@ -231,7 +253,17 @@ if {[string trim $messages] eq ""} {
   puts -nonewline $messages
   fail "check_setup gave no count of unconstrained endpoints"
 }
-lappend figures "unconstrained_endpoints $unconstrained"
+lappend figures [format "unconstrained_endpoints %d %s" $unconstrained [expr {$unconstrained == 0 ? "PASS" : "MISS"}]]
+if {$unconstrained > 0} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set listing [sta::redirect_string_end]
+  set shown 0
+  foreach line [split $listing \n] {
+    if {[string trim $line] eq "" || [incr shown] > 10} continue
+    puts "flat $run: unconstrained [string trim $line]"
+  }
+}
 lappend figures "parasitics $parasitics"
 
 # Measure the clock tree in functional mode
@@ -253,3 +285,8 @@ if {$without_spef} {
 }
 close $handle
 puts "flat $run: wrote $summary_file"
+
+# Fail on an endpoint that no constraint reaches
+if {$unconstrained > 0} {
+  fail "$unconstrained endpoints are unconstrained"
+}

@@ -26,6 +26,34 @@ if {[regexp {not found|no valid objects} $messages]} {
 }
 set_propagated_clock [all_clocks]
 
+# Write the mode's constraints once, as the slow session resolved them
+if {$corner eq "SS"} {
+  write_sdc -no_timestamp $output/$level.$mode.sdc
+  puts "handoff: wrote $output/$level.$mode.sdc"
+}
+
+# Pass the clock through every clock gate in scan shift
+# With scan_en held at 1 on a gate's test enable, OpenSTA passes no clock
+# edge through the gate and the registers behind it go untimed. A gate
+# passes the clock whatever its enable, so the reports hold the test enable
+# at 0 and leave the enable as data. The written constraints keep scan_en
+# alone, and the warning that each test enable's case differs from scan_en
+# is expected.
+if {$mode eq "shift"} {
+  suppress_msg 1521
+  set gates 0
+  foreach cell [get_cells -hierarchical -quiet *] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set_case_analysis 0 [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+      incr gates
+    }
+  }
+  puts "handoff: test enable held at 0 on $gates clock gates"
+  if {$gates == 0} {
+    error "handoff: no clock gate found in $level"
+  }
+}
+
 # Count loaded nets without parasitics
 # Tie cells and unused outputs drive no load and are not counted.
 sta::redirect_string_begin
@@ -45,8 +73,6 @@ foreach line [split $annotation \n] {
 }
 
 # Count unconstrained endpoints
-# In shift mode OpenSTA passes no clock edge through a clock gate whose SE is
-# held at 1, so the registers behind clock gates are counted here.
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints
 set messages [sta::redirect_string_end]
@@ -77,9 +103,3 @@ foreach {check side} {setup max hold min} {
 }
 puts $handle "$level $mode [string tolower $corner] unannotated_loaded_nets $unannotated unconstrained_endpoints $unconstrained"
 close $handle
-
-# Write the mode's constraints once, as the slow session resolved them
-if {$corner eq "SS"} {
-  write_sdc -no_timestamp $output/$level.$mode.sdc
-  puts "handoff: wrote $output/$level.$mode.sdc"
-}
