@@ -102,6 +102,19 @@ module sca_top_walker #(
 
   assign issue = issuing && (reserved < 3'(FRONT_DEPTH));
 
+  // Register the start at the walker
+  // The walk scheduler sits far from the walkers, so its start crosses the
+  // die in a cycle of its own.
+  logic start_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= start;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       issuing <= 1'b0;
@@ -109,7 +122,7 @@ module sca_top_walker #(
       reserved <= 3'd0;
       ft_valid <= 1'b0;
     end else begin
-      if (start) begin
+      if (start_q) begin
         issuing <= 1'b1;
         next_node <= FIRST_NODE;
       end else if (issue) begin
