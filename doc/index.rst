@@ -346,14 +346,14 @@ The specification's limit is 340 core cycles.
      - 2
    * - Walks on the busier walker, with pipeline fill and drain, to the last
        FIFO write
-     - 190
+     - 191
    * - Total
-     - 329
+     - 330
 
 The top takes the last beat of a CTU only once the lanes have decided every
 color of the beats before it (*Top level*, section "Input and decode"). So
 no backlog of probing work is left in the lanes when the latency starts,
-only the colors of that beat. The total leaves 11 cycles (3%) of margin, and
+only the colors of that beat. The total leaves 10 cycles (3%) of margin, and
 the ``dec_`` handshake follows the last FIFO write by at most 28 core cycles
 (*Interface*, section "Throughput and latency"). The testbench prints
 ``FIGURE latency_cycles`` as the worst CTU of every run without output
@@ -362,7 +362,8 @@ back-pressure.
 The walks set most of the latency. Walker 0 takes the 43 even node numbers.
 Tree node 0 and the two nodes that its children name are held in registers,
 so a walk of six tree nodes needs at most four macro reads, and 43 nodes at
-four reads and one read per cycle take 172 cycles. Fill and drain give 190.
+four reads and one read per cycle take 172 cycles. Fill, drain and the
+start register at each walker give 191.
 
 The first count word reaches the top about 70 cycles after the scan starts
 (64 entries and the boundary registers). The dominant count is the last of the
@@ -393,9 +394,9 @@ sources:
 
 The last item ties the chain of the last beat, scan and walks to the CTU
 period. At full rate the first beat of CTU n+2 comes about 271 cycles after
-the last beat of CTU n, and the walks of CTU n end at most 329 cycles after
+the last beat of CTU n, and the walks of CTU n end at most 330 cycles after
 it, so the first beat waits up to about 60 cycles with the deepest trees and
-the slowest last beat. The scan alone (91 cycles) and the walks alone (190
+the slowest last beat. The scan alone (91 cycles) and the walks alone (191
 cycles) fit in a CTU period, and the lane sets and count banks are free again
 long before they are needed.
 
@@ -403,7 +404,7 @@ The output side does not limit the rate. ``enc_clk`` takes 0.8 words per core
 cycle, so the 85 words of a CTU leave in 106 core cycles. The FIFO is written
 at most once per cycle, so even the fastest walks (85 cycles) leave a backlog
 of about 17 words, inside the 32-word FIFO, and the rest of the FIFO absorbs
-short pauses of ``dec_ready``. The walks take at most 190 of every 270 or more
+short pauses of ``dec_ready``. The walks take at most 191 of every 270 or more
 cycles, which leaves at least 80 cycles in which queued tree writes reach the
 macros.
 

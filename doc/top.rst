@@ -200,8 +200,8 @@ flight.
 A walk evaluates at most six tree nodes, and the first two come from
 registers, so each node needs at most four macro reads. Walker 0 then needs
 43 x 4 = 172 loop cycles, plus about 10 cycles to fill the pipeline and 9 to
-drain it. The measured walk is 190 cycles from the start to the last FIFO
-write.
+drain it, and the start passes a register at each walker. The measured walk
+is 191 cycles from the start to the last FIFO write.
 
 .. list-table::
    :header-rows: 1
@@ -216,18 +216,18 @@ write.
    * - Count register and arrival flags
      - 2
    * - Walk of a full-depth tree, to the last FIFO write
-     - 190
+     - 191
    * - Total, against the specification's 340
-     - 329
+     - 330
 
 The figures are those of CTU 0 of the bench run ``latency_tail`` at commit
-a08f726, read from the flip, count and FIFO write signals in a copy of the
+2f72b37, read from the flip, count and FIFO write signals in a copy of the
 testbench. Because the last beat is taken only after the lanes have decided
 every earlier color, no stall before it reaches this chain. Its two variable
 steps are then at their worst together: four colors of one bank that each
 read five entries (36 cycles from the first read, the most that four colors
 can take) and walks that read four tree nodes from the macros for every
-quadtree node. The bench figure of that CTU, 333 cycles, ends at the
+quadtree node. The bench figure of that CTU, 334 cycles, ends at the
 ``dec_`` handshake five cycles after the FIFO write.
 
 Decision words and merge

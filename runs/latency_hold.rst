@@ -124,9 +124,16 @@ e515b3b) give the same figures for ``workload``, ``collide``, ``conflict``,
 ``bank_fill`` and ``latency_tail``, and 299 to 300 cycles in ``dither``,
 ``eco_rules`` and ``edge_rule``.
 
-The worst CTU of ``latency_tail`` takes 46 cycles from the last beat to the
-flip, 91 to the last count word, 2 to the walk start and 190 to the last FIFO
-write, 329 in all, and the ``dec_`` handshake follows 5 cycles later. These
+Commit 2f72b37 then gave each walker a register on the walk start, because
+the start crossed the die in one cycle and failed timing at the top's clock
+tree stage by 221 ps. Every latency grows by one cycle: ``latency_tail``
+gives 334, ``collide`` 307, ``conflict`` 304 and ``bank_fill`` 262, the
+workload stays at 540 cycles per CTU, and every run passes.
+
+The worst CTU of ``latency_tail`` at 2f72b37 takes 46 cycles from the last
+beat to the flip, 91 to the last count word, 2 to the walk start and 191 to
+the last FIFO write, 330 in all, and the ``dec_`` handshake follows 5 cycles
+later. These
 are read from the design's signals in a copy of the testbench with a few
 display lines, which is not part of the project.
 
