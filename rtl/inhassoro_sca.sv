@@ -323,12 +323,7 @@ module inhassoro_sca (
   logic [3:0] lane_done;
   logic [3:0] lane_done_set;
   logic       queue_hold;
-  logic       copies_ready;
-  logic       walk_hold;
-
-  // Start no walk while a tree write is due or the tree's register copies
-  // are read again after one
-  assign walk_hold = queue_hold || !copies_ready;
+  logic       walk_ready;
 
   sca_top_sets u_sets (
     .core_clk       (core_clk),
@@ -340,8 +335,8 @@ module inhassoro_sca (
     .lane_done      (lane_done),
     .lane_done_set  (lane_done_set),
     .ft_done        (ft_done_q),
-    .tree_ready     (tree_ready),
-    .queue_hold     (walk_hold),
+    .tree_ready     (walk_ready),
+    .queue_hold     (queue_hold),
     .walk_finished  (walk_finished),
     .walk_start     (walk_start),
     .walking        (walking),
@@ -391,7 +386,7 @@ module inhassoro_sca (
     .read_addr    (tree_read_addr),
     .read_data    (tree_read_data),
     .node_copy    (node_copy),
-    .copies_ready (copies_ready)
+    .walk_ready   (walk_ready)
   );
 
   // Count collection

@@ -126,8 +126,20 @@ module sca_top_counts (
   assign dominant_01 = (walk_dominant[0] > walk_dominant[1]) ? walk_dominant[0] : walk_dominant[1];
   assign dominant_23 = (walk_dominant[2] > walk_dominant[3]) ? walk_dominant[2] : walk_dominant[3];
 
+  // Register the start first, since the walk scheduler sits far away; the
+  // walkers also start a cycle later and read node 0 well after that
+  logic walk_start_q;
+
   always_ff @(posedge core_clk) begin
-    if (walk_start) begin
+    if (!rst_n) begin
+      walk_start_q <= 1'b0;
+    end else begin
+      walk_start_q <= walk_start;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (walk_start_q) begin
       root_count <= (quadrant_sum > 10'd255) ? 8'd255 : quadrant_sum[7:0];
       root_sat <= walk_sat[0][20] || walk_sat[1][20] || walk_sat[2][20] || walk_sat[3][20];
       root_dominant <= (dominant_01 > dominant_23) ? dominant_01 : dominant_23;

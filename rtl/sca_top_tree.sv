@@ -18,7 +18,7 @@ module sca_top_tree (
 
   // Register copies of tree node 0 and of its low and high child
   output logic [27:0] node_copy [3],
-  output logic        copies_ready
+  output logic        walk_ready
 );
 
   localparam logic [27:0] RESET_NODE = 28'h1FFE040;
@@ -51,21 +51,31 @@ module sca_top_tree (
   logic reload_read;
   logic reload_capture;
   logic stale;
+  logic stale_next;
+  logic tree_ready_next;
 
   assign reload_read = stale && !apply_valid && !init_active;
-  assign copies_ready = !stale && !reload_capture;
+  assign stale_next = apply_valid || (stale && !reload_read);
+  assign tree_ready_next = tree_ready || (init_active && (init_addr == 6'd63));
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       stale <= 1'b0;
       reload_capture <= 1'b0;
     end else begin
+      stale <= stale_next;
       reload_capture <= reload_read;
-      if (apply_valid) begin
-        stale <= 1'b1;
-      end else if (reload_read) begin
-        stale <= 1'b0;
-      end
+    end
+  end
+
+  // Tell the walk scheduler from one register that the tree and its copies
+  // are ready, so that the start of a walk waits on no more logic than the
+  // tree's reset fill alone
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      walk_ready <= 1'b0;
+    end else begin
+      walk_ready <= tree_ready_next && !stale_next && !reload_read;
     end
   end
 
