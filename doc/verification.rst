@@ -971,9 +971,6 @@ the RTL's ``if``.
    * - ``sca_lane_issue.sv`` 121, 249, 286
      - A reference to a net or variable is not allowed in a constant
        expression (loop variable as an array index)
-   * - ``sca_lane_update.sv`` 214, 229
-     - A reference to a net or variable (``update_set``, ``write_set``) is
-       not allowed in a constant expression
    * - ``sca_top_counts.sv`` 57, 58
      - The type of the variable doesn't match the context type
    * - ``sca_top_counts.sv`` 101, 102, 105
@@ -983,7 +980,7 @@ the RTL's ``if``.
        66 to 68; ``sca_top_skid.sv`` 45
      - A reference to a net or variable (``index``) is not allowed in a
        constant expression
-   * - ``sca_top_walker.sv`` 59, 196, 305
+   * - ``sca_top_walker.sv`` 85, 224, 333
      - Subroutine ports with unpacked dimensions are not yet supported,
        then "Array node_copy needs an array index here"
 
@@ -995,7 +992,7 @@ supported" for lines of ``sca_lane_issue.sv``, ``sca_lane_merge.sv``,
 Results
 ~~~~~~~
 
-``make four-state`` at commit a08f726 passes in 49 s. No output is unknown
+``make four-state`` at commit 05b57bf passes in 45 s. No output is unknown
 at any checked edge, and each step takes beats and gives words:
 
 .. list-table::
@@ -1009,16 +1006,16 @@ at any checked edge, and each step takes beats and gives words:
      - 640
      - 170
      - 72 cycles
-   * - Core reset, asserted at 170 words (2,802 ns)
+   * - Core reset, asserted at 170 words (3,148 ns)
      - 896
      - 170
      - 72 cycles
-   * - Encoder reset, asserted at 210 words (4,075.5 ns)
+   * - Encoder reset, asserted at 210 words (4,571.5 ns)
      - 1,664
-     - 466
+     - 465
      - taken without a stop
 
-The run ends after 8,095 core cycles with ``FOUR-STATE PASS``. The lane's
+The run ends after 9,031 core cycles with ``FOUR-STATE PASS``. The lane's
 issue stage qualifies the block numbers of its last-free-block test with
 their valid bits, so the test reads no register that reset leaves unknown.
 

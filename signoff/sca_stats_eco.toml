@@ -57,7 +57,7 @@ except = [
   "staged_neighbour*",
   "rule_enable*",
   "neighbour_threshold*",
-  "hold*",
+  "hold4021",
   "_2025_",
   "g_luma*.u_luma._1289_",
   "_2024_",
@@ -110,7 +110,7 @@ except = [
   "_2023_",
   "_2031_",
 ]
-reason = "The edge rule replaces the sharp compare of each edge unit and the sharp and run sums of each accumulator, so the dead cells of those cones are removed and trail[2] of each accumulator is dropped. The 34 new flops hang on existing core_clk leaves. Delay cells on the scan path of a removed flop go with it. Setup and slew repair of the patch resized base cells at the luma outputs and the placement repair buffers that they drive; legalization then moved 63 of them (and _2025_ and g_luma[*].u_luma._1289_) by at most 1.4 um. The repair on the routed wires sized _2023_ and _2031_ up, and legalization with a free site on each side moved them by 1.6 and 0.6 um. Names with an index are listed as patterns, since brackets in a pattern are character classes."
+reason = "The edge rule replaces the sharp compare of each edge unit and the sharp and run sums of each accumulator, so the dead cells of those cones are removed and trail[2] of each accumulator is dropped. The 34 new flops hang on existing core_clk leaves. The one delay cell on the scan path of a removed flop (hold4021) goes with it. Setup and slew repair of the patch resized base cells at the luma outputs and the placement repair buffers that they drive; legalization then moved 63 of them (and _2025_ and g_luma[*].u_luma._1289_) by at most 1.4 um. The repair on the routed wires sized _2023_ and _2031_ up, and legalization with a free site on each side moved them by 1.6 and 0.6 um. Names with an index are listed as patterns, since brackets in a pattern are character classes."
 
 # Moved cells: at most 2% of the partition's cells
 [[goal]]
