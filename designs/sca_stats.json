@@ -48,7 +48,7 @@
       "+test=core_reset",
       "+test=enc_reset",
       "+test=skid_reset",
-      "+test=latency_tail"
+      "+test=latency_tail +latency_limit=340"
     ]
   },
   "spec": "doc/interface.rst",

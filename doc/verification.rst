@@ -51,12 +51,16 @@ Plusargs
    * - ``+period_ns=T``
      - 1.0
      - ``core_clk`` period in ns
+   * - ``+latency_limit=N``
+     - none
+     - Fails the run as soon as a timed CTU's latency (section "Figures")
+       exceeds N core cycles
 
-``+pix_gap`` and ``+dec_stall`` are limited to 90. A missing ``+test``, a
-missing or empty case file, a stimulus without an end entry, an unknown
-operation or expected flag, and an expected word whose ``ctu_id``, ``node``
-or ``last_of_ctu`` field does not fit its line all fail the run before the
-clocks start.
+``+pix_gap`` and ``+dec_stall`` are limited to 90. A missing ``+test``,
+``+latency_limit`` with ``+dec_stall``, a missing or empty case file, a
+stimulus without an end entry, an unknown operation or expected flag, and an
+expected word whose ``ctu_id``, ``node`` or ``last_of_ctu`` field does not
+fit its line all fail the run before the clocks start.
 
 Stimulus
 --------
@@ -238,21 +242,21 @@ its case, so the table names only what each one adds.
        128 colors cut short that end while the scan of the CTU before still
        runs (see below)
      - R3-2
-   * - ``+test=bank_fill`` (extra bench)
+   * - ``+test=bank_fill +latency_limit=340`` (extra bench)
      - One CTU after reset at full rate. Each quadrant holds one background
        color for 224 beats and then 128 new colors of one bank of its lane,
        so the lane has the most probing work left when the last beat is
-       accepted. The latency figure of this run must meet the target.
+       accepted. The run fails if the CTU takes more than 340 cycles.
      - R3-3
-   * - ``+test=latency_tail``
+   * - ``+test=latency_tail +latency_limit=340``
      - CTUs back to back under a tree in which every walk reads six nodes,
        with 16 tree writes in each of the first nine CTUs. Their last beats
        hold four colors of one bank in every lane that each probe all five
        entries (see below), and two gradient CTUs and a CTU of 60 random
        colors follow. The same tails then run under trees whose root leads
        away from nodes 1 and 2, and one CTU's last beat waits behind a full
-       tree-write queue. The latency figure of this run must meet the
-       target.
+       tree-write queue. The run fails if any CTU takes more than 340
+       cycles.
      - R3-3, R4-1, R4-2
 
 The runs take a few seconds together on the RTL (Verilator, one thread),
@@ -272,8 +276,9 @@ configuration, and so is ``latency_tail`` in the ECO revision, whose
 descriptions are full. Sign-off runs an extra bench in the
 coverage and mutant checks, both in CI, but not in the bench check and not
 at a release, so these cases must share a run with another case before the
-release. Until then the latency of ``bank_fill``, and that of
-``latency_tail`` in the ECO revision, are read from their runs by hand.
+release. Until then the latency limit of ``bank_fill``, and that of
+``latency_tail`` in the ECO revision, is checked only in CI, and their
+latency is read from their runs by hand at a release.
 
 Other seeds and stall rates can be run by hand with the same
 cases, for example ``+test=enc_reset +seed=8 +pix_gap=25 +dec_stall=30``.
@@ -623,7 +628,11 @@ would be counted in. A run that should give a latency but times no CTU fails.
 The other runs print the same throughput measure as a plain line, which for
 ``flat`` should stay close to 256 cycles per CTU. Both targets are printed
 beside the figures. The bench does not fail a run on
-them, because sign-off judges them as goals.
+them, because sign-off judges them as goals. The latency cases are the
+exception, since ``latency_tail`` and ``bank_fill`` run with
+``+latency_limit=340`` and fail above 340 cycles at ``dec_``, which is
+stricter than the target because the figure is an upper bound of the
+specification's latency.
 
 What is not covered
 -------------------

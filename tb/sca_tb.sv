@@ -75,6 +75,8 @@ module sca_tb;
   int unsigned seed = 1;
   int unsigned pix_gap = 0;
   int unsigned dec_stall = 0;
+  int unsigned latency_limit = 0;
+  bit latency_limited = 1'b0;
   real core_period = 1.0;
   bit settings_ready = 1'b0;
   bit failed = 1'b0;
@@ -246,15 +248,22 @@ module sca_tb;
     void'($value$plusargs("pix_gap=%d", pix_gap));
     void'($value$plusargs("dec_stall=%d", dec_stall));
     void'($value$plusargs("period_ns=%f", core_period));
+    latency_limited = $value$plusargs("latency_limit=%d", latency_limit);
     if (core_period <= 0.0) begin
       fail("+period_ns must be positive");
     end
     if (pix_gap > 90 || dec_stall > 90) begin
       fail("+pix_gap and +dec_stall must be at most 90");
     end
+    if (latency_limited && dec_stall > 0) begin
+      fail("+latency_limit cannot be checked with +dec_stall, because a run with dec_ready stalls does not time latency");
+    end
     void'($urandom(seed));
     $display("run: test %s, seed %0d, pix_gap %0d%%, dec_stall %0d%%, core_clk %0d ps, enc_clk %0d ps",
              test_name, seed, pix_gap, dec_stall, $rtoi(core_period * 1000.0), $rtoi(ENC_PERIOD * 1000.0));
+    if (latency_limited) begin
+      $display("run: latency limit %0d core cycles for every timed CTU", latency_limit);
+    end
 
     // Derive minimum reset widths from both periods
     min_core_reset_cycles = $rtoi($ceil(RESET_MIN_NS / core_period - 0.001));
@@ -730,6 +739,10 @@ module sca_tb;
       $display("core cycle %0d: CTU %0d (ctu_id %0d) received, no accepted last beat to time it from",
                core_cycle, pointer, expected_ctu_id[pointer]);
     end
+    if (latency_limited && latency > int'(latency_limit)) begin
+      fail($sformatf("CTU %0d (ctu_id %0d): latency %0d cycles exceeds the limit of %0d",
+                     pointer, expected_ctu_id[pointer], latency, latency_limit));
+    end
     pointer++;
     received = '0;
     received_count = 0;
@@ -758,6 +771,9 @@ module sca_tb;
       $display("FIGURE latency_cycles %0d", latency_worst);
       $display("latency: worst CTU %0d over %0d CTUs, target at most %0d core cycles",
                latency_worst_ctu, latency_samples, LATENCY_TARGET);
+      if (latency_limited) begin
+        $display("latency: every timed CTU within the limit of %0d core cycles", latency_limit);
+      end
     end
 
     // Report throughput, as a figure in the workload only
