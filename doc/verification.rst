@@ -690,8 +690,18 @@ its last run.
      - 28 of 30
      - 19 of 20
      - 4, 31 and 107 (below)
+   * - ``inhassoro_sca``
+     - 05b57bf, twelve runs and three extra
+     - 27 of 30
+     - 19 of 20
+     - 4, 21, 25 and 108 (below)
    * - ``sca_hash_lane``
      - f6c6087, ten runs
+     - 28 of 30
+     - 18 of 20
+     - four, in the remembered probes and the queue slot
+   * - ``sca_hash_lane``
+     - ba2c94a (the lane's RTL of 3a07709), twelve runs and three extra
      - 28 of 30
      - 18 of 20
      - four, in the remembered probes and the queue slot
@@ -706,6 +716,26 @@ aside by rule.
 
 Survivors at the top
 ~~~~~~~~~~~~~~~~~~~~
+
+The run at 05b57bf (``make mutants-inhassoro_sca JOBS=2``, 1,020 s) drew a
+different set. Survivor 4 is the mutation described below, and survivor 108
+is the one numbered 107 there. Two are new:
+
+- **Survivor 21** holds bit 2 of a lane's credit count at 0 in the test
+  ``credits[lane] == 8`` of ``sca_top_credits`` (line 50). The count never
+  exceeds 8, and a count of 4 to 7 with bit 2 cleared is 0 to 3, so the test
+  gives the same value for every count the design reaches. No run can catch
+  it.
+- **Survivor 25** inverts ``final_release`` in ``pix_ready`` of
+  ``sca_top_skid`` (line 115), so the 256th beat of a CTU is taken while the
+  lanes still hold colors, and only the latency changes. The runs
+  ``latency_tail`` and ``bank_fill`` now give ``+latency_limit=340``. Built by
+  hand from a copy of the RTL with this mutation, ``latency_tail`` then fails
+  at CTU 0 with 858 cycles and ``bank_fill`` with 753, and both pass on the
+  RTL. A sign-off mutant run with the limit in place has not been made at
+  this commit.
+
+The text below is that of the run at 1e9268e.
 
 None of the three survivors can change a port under stimulus that the
 specification allows, so no run was added for them. Each mutation was made by
