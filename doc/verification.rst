@@ -701,7 +701,7 @@ its last run.
      - 18 of 20
      - four, in the remembered probes and the queue slot
    * - ``sca_hash_lane``
-     - ba2c94a (the lane's RTL of 3a07709), twelve runs and three extra
+     - 47ad567 (the lane's RTL of 3a07709), twelve runs and three extra
      - 28 of 30
      - 18 of 20
      - four, in the remembered probes and the queue slot
