@@ -29,20 +29,20 @@ inhassoro_sca_eco,setup_slack_ns,0.013255
 inhassoro_sca_eco,synth_cells,25989
 inhassoro_sca_eco,timed_endpoints,31138
 inhassoro_sca_eco,wire_length_um,338985
-sca_hash_lane,bench_cycles_per_ctu,525
-sca_hash_lane,bench_latency_cycles,310
-sca_hash_lane,cell_area_um2,4029.85
+sca_hash_lane,bench_cycles_per_ctu,540
+sca_hash_lane,bench_latency_cycles,255
+sca_hash_lane,cell_area_um2,3980.66
 sca_hash_lane,core_area_um2,9264.02
 sca_hash_lane,die_area_um2,9657.79
 sca_hash_lane,excepted_endpoints,0
 sca_hash_lane,exceptions,1
-sca_hash_lane,hold_slack_ns,0.00827
+sca_hash_lane,hold_slack_ns,0.008863
 sca_hash_lane,period_ns,1
-sca_hash_lane,power_mw,69.4486
-sca_hash_lane,setup_slack_ns,0.004108
-sca_hash_lane,synth_cells,23698
-sca_hash_lane,timed_endpoints,17910
-sca_hash_lane,wire_length_um,206190
+sca_hash_lane,power_mw,69.3901
+sca_hash_lane,setup_slack_ns,0.00358
+sca_hash_lane,synth_cells,23745
+sca_hash_lane,timed_endpoints,17936
+sca_hash_lane,wire_length_um,202690
 sca_hash_lane_eco,bench_cycles_per_ctu,525
 sca_hash_lane_eco,bench_latency_cycles,310
 sca_hash_lane_eco,cell_area_um2,4033.98
@@ -60,8 +60,8 @@ sca_hash_lane_eco,setup_slack_ns,0.004604
 sca_hash_lane_eco,synth_cells,23600
 sca_hash_lane_eco,timed_endpoints,17918
 sca_hash_lane_eco,wire_length_um,206564
-sca_stats,bench_cycles_per_ctu,525
-sca_stats,bench_latency_cycles,310
+sca_stats,bench_cycles_per_ctu,540
+sca_stats,bench_latency_cycles,255
 sca_stats,cell_area_um2,6502.67
 sca_stats,core_area_um2,11720.9
 sca_stats,die_area_um2,12168.8
@@ -69,7 +69,7 @@ sca_stats,excepted_endpoints,0
 sca_stats,exceptions,1
 sca_stats,hold_slack_ns,0.006336
 sca_stats,period_ns,1
-sca_stats,power_mw,27.9242
+sca_stats,power_mw,27.7747
 sca_stats,setup_slack_ns,0.005237
 sca_stats,synth_cells,41051
 sca_stats,timed_endpoints,27106
