@@ -9,6 +9,8 @@ ECO_THREADS := 4
 # The repair on the routed wires routes every signal net again in detail and
 # runs alone, so it takes eight threads; the stages before it keep four.
 ECO_REPAIR_THREADS := 8
+# A route of every signal net of the lane takes four
+ECO_REROUTE_THREADS := 4
 ECO_RECTIFY := $(sort $(wildcard $(PROJECT_DIR)/eco/*/rectify.txt))
 ECO_OPENROAD = openroad -no_init -threads $(ECO_THREADS) -exit
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile PROJECT_DIR=$(PROJECT_DIR) \
@@ -123,6 +125,20 @@ $(BUILD_DIR)/$(1)/repaired6/14_eco.sum: $(BUILD_DIR)/$(1)/repaired5/14_eco.odb F
 $(BUILD_DIR)/$(1)/repaired6/14_eco.odb: $(BUILD_DIR)/$(1)/repaired6/14_eco.sum
 	$$(call eco_repair,$(1),$(2),$(BUILD_DIR)/$(1)/repaired5,repaired6,changed,pull)
 
+# Route every signal net again in detail, where the targets ask for it
+$(BUILD_DIR)/$(1)/rerouted/14_eco.sum: $(BUILD_DIR)/$(1)/14_eco.odb FORCE
+	$$(call content_sum,$(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/eco_reroute.tcl \
+	  $(call sdc_inputs,$(2)) $(BUILD_DIR)/$(1)/14_eco.odb,$(3) reroute)
+
+$(BUILD_DIR)/$(1)/rerouted/14_eco.odb: $(BUILD_DIR)/$(1)/rerouted/14_eco.sum
+	@echo "$(1): detailed route of every signal net"
+	@mkdir -p $(BUILD_DIR)/$(1)/rerouted/logs $(BUILD_DIR)/$(1)/rerouted/reports
+	cd $(PROJECT_DIR) && LEVEL=$(2) PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(BUILD_DIR)/$(1)/rerouted \
+	  ECO_REPAIR_INPUT=$(BUILD_DIR)/$(1) \
+	  /usr/bin/time -f "$(1) reroute: %e s, %M kB" openroad -no_init -threads $(ECO_REROUTE_THREADS) -exit $(FLOW_DIR)/scripts/eco_reroute.tcl \
+	  > $(BUILD_DIR)/$(1)/logs/14_eco_rerouted.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/logs/14_eco_rerouted.log; exit 1)
+	@grep -E "^eco:|^timing after" $(BUILD_DIR)/$(1)/logs/14_eco_rerouted.log
+
 # Fill and stream with the level's own scripts
 $(BUILD_DIR)/$(1)/final.odb: $(ECO_ROUTED_$(1))/14_eco.odb $(FLOW_DIR)/scripts/finish.tcl
 	@echo "$(1): finish"
@@ -130,7 +146,7 @@ $(BUILD_DIR)/$(1)/final.odb: $(ECO_ROUTED_$(1))/14_eco.odb $(FLOW_DIR)/scripts/f
 	  /usr/bin/time -f "$(1) finish: %e s, %M kB" $(ECO_OPENROAD) $(FLOW_DIR)/scripts/finish.tcl \
 	  > $(BUILD_DIR)/$(1)/logs/15_finish.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/logs/15_finish.log; exit 1)
 	@grep -E "^finish:" $(BUILD_DIR)/$(1)/logs/15_finish.log
-	$(if $(filter $(1),$(ECO_REPAIR_TARGETS)),cp $(ECO_ROUTED_$(1))/final.def $(ECO_ROUTED_$(1))/final.v $(BUILD_DIR)/$(1)/ \
+	$(if $(filter $(1),$(ECO_REPAIR_TARGETS) $(ECO_REROUTE_TARGETS)),cp $(ECO_ROUTED_$(1))/final.def $(ECO_ROUTED_$(1))/final.v $(BUILD_DIR)/$(1)/ \
 	  && cp $(ECO_ROUTED_$(1))/final.odb $$@)
 
 $(BUILD_DIR)/$(1)/final.gds: $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/scripts/stream.sh
@@ -161,7 +177,10 @@ endef
 # ECO_ROUTED is the folder of a target's last routed database and
 # extraction.
 ECO_REPAIR_TARGETS := sca_stats_eco
-$(foreach target,$(ECO_TARGETS),$(eval ECO_ROUTED_$(target) := $(BUILD_DIR)/$(target)$(if $(filter $(target),$(ECO_REPAIR_TARGETS)),/repaired6)))
+# Targets whose patch is routed again with every signal net
+# ECO 1's route on the lane of 05b57bf stopped at 104 DRC violations.
+ECO_REROUTE_TARGETS := sca_hash_lane_eco
+$(foreach target,$(ECO_TARGETS),$(eval ECO_ROUTED_$(target) := $(BUILD_DIR)/$(target)$(if $(filter $(target),$(ECO_REPAIR_TARGETS)),/repaired6)$(if $(filter $(target),$(ECO_REROUTE_TARGETS)),/rerouted)))
 $(foreach target,$(ECO_TARGETS),$(eval $(call eco_rules,$(target),$(word 1,$(subst _eco, ,$(target))),eco$(word 2,$(subst _eco, ,$(target))))))
 
 # ECO revision views of the changed partitions, one corner a session
