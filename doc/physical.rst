@@ -1121,6 +1121,15 @@ a base pin beside a new cell then had none when a later iteration ripped up
 its net. Fill and the GDS come from the partition's own ``finish.tcl``
 and ``stream.sh``.
 
+For ``sca_hash_lane_eco`` (``ECO_REROUTE_TARGETS`` in
+``flow/eco_flow.mk``) ``flow/scripts/eco_reroute.tcl`` then frees the wires
+of every signal net but the clocks and routes them again in detail on the
+stage's guides, with four threads, into ``rerouted/``, which the finish
+stage takes. On the lane of 05b57bf the stage's incremental route stopped
+at 104 spacing, short and end-of-line violations on M2 and M3 beside the
+patch in ``u_merge``, because the wires that it kept left no room there.
+Cells, clock nets and guides stay as the stage left them.
+
 The stage repairs on the placement estimate, which does not know the
 detours of the routed patch. For ``sca_stats_eco`` (``ECO_REPAIR_TARGETS``
 in ``flow/eco_flow.mk``) ``flow/scripts/eco_repair.tcl`` therefore repairs
