@@ -1,0 +1,119 @@
+Sign-off of the last-beat RTL
+=============================
+
+The latency change (the run record *Latency of the last beat*) adds a port
+to the lane and changes the top, so every level was built again from
+synthesis on a machine whose build folder was empty. ``sca_stats`` is
+unchanged and came out byte for byte as before. The stages ran with the
+flow's fixed thread counts, side by side in two clones of the repository
+that share one build folder.
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis cells
+     - Starting utilization
+     - Setup at SS, after routing and the threshold ECO
+     - Sign-off
+   * - ``sca_hash_lane``
+     - 23,753
+     - 47.6%
+     - -33.9 ps after routing, +3.6 ps after 345 swaps to SLVT
+     - SIGNOFF PASS, 28 checks: setup +3.6 ps, hold +8.9 ps at FF, drop
+       0.78%, 26,617 placed cells
+   * - ``sca_stats``
+     - 41,051
+     - as before
+     - as before
+     - SIGNOFF PASS, 28 checks: setup +5.2 ps, hold +6.3 ps at FF, drop
+       0.86%
+
+Both sign-off runs (``make signoff-LEVEL JOBS=2``) started at ba2c94a. The
+top's walker and tree RTL changed while they ran (below), so their later
+bench, gate simulation and mutant steps read the new files of the top; the
+partitions' own RTL is that of 3a07709. The excerpts are in
+``runs/signoff/sca_hash_lane_ba2c94a.txt`` and
+``runs/signoff/sca_stats_ba2c94a.txt``.
+
+Top: the walk start
+-------------------
+
+The first top built from the new RTL (3a07709) left a long path at its clock
+tree stage, from a register of the walk scheduler ``u_sets`` through the walk
+start to ``next_node`` of the east walker:
+
+.. code-block:: text
+
+   timing after legalizing ss: setup WNS -221.9 ps, TNS -1665.1 ps, hold WNS 13.7 ps
+   g_walker[1].u_walker/next_node[5]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L) 1333.31 1555.26 -221.95 (VIOLATED)
+
+The start is decided in ``u_sets`` near the middle of the die and used by
+both walkers and by node 0's sum in the count banks, which stand at the tree
+macros. The new condition that the tree's register copies be read again
+after writes came from those macros as well, so the path crossed the die
+twice. Two changes followed, each checked on the bench (every run passes,
+``latency_tail`` 334 cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Placement repair, worst setup
+     - Clock tree stage, after legalizing
+   * - 3a07709
+     - none
+     - -108.2 ps
+     - -221.9 ps, 210 endpoints
+   * - 2f72b37
+     - Each walker registers the start
+     - +4.0 ps
+     - -50.5 ps, at node 0's sum
+   * - 05b57bf
+     - The tree's readiness for walks, reset fill and copies together, comes
+       from one register, and node 0's sum registers the start
+     - +0.8 ps
+     - -15.1 ps
+
+Global routing of 05b57bf left no overflow and -64.6 ps after repair, at the
+registers of ``u_sets`` that take a CTU's ``ctu_id`` when it opens.
+
+Top: routing
+------------
+
+On 05b57bf the top's detailed route ended with no violations at -68.4 ps
+(the ``set_ctu_id`` registers) and -34.1 ps of hold at FF (scan enables of
+the count banks). The threshold ECO swapped 116 cells to SLVT and the top's
+own hold repair changed 90 cells and routed 197 nets again:
+
+.. code-block:: text
+
+   eco: 116 cells swapped to SL, setup 18.3 ps, hold -34.1 ps
+   top: eco route left 0 DRC violations
+   timing after route eco ss: setup WNS 43.0 ps, TNS 0.0 ps, hold WNS 23.3 ps
+   timing after route eco ff: setup WNS 206.5 ps, TNS 0.0 ps, hold WNS 5.6 ps
+
+ECO 1 on the new lane
+---------------------
+
+ECO 1's stage on the new lane added 41 cells (2 flops), resized 26 and moved
+none, but its incremental route stopped at 104 violations on M2 and M3
+beside the patch in ``u_merge`` and the power vias there (spacing,
+end-of-line and shorts), where the kept wires left no room:
+
+.. code-block:: text
+
+   eco: detailed route left 104 DRC violations
+   eco: 41 cells added (2 registers), 0 removed, 26 resized, 0 moved of 26625 (0.00%), 975 nets rerouted
+
+A new stage (``flow/scripts/eco_reroute.tcl``, f601678) routes every signal
+net of the lane again in detail on the stage's guides, and the finish takes
+its database. It left no violation and setup +4.7 ps at SS. The flow's own
+session reads -16.7 ps of hold at FF at the scan enables of the two new
+flops, which take ``scan_en`` straight from the port; sign-off holds
+``scan_en`` by case analysis and does not time those pins, as in the ECO
+of 6d78dc9.
