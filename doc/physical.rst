@@ -374,7 +374,7 @@ on average and up to 100 um, and the top's global route overflowed into
      - ``in_*`` and ``cfg_*``
    * - ``sca_hash_lane``
      - east, below the macro row
-     - ``in_ready``, ``in_credit``, ``cnt_*``
+     - ``in_ready``, ``in_credit``, ``in_idle``, ``cnt_*``
    * - ``sca_hash_lane``
      - south (inner edge)
      - ``core_clk`` at the middle, ``rst_n`` and scan beside it

@@ -91,7 +91,9 @@ The top holds 8 credits per lane, one for each lane input FIFO entry. Every
 channel entry (beat, abort or configuration write) takes a credit from all
 four lanes and is sent only when all four have one. Each ``in_credit`` pulse,
 registered on the top side, returns one. ``u_stats`` takes no credit because
-it never stalls.
+it never stalls. Each lane's ``in_idle`` is registered on the top side too,
+and together with four full credit counts it ends the wait for the last beat
+of a CTU (section "Input and decode").
 
 Every opened CTU takes the next of the two sets, set 0 first after reset, the
 same order that the partitions follow. A set is busy from the first beat of
