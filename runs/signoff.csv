@@ -43,23 +43,23 @@ sca_hash_lane,setup_slack_ns,0.00358
 sca_hash_lane,synth_cells,23745
 sca_hash_lane,timed_endpoints,17936
 sca_hash_lane,wire_length_um,202690
-sca_hash_lane_eco,bench_cycles_per_ctu,525
-sca_hash_lane_eco,bench_latency_cycles,310
-sca_hash_lane_eco,cell_area_um2,4033.98
-sca_hash_lane_eco,cells_added_per_estimate,1.1
+sca_hash_lane_eco,bench_cycles_per_ctu,540
+sca_hash_lane_eco,bench_latency_cycles,256
+sca_hash_lane_eco,cell_area_um2,3984.61
+sca_hash_lane_eco,cells_added_per_estimate,1.025
 sca_hash_lane_eco,cells_moved_pct,0
 sca_hash_lane_eco,core_area_um2,9264.02
 sca_hash_lane_eco,die_area_um2,9657.79
 sca_hash_lane_eco,excepted_endpoints,0
 sca_hash_lane_eco,exceptions,1
-sca_hash_lane_eco,hold_slack_ns,0.004281
+sca_hash_lane_eco,hold_slack_ns,0.008214
 sca_hash_lane_eco,period_ns,1
-sca_hash_lane_eco,power_mw,69.4553
-sca_hash_lane_eco,registers_added,2
-sca_hash_lane_eco,setup_slack_ns,0.004604
-sca_hash_lane_eco,synth_cells,23600
-sca_hash_lane_eco,timed_endpoints,17918
-sca_hash_lane_eco,wire_length_um,206564
+sca_hash_lane_eco,power_mw,69.3917
+sca_hash_lane_eco,registers_added,8
+sca_hash_lane_eco,setup_slack_ns,0.004724
+sca_hash_lane_eco,synth_cells,23657
+sca_hash_lane_eco,timed_endpoints,17944
+sca_hash_lane_eco,wire_length_um,202446
 sca_stats,bench_cycles_per_ctu,540
 sca_stats,bench_latency_cycles,255
 sca_stats,cell_area_um2,6502.67

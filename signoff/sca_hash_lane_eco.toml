@@ -78,4 +78,4 @@ value = "cells_added / 40.0"
 
 [[goal]]
 figure = "registers_added"
-value = "registers - 4123"
+value = "registers - 4129"
