@@ -1,19 +1,19 @@
 name,figure,value
-inhassoro_sca,bench_cycles_per_ctu,525
-inhassoro_sca,bench_latency_cycles,310
-inhassoro_sca,cell_area_um2,5562.81
+inhassoro_sca,bench_cycles_per_ctu,540
+inhassoro_sca,bench_latency_cycles,256
+inhassoro_sca,cell_area_um2,5588.86
 inhassoro_sca,core_area_um2,68692.1
 inhassoro_sca,die_area_um2,69818.4
 inhassoro_sca,excepted_endpoints,192
 inhassoro_sca,exceptions,8
-inhassoro_sca,hold_slack_ns,0.002357
+inhassoro_sca,hold_slack_ns,0.00563
 inhassoro_sca,max_delays_ns,1
 inhassoro_sca,period_ns,1
-inhassoro_sca,power_mw,328.951
-inhassoro_sca,setup_slack_ns,0.00996
-inhassoro_sca,synth_cells,25989
-inhassoro_sca,timed_endpoints,31138
-inhassoro_sca,wire_length_um,338985
+inhassoro_sca,power_mw,327.775
+inhassoro_sca,setup_slack_ns,0.018297
+inhassoro_sca,synth_cells,26257
+inhassoro_sca,timed_endpoints,31214
+inhassoro_sca,wire_length_um,333545
 inhassoro_sca_eco,bench_cycles_per_ctu,525
 inhassoro_sca_eco,bench_latency_cycles,310
 inhassoro_sca_eco,cell_area_um2,5562.81
@@ -74,8 +74,8 @@ sca_stats,setup_slack_ns,0.005237
 sca_stats,synth_cells,41051
 sca_stats,timed_endpoints,27106
 sca_stats,wire_length_um,242102
-sca_stats_eco,bench_cycles_per_ctu,525
-sca_stats_eco,bench_latency_cycles,310
+sca_stats_eco,bench_cycles_per_ctu,540
+sca_stats_eco,bench_latency_cycles,256
 sca_stats_eco,cell_area_um2,6919.1
 sca_stats_eco,cells_added_per_estimate,47.08
 sca_stats_eco,cells_moved_pct,0.246255
@@ -85,7 +85,7 @@ sca_stats_eco,excepted_endpoints,0
 sca_stats_eco,exceptions,1
 sca_stats_eco,hold_slack_ns,0.010057
 sca_stats_eco,period_ns,1
-sca_stats_eco,power_mw,28.614
+sca_stats_eco,power_mw,28.4525
 sca_stats_eco,registers_added_per_estimate,7.5
 sca_stats_eco,setup_slack_ns,0.008058
 sca_stats_eco,synth_cells,42375
