@@ -755,6 +755,77 @@ macros.
      -
      - *Sign-off from a clean checkout*
 
+   * - Last-beat RTL: lane rebuilt with ``in_idle`` (3a07709)
+     - ``sca_hash_lane``
+     - GDS and sign-off (SIGNOFF PASS)
+     - +3.6
+     - 0
+     - +8.9 FF
+     - 0
+     - 0
+     - 3,980.7
+     - *Sign-off of the last-beat RTL*
+   * - Last-beat RTL: ``sca_stats`` rebuilt, unchanged
+     - ``sca_stats``
+     - GDS and sign-off (SIGNOFF PASS)
+     - +5.2
+     - 0
+     - +6.3 FF
+     - 0
+     - 0
+     - 6,502.7
+     - *Sign-off of the last-beat RTL*
+   * - Last-beat RTL, first top (3a07709), stopped
+     - ``inhassoro_sca``
+     - clock tree
+     - -221.9
+     - -1,665
+     - +1.8 FF
+     -
+     -
+     -
+     - *Sign-off of the last-beat RTL*
+   * - Walk start registered at the walkers (2f72b37), stopped
+     - ``inhassoro_sca``
+     - clock tree
+     - -50.5
+     - -877
+     - -1.8 FF
+     -
+     -
+     -
+     - *Sign-off of the last-beat RTL*
+   * - Walk readiness from one register, node 0's start registered (05b57bf)
+     - ``inhassoro_sca``
+     - GDS and sign-off (OPEN on the throughput goal; levels failed on a stale lane run)
+     - +18.3
+     - 0
+     - +5.6 FF
+     - 0
+     - 0
+     - 5,588.9
+     - *Sign-off of the last-beat RTL*
+   * - ECO 1 on the new lane, every signal net routed again (805c218)
+     - ``sca_hash_lane_eco``
+     - GDS and sign-off (SIGNOFF PASS)
+     - +4.7
+     - 0
+     - +8.2 FF
+     -
+     - 0 (104 before the reroute)
+     - 3,984.6
+     - *Sign-off of the last-beat RTL*
+   * - ECO 2 and its six repair rounds on the rebuilt ``sca_stats``
+     - ``sca_stats_eco``
+     - GDS and sign-off (SIGNOFF PASS)
+     - +8.1
+     - 0
+     - +10.1 FF
+     -
+     - 0
+     -
+     - *Sign-off of the last-beat RTL*
+
 .. toctree::
 
    placement
@@ -776,3 +847,5 @@ macros.
    eco2_stats
    eco_revision
    clean_signoff
+   latency_hold
+   latency_signoff

@@ -30,7 +30,7 @@ inhassoro_sca_eco,synth_cells,25989
 inhassoro_sca_eco,timed_endpoints,31138
 inhassoro_sca_eco,wire_length_um,338985
 sca_hash_lane,bench_cycles_per_ctu,540
-sca_hash_lane,bench_latency_cycles,255
+sca_hash_lane,bench_latency_cycles,256
 sca_hash_lane,cell_area_um2,3980.66
 sca_hash_lane,core_area_um2,9264.02
 sca_hash_lane,die_area_um2,9657.79
@@ -38,7 +38,7 @@ sca_hash_lane,excepted_endpoints,0
 sca_hash_lane,exceptions,1
 sca_hash_lane,hold_slack_ns,0.008863
 sca_hash_lane,period_ns,1
-sca_hash_lane,power_mw,69.3901
+sca_hash_lane,power_mw,69.39
 sca_hash_lane,setup_slack_ns,0.00358
 sca_hash_lane,synth_cells,23745
 sca_hash_lane,timed_endpoints,17936
