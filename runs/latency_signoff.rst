@@ -117,3 +117,65 @@ session reads -16.7 ps of hold at FF at the scan enables of the two new
 flops, which take ``scan_en`` straight from the port; sign-off holds
 ``scan_en`` by case analysis and does not time those pins, as in the ECO
 of 6d78dc9.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/inhassoro_sca.toml -j 8 --record`` at 805c218 passed
+27 checks and was open on the throughput goal (540 cycles per CTU) alone,
+with the latency goal met (334 cycles):
+
+.. code-block:: text
+
+   figures: ... synth_cells=26257 ... power_mw=327.77 period_ns=1 setup_slack_ns=0.018297 hold_slack_ns=0.00563 ...
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail sca_hash_lane: build/signoff/sca_hash_lane/report.json says PASS, but changed since: rtl/inhassoro_sca.sv, rtl/sca_top_counts.sv, rtl/sca_top_tree.sv
+   SIGNOFF FAIL inhassoro_sca (not signed off): 27 passed; failed: levels; open: goals; ...
+
+The lane's run had started at ba2c94a, before 05b57bf changed those files of
+the top, which the lane's bench reads. The lane was therefore signed off
+again at 2f74683 (SIGNOFF PASS, the same figures), and the top's run was
+started again. Its static drop is 1.99% (13.9 mV) at the feed points of its
+configuration.
+
+The project's own checks
+------------------------
+
+``make -j 4 flat-timing clock-tree SIGNOFF_DIR=... MEASURE_FAIL_ON_MISS=1``
+read copies of the sign-off runs' netlists and extractions, since the
+lane's second run empties its folder. Every endpoint is constrained in both
+modes, and in scan shift the registers behind the clock gates are now timed
+(hold +5.1 ps at FF). Two checks miss:
+
+.. code-block:: text
+
+   measure: func ss setup_wns_ps -14.5 MISS
+   func ss core_clk inhassoro_sca insertion_max_ps 607.0 limit 595 MISS
+   func ss core_clk inhassoro_sca skew_ps 210.4 limit 100 MISS
+   func ss core_clk all_levels skew_ps 210.4 limit 100 MISS
+
+The setup miss is the path from ``scan_in[2]`` into the first scan flop of
+``u_lane2`` in functional mode, through the top's hold buffer and the lane's
+``hold2400``, which takes 306 ps on the 40.9 fF wire from the input buffer.
+The top's sign-off, which times the lanes through their views, passes it.
+The clock tree of the top now spreads its own flops from 396.5 to 607.0 ps,
+and lane 2's clock pin arrives 94 ps after lane 1's, so the skew across the
+levels is also 210.4 ps; every partition's own insertion and skew pass.
+Both misses stand in ``signoff/pending``. Scan shift through every chain
+passes (lane 4,129 flops, ``sca_stats`` 6,307, the top's 7,027 and 45), and
+``make cell-report`` gives 25.5% SLVT over the chip's 188,034 cells.
+
+ECO revision
+------------
+
+``sca_stats`` came out as before, and so did ECO 2's stage and its six
+repair rounds: -46.0, -18.7, -16.0, -16.0, -1.8 and +12.5 ps of setup at SS.
+With the frozen exceptions naming ``hold4021`` in place of every hold cell,
+``sca_stats_eco`` is SIGNOFF PASS at 2f74683 (29 checks, setup +8.1 ps, hold
++10.1 ps, 0.25% of cells moved); the exceptions still allow 961 placement
+changes, as with ``hold*``, so ``hold4021`` was the only base hold cell that
+the pattern covered. Scan shift passes in both ECO partitions (4,131 and
+6,337 flops) and in the ECO top (7,027 and 45), and ``make four-state-eco``
+passes. The ECO top's rule found the top netlist and both partition
+abstracts equal to the base's and swapped ``input13`` and ``input15`` to
+SLVT.
