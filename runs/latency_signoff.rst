@@ -161,6 +161,12 @@ The top's sign-off, which times the lanes through their views, passes it.
 The clock tree of the top now spreads its own flops from 396.5 to 607.0 ps,
 and lane 2's clock pin arrives 94 ps after lane 1's, so the skew across the
 levels is also 210.4 ps; every partition's own insertion and skew pass.
+A session of the same flat design that lists the top's own register clock
+pins by arrival (not part of the project) finds the bulk at 400 to 480 ps, a
+tail to 556.7 ps in the east walker, ``u_tree`` and ``u_counts``, the five
+flops ``u_counts/index_q[15]`` to ``[19]`` alone at 606.9 ps, and the early
+end at 396.5 ps in ``u_skid``'s second entry. Without those five the spread
+is still 160 ps, so the top's clock tree needs another pass, not a local fix.
 Both misses stand in ``signoff/pending``. Scan shift through every chain
 passes (lane 4,129 flops, ``sca_stats`` 6,307, the top's 7,027 and 45), and
 ``make cell-report`` gives 25.5% SLVT over the chip's 188,034 cells.
