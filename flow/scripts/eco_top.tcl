@@ -60,6 +60,30 @@ foreach port {core_rst_n enc_rst_n} {
 }
 puts "eco_top: $swapped reset input buffers swapped to SLVT"
 
+# Launch two lane inputs later
+# ECO 1's route of every signal net of the lane gives u_lane2's view a hold
+# time of 89 ps at in_data[29] and in_data[62], and the forward registers
+# that drive them through one inverter met it by -3.7 ps at FF in the ECO
+# top's sign-off of 6ba6d33. Their RVT twins have the same outline and pins
+# and a later clock-to-output, so placement and wires stay as they are.
+set slowed 0
+foreach inst [[block] getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {$name ni {{u_forward/lane_data[269]$_DFF_P_} {u_forward/lane_data[302]$_DFF_P_}}} continue
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} twin
+  set twin_master [[ord::get_db] findMaster $twin]
+  if {$twin_master eq "NULL"} {
+    error "eco_top: no master $twin for $name"
+  }
+  $inst swapMaster $twin_master
+  puts "eco_top: $name from $master to $twin"
+  incr slowed
+}
+if {$slowed != 2} {
+  error "eco_top: found $slowed of the 2 forward registers to slow"
+}
+
 write_db $build/final.odb.tmp
 write_def $build/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $build/final.v
