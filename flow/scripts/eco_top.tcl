@@ -64,7 +64,7 @@ puts "eco_top: $swapped reset input buffers swapped to SLVT"
 # ECO 1's route of every signal net of the lane gives u_lane2's view a hold
 # time of 89 ps at in_data[29] and in_data[62], and the forward registers
 # that drive them through one inverter met it by -3.7 ps at FF in the ECO
-# top's sign-off of 6ba6d33. Their RVT twins have the same outline and pins
+# top's sign-off of 2f74683. Their RVT twins have the same outline and pins
 # and a later clock-to-output, so placement and wires stay as they are.
 set slowed 0
 foreach inst [[block] getInsts] {
