@@ -25,8 +25,10 @@ run of 805c218 passed 27 checks and was open on the throughput goal alone
 check, because the lane's run was older than the top's last RTL files. The
 lane was signed off again at 2f74683, and a second run of the top was under
 way at this commit. In the ECO revision the lane with ECO 1 (805c218) and
-`sca_stats` with ECO 2 (2f74683) are SIGNOFF PASS, and the ECO top is built
-from this RTL, with its sign-off run under way at this commit. Scan shift
+`sca_stats` with ECO 2 (2f74683) are SIGNOFF PASS. The ECO top's sign-off
+run of 2f74683 failed on 3.65 ps of hold at two inputs of lane 2, which its
+ECO stage now mends (listed in `signoff/pending` until a whole run shows
+it). Scan shift
 through every chain and the four-state reset check pass in both revisions.
 On the base revision flat timing misses by 14.5 ps at SS on a scan input
 into lane 2 in functional mode, and the top's clock tree misses the
@@ -82,7 +84,7 @@ ECO revision (both ECOs, built on the base's routed databases of this RTL):
 | ECO 2 (flat-neighbour edge rule) on `sca_stats`: sign-off | SIGNOFF PASS | PASS, 29 checks: setup +8.1 ps at SS, hold +10.1 ps at FF, slew, equiv, frozen (with the one removed base delay cell named), bench, coverage, mutants, LVS, drc, power (28.5 mW) and drop (0.86%) | `signoff run` of `sca_stats_eco` at 2f74683, after six repair rounds on its routed wires |
 | ECO 2: size | about 100 gates and four flops, cells moved at most 2% | ECO stage: 4,523 cells added (34 flops), 840 removed, 539 resized; the six repair rounds gave the same figures as on the RTL of 9af0211 (setup -46.0, -18.7, -16.0, -16.0, -1.8 and +12.5 ps); base cells moved 0.25% | the ECO stage and its repair rounds on this build; the run record *ECO revision* for the rounds |
 | ECO 2: scan shift | pattern out equals pattern in | pass, 6,337 flops | `make scan-shift-sca_stats_eco` at 2f74683 |
-| ECO top | SIGNOFF PASS | built from this RTL (top netlist and partition abstracts equal to the base's, the two reset input buffers swapped to SLVT); sign-off under way at this commit. On the RTL of 9af0211 it was SIGNOFF OPEN on the goals alone (29 checks passed, the run of 4f14e04) | `make gds-inhassoro_sca_eco` at 2f74683 |
+| ECO top | SIGNOFF PASS | not signed off: SIGNOFF FAIL on hold alone besides the throughput goal, 28 checks passed (setup +18.3 ps at SS, hold -3.65 ps at FF at two inputs of lane 2, drop 1.99%, levels, frozen, LVS and drc pass; top netlist and partition abstracts equal to the base's). Its ECO stage then also slows the two forward registers to RVT in place, after which sign-off's slack check alone reads hold +2.7 ps; a whole run was under way at this commit | `signoff run` of `inhassoro_sca_eco` at 2f74683; `--only slack` at d39a664 |
 | ECO top: scan shift | pattern out equals pattern in | pass on the top's own chains, 7,027 (`core_clk`) and 45 (`enc_clk`) flops | `make scan-shift-inhassoro_sca_eco` at 2f74683 |
 | ECO revision: flat timing, clock skew, SLVT share | as in the base revision | not run on this RTL | - |
 | ECO revision: four-state reset | no control output unknown | pass, power-up and each reset alone, on the ECO revision's sources | `make four-state-eco` at 2f74683 |
@@ -183,7 +185,8 @@ early clock leaves; twice, detours that side inputs held in place taken out)
 take its setup from -199 ps to +12.5 ps; `sca_stats` is unchanged by this
 RTL, and the stage and rounds gave the same figures as before. The ECO top's
 one stage swaps the two reset input buffers to SLVT (the run record *ECO
-revision*).
+revision*), and on this RTL it also slows the two forward registers that
+drive lane 2's in_data[29] and in_data[62] to RVT, for hold.
 
 Release: `make signoff` over both revisions has not been run on this RTL.
 It builds both revisions from the sources in about seven hours on this
