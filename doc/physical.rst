@@ -1217,7 +1217,11 @@ levels: the reset ports' budget counts from the mean clock arrival of
 every flop, ECO 2's routed patch puts ``sca_stats_eco``'s flops 22 to
 26 ps later than the base's, and the bound from ``core_rst_n`` to its
 synchronizer, +2.6 ps in the base revision, read -2.2 ps in the ECO
-revision before the swap. ``make views-eco`` writes the ECO partitions'
+revision before the swap (on the RTL of 9af0211). The stage also swaps the
+two forward registers that drive ``u_lane2``'s ``in_data[29]`` and
+``in_data[62]`` to their RVT twins, because the rerouted lane ECO's view
+holds those pins 89 ps, and the ECO top's sign-off of 2f74683 read
+-3.65 ps of hold at FF there. ``make views-eco`` writes the ECO partitions'
 timing views from the ECO stage's extraction, one corner a session, and
 the ECO top's sign-off times the top with them.
 

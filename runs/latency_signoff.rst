@@ -185,3 +185,19 @@ the pattern covered. Scan shift passes in both ECO partitions (4,131 and
 passes. The ECO top's rule found the top netlist and both partition
 abstracts equal to the base's and swapped ``input13`` and ``input15`` to
 SLVT.
+
+The ECO top's whole sign-off run of 2f74683 passed 28 checks (levels with
+both ECO partitions, frozen, LVS, drc, drop 1.99%) and failed on hold:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 241 s
+           fail hold/func/FF: -0.00365 ns (at least 0), u_forward/lane_data[269]$_DFF_P_/QN to u_lane2/in_data[29]; 2 of 15552 endpoints miss, by 0.005658 ns in all
+
+The rerouted lane ECO's view gives ``in_data[29]`` and ``in_data[62]`` of
+``u_lane2`` a hold time of 88.7 ps, against a launch through one register
+and one inverter. The ECO top stage of d39a664 swaps those two forward
+registers to their RVT twins in place, and ``signoff run
+signoff/inhassoro_sca_eco.toml --only slack`` on the rebuilt ECO top reads
+setup +18.3 ps and hold +2.7 ps. A whole run on it had not finished when
+this record was written.

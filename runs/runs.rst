@@ -826,6 +826,27 @@ macros.
      -
      - *Sign-off of the last-beat RTL*
 
+   * - ECO top of the last-beat RTL (2f74683)
+     - ``inhassoro_sca_eco``
+     - GDS and sign-off (FAIL on hold, open on throughput)
+     - +18.3
+     - 0
+     - -3.65 FF
+     -
+     - 0
+     - 5,588.9
+     - *Sign-off of the last-beat RTL*
+   * - Same, two forward registers to RVT (d39a664), slack check alone
+     - ``inhassoro_sca_eco``
+     - sign-off's slack check
+     - +18.3
+     - 0
+     - +2.7 FF
+     -
+     -
+     -
+     - *Sign-off of the last-beat RTL*
+
 .. toctree::
 
    placement
