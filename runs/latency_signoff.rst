@@ -134,9 +134,10 @@ with the latency goal met (334 cycles):
 
 The lane's run had started at ba2c94a, before 05b57bf changed those files of
 the top, which the lane's bench reads. The lane was therefore signed off
-again at 2f74683 (SIGNOFF PASS, the same figures), and the top's run was
-started again. Its static drop is 1.99% (13.9 mV) at the feed points of its
-configuration.
+again at 2f74683 (SIGNOFF PASS, the same figures), and the top's second
+run, at 6ba6d33, is SIGNOFF OPEN with 28 checks passed, on the throughput
+goal alone, with the same figures. Its static drop is 1.99% (13.9 mV) at the
+feed points of its configuration.
 
 The project's own checks
 ------------------------

@@ -797,7 +797,7 @@ macros.
      - *Sign-off of the last-beat RTL*
    * - Walk readiness from one register, node 0's start registered (05b57bf)
      - ``inhassoro_sca``
-     - GDS and sign-off (OPEN on the throughput goal; levels failed on a stale lane run)
+     - GDS and sign-off (OPEN on the throughput goal alone at 6ba6d33; levels failed at 805c218 on a stale lane run)
      - +18.3
      - 0
      - +5.6 FF
