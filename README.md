@@ -57,7 +57,7 @@ is the base revision; the ECO revision follows.
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Clock | 1.0 GHz at SS | lane setup +3.6 ps, hold +8.9 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps; top func setup +18.3 ps at SS, hold +5.6 ps at FF, shift setup +659.6 ps at SS, hold +5.6 ps at FF | `signoff run` of each level at ba2c94a and 2f74683 (partitions) and 6ba6d33 (top) |
-| Flat timing across the levels | setup and hold met in both modes, no endpoint unconstrained | missed at SS: func setup -14.5 ps on a scan input into lane 2 (listed in `signoff/pending`), hold +23.0 ps; func FF setup +150.9 ps, hold +5.1 ps; shift setup +659.6 ps (SS), +818.2 ps (FF), hold +23.0 ps (SS), +5.1 ps (FF); no endpoint unconstrained in either mode | `make flat-timing` on the sign-off runs above, at 6ba6d33 |
+| Flat timing across the levels | setup and hold met in both modes, no endpoint unconstrained | missed at SS: func setup -14.5 ps on a scan input into lane 2 (listed in `signoff/pending`), hold +23.0 ps; func FF setup +150.9 ps, hold +5.1 ps; shift setup +659.6 ps (SS), +818.2 ps (FF), hold +23.0 ps (SS), +5.1 ps (FF); no endpoint unconstrained in either mode | `make flat-timing` at 2f74683 on the sign-off runs of ba2c94a and 805c218 (the same layouts) |
 | Cells | synthesis at most 1.5 times the `cells` setting: 40,000 lane, 42,000 `sca_stats`, 24,000 top | lane 23,745, `sca_stats` 41,051, top 26,257 at synthesis; 26,617, 45,268 and 36,298 after routing | sign-off runs at ba2c94a and 6ba6d33 |
 | Cells, whole chip | about 113,000 placed (first estimate) | 162,288 at synthesis, 188,034 routed, with four lanes | `make cell-report` at 6ba6d33 |
 | SLVT share | at most 35% of cells | lane 29.3%, `sca_stats` 23.0%, top 17.2%, whole chip 25.5% | `make cell-report` at 6ba6d33 |
@@ -65,7 +65,7 @@ is the base revision; the ECO revision follows.
 | Outline | fixed at RTL freeze: lane at most 9,658 um2, `sca_stats` 12,169 um2, die 69,819 um2 | 9,657.8, 12,169 and 69,818 um2 | `goals` of the sign-off runs |
 | Throughput | at most 400 cycles per CTU | 540 (grouped issue and the last-beat wait; 525 before the wait, 508 with occupancy bits that do not fit the outline); 387 with the streamed issue stage, which does not fit the lane's outline | bench `+test=workload` at 05b57bf; the run records *Latency of the last beat*, *Lane throughput* and *Streamed issue in the frozen outline* |
 | Latency | at most 340 cycles | 334 worst at `dec_` (`latency_tail`, 330 to the FIFO write), 256 on the workload; every bench run passes `+latency_limit=340` where it is given | bench at 05b57bf and 5f9558a; *Latency of the last beat* |
-| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 244.3 ps inside, skew 52.9 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` at 6ba6d33 on the sign-off runs above |
+| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 244.3 ps inside, skew 52.9 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` at 2f74683, same runs |
 | Clock insertion and skew across levels | 595 ps, 100 ps | missed: the top's own flops 396.5 to 607.0 ps (210.4 ps of skew at SS, 200.0 ps at FF), lane flops 435.4 to 580.5 ps, `sca_stats` 427.5 to 479.9 ps (listed in `signoff/pending`) | `make clock-tree`, same runs |
 | Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86%; top 1.99% (13.9 mV) at the feed points that *Integration* requires of the chip | `signoff run` at ba2c94a and 6ba6d33 |
 | Scan shift, every chain | pattern out equals pattern in | pass on every chain: lane 4,129 flops, `sca_stats` 6,307, the top's own chains of 7,027 (`core_clk`) and 45 (`enc_clk`) flops | `make scan-shift-final` at 805c218 on the routed databases |
