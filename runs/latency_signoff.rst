@@ -202,3 +202,14 @@ registers to their RVT twins in place, and ``signoff run
 signoff/inhassoro_sca_eco.toml --only slack`` on the rebuilt ECO top reads
 setup +18.3 ps and hold +2.7 ps. A whole run on it had not finished when
 this record was written.
+
+``make flat-timing clock-tree MEASURE_REVISION=eco`` at 2e94de2, on copies
+of the ECO partitions' sign-off runs and of that slack run's netlist and
+extraction, finds the same setup miss on lane 2's scan input (-16.0 ps at
+SS) and the same clock spread, and also -7.0 ps of hold at FF from
+``u_forward/lane_data[269]`` into ``u_lane2/channel_data[29]`` (-5.4 ps at
+``lane_data[292]``): timed flat, the lane's input registers hold more than
+its view says, and lane 2's clock pin comes about 94 ps after lane 1's. The
+top's clock tree is the common cause of the misses of both revisions.
+``make cell-report MEASURE_REVISION=eco`` gives 26.2% SLVT over 192,066
+cells.

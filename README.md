@@ -85,7 +85,9 @@ ECO revision (both ECOs, built on the base's routed databases of this RTL):
 | ECO 2: scan shift | pattern out equals pattern in | pass, 6,337 flops | `make scan-shift-sca_stats_eco` at 2f74683 |
 | ECO top | SIGNOFF PASS | not signed off: SIGNOFF FAIL on hold alone besides the throughput goal, 28 checks passed (setup +18.3 ps at SS, hold -3.65 ps at FF at two inputs of lane 2, drop 1.99%, levels, frozen, LVS and drc pass; top netlist and partition abstracts equal to the base's). Its ECO stage then also slows the two forward registers to RVT in place, after which sign-off's slack check alone reads hold +2.7 ps; a whole run was under way at this commit | `signoff run` of `inhassoro_sca_eco` at 2f74683; `--only slack` at d39a664 |
 | ECO top: scan shift | pattern out equals pattern in | pass on the top's own chains, 7,027 (`core_clk`) and 45 (`enc_clk`) flops | `make scan-shift-inhassoro_sca_eco` at 2f74683 |
-| ECO revision: flat timing, clock skew, SLVT share | as in the base revision | not run on this RTL | - |
+| ECO revision: flat timing | setup and hold met in both modes, no endpoint unconstrained | missed: func SS setup -16.0 ps (lane 2's scan input, as in the base), FF hold -7.0 ps in both modes at two inputs of lane 2, whose clock pin comes late (listed in `signoff/pending`); no endpoint unconstrained | `make flat-timing MEASURE_REVISION=eco` at 2e94de2 on the ECO partitions' sign-off runs and the ECO top's slack run of d39a664 |
+| ECO revision: clock skew | 80 ps inside a partition, 100 ps across levels | `sca_stats_eco` 56.2 ps inside (insertion up to 281.4 ps), lanes 51.2 ps; across the levels missed as in the base (210.4 ps, top flops up to 607.0 ps) | `make clock-tree MEASURE_REVISION=eco`, same runs |
+| ECO revision: SLVT share | at most 35% | lane 29.4%, `sca_stats_eco` 26.1%, top 17.2%, whole chip 26.2% of 192,066 cells | `make cell-report MEASURE_REVISION=eco` at 2e94de2 |
 | ECO revision: four-state reset | no control output unknown | pass, power-up and each reset alone, on the ECO revision's sources | `make four-state-eco` at 2f74683 |
 
 ## Using the repository
