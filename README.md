@@ -29,9 +29,11 @@ run of 2f74683 failed on 3.65 ps of hold at two inputs of lane 2, which its
 ECO stage now mends (listed in `signoff/pending` until a whole run shows
 it). Scan shift
 through every chain and the four-state reset check pass in both revisions.
-On the base revision flat timing misses by 14.5 ps at SS on a scan input
-into lane 2 in functional mode, and the top's clock tree misses the
-insertion and skew limits (607.0 and 210.4 ps); both are listed in
+The project's flat timing misses in both revisions by 14.5 to 16.0 ps at SS
+on a scan input into lane 2 in functional mode, and in the ECO revision also
+by 7.0 ps of hold at FF at two inputs of lane 2; the top's clock tree misses
+the insertion and skew limits (607.0 and 210.4 ps) and puts lane 2's clock
+pin about 94 ps late, which is the common cause. All are listed in
 `signoff/pending`. `make signoff` has not been run from a clean checkout on
 this RTL, so release 1.0 is not made and no `v1.0` tag exists.
 
