@@ -200,8 +200,9 @@ The rerouted lane ECO's view gives ``in_data[29]`` and ``in_data[62]`` of
 and one inverter. The ECO top stage of d39a664 swaps those two forward
 registers to their RVT twins in place, and ``signoff run
 signoff/inhassoro_sca_eco.toml --only slack`` on the rebuilt ECO top reads
-setup +18.3 ps and hold +2.7 ps. A whole run on it had not finished when
-this record was written.
+setup +18.3 ps and hold +2.7 ps. The whole run on it at d39a664 is SIGNOFF
+OPEN on the throughput goal alone, with 29 checks passed (hold +2.7 ps at
+FF, 328.5 mW, drop 1.99%).
 
 ``make flat-timing clock-tree MEASURE_REVISION=eco`` at 2e94de2, on copies
 of the ECO partitions' sign-off runs and of that slack run's netlist and

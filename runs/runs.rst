@@ -836,15 +836,15 @@ macros.
      - 0
      - 5,588.9
      - *Sign-off of the last-beat RTL*
-   * - Same, two forward registers to RVT (d39a664), slack check alone
+   * - Same, two forward registers to RVT (d39a664)
      - ``inhassoro_sca_eco``
-     - sign-off's slack check
+     - GDS and sign-off (OPEN on the throughput goal alone)
      - +18.3
      - 0
      - +2.7 FF
      -
-     -
-     -
+     - 0
+     - 5,588.9
      - *Sign-off of the last-beat RTL*
 
 .. toctree::

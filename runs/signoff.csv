@@ -21,7 +21,7 @@ inhassoro_sca_eco,core_area_um2,68692.1
 inhassoro_sca_eco,die_area_um2,69818.4
 inhassoro_sca_eco,excepted_endpoints,192
 inhassoro_sca_eco,exceptions,8
-inhassoro_sca_eco,hold_slack_ns,-0.00365
+inhassoro_sca_eco,hold_slack_ns,0.002716
 inhassoro_sca_eco,max_delays_ns,1
 inhassoro_sca_eco,period_ns,1
 inhassoro_sca_eco,power_mw,328.462

@@ -24,10 +24,10 @@ SIGNOFF OPEN on the throughput goal alone at 6ba6d33, with 28 checks passed
 (setup +18.3 ps, hold +5.6 ps, latency goal met). Its first run, at 805c218,
 had failed the levels check because the lane's run was older than the top's
 last RTL files, so the lane was signed off again at 2f74683 first. In the ECO revision the lane with ECO 1 (805c218) and
-`sca_stats` with ECO 2 (2f74683) are SIGNOFF PASS. The ECO top's sign-off
-run of 2f74683 failed on 3.65 ps of hold at two inputs of lane 2, which its
-ECO stage now mends (listed in `signoff/pending` until a whole run shows
-it). Scan shift
+`sca_stats` with ECO 2 (2f74683) are SIGNOFF PASS, and the ECO top is
+SIGNOFF OPEN on the throughput goal alone at d39a664, with 29 checks passed,
+after its ECO stage slowed the two registers that a first run (2f74683)
+found 3.65 ps short of hold at two inputs of lane 2. Scan shift
 through every chain and the four-state reset check pass in both revisions.
 The project's flat timing misses in both revisions by 14.5 to 16.0 ps at SS
 on a scan input into lane 2 in functional mode, and in the ECO revision also
@@ -85,7 +85,7 @@ ECO revision (both ECOs, built on the base's routed databases of this RTL):
 | ECO 2 (flat-neighbour edge rule) on `sca_stats`: sign-off | SIGNOFF PASS | PASS, 29 checks: setup +8.1 ps at SS, hold +10.1 ps at FF, slew, equiv, frozen (with the one removed base delay cell named), bench, coverage, mutants, LVS, drc, power (28.5 mW) and drop (0.86%) | `signoff run` of `sca_stats_eco` at 2f74683, after six repair rounds on its routed wires |
 | ECO 2: size | about 100 gates and four flops, cells moved at most 2% | ECO stage: 4,523 cells added (34 flops), 840 removed, 539 resized; the six repair rounds gave the same figures as on the RTL of 9af0211 (setup -46.0, -18.7, -16.0, -16.0, -1.8 and +12.5 ps); base cells moved 0.25% | the ECO stage and its repair rounds on this build; the run record *ECO revision* for the rounds |
 | ECO 2: scan shift | pattern out equals pattern in | pass, 6,337 flops | `make scan-shift-sca_stats_eco` at 2f74683 |
-| ECO top | SIGNOFF PASS | not signed off: SIGNOFF FAIL on hold alone besides the throughput goal, 28 checks passed (setup +18.3 ps at SS, hold -3.65 ps at FF at two inputs of lane 2, drop 1.99%, levels, frozen, LVS and drc pass; top netlist and partition abstracts equal to the base's). Its ECO stage then also slows the two forward registers to RVT in place, after which sign-off's slack check alone reads hold +2.7 ps; a whole run was under way at this commit | `signoff run` of `inhassoro_sca_eco` at 2f74683; `--only slack` at d39a664 |
+| ECO top | SIGNOFF PASS | not signed off: SIGNOFF OPEN on the throughput goal alone, 29 checks passed; setup +18.3 ps at SS, hold +2.7 ps at FF, 328.5 mW, drop 1.99%, levels (both ECO partitions PASS), frozen, LVS and drc pass; its stage swaps the two reset input buffers to SLVT and the two forward registers that drive lane 2's in_data[29] and in_data[62] to RVT, all in place (the run of 2f74683, without the RVT swap, failed hold by 3.65 ps there) | `signoff run` of `inhassoro_sca_eco` at d39a664 |
 | ECO top: scan shift | pattern out equals pattern in | pass on the top's own chains, 7,027 (`core_clk`) and 45 (`enc_clk`) flops | `make scan-shift-inhassoro_sca_eco` at 2f74683 |
 | ECO revision: flat timing | setup and hold met in both modes, no endpoint unconstrained | missed: func SS setup -16.0 ps (lane 2's scan input, as in the base), FF hold -7.0 ps in both modes at two inputs of lane 2, whose clock pin comes late (listed in `signoff/pending`); no endpoint unconstrained | `make flat-timing MEASURE_REVISION=eco` at 2e94de2 on the ECO partitions' sign-off runs and the ECO top's slack run of d39a664 |
 | ECO revision: clock skew | 80 ps inside a partition, 100 ps across levels | `sca_stats_eco` 56.2 ps inside (insertion up to 281.4 ps), lanes 51.2 ps; across the levels missed as in the base (210.4 ps, top flops up to 607.0 ps) | `make clock-tree MEASURE_REVISION=eco`, same runs |
