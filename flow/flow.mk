@@ -212,18 +212,46 @@ $(foreach p,$(PARTITIONS),$(eval $(call route_targets,$(p))))
 ROUTE_INPUTS_inhassoro_sca := $(foreach p,$(PARTITIONS),$(foreach c,ss ff,$(BUILD_DIR)/views/$(p)_$(c).lib $(BUILD_DIR)/views/$(p)_clock_$(c).txt)) $(TOP_STEPS)
 $(eval $(call route_targets,inhassoro_sca))
 
+# Clock alignment across the levels on the routed top
+# The top's routed clock arrivals differ from the tree stage's estimates by
+# up to 100 ps, so the ECO stage's route runs once more on its own routed
+# database and extraction, with an alignment that also brings late partition
+# pins and leaves forward (flow/scripts/clock_align.tcl). It writes its
+# 14_eco database in a folder of its own, and the top's finish reads it.
+ALIGN_DIR := $(BUILD_DIR)/inhassoro_sca/aligned
+$(ALIGN_DIR)/14_eco.sum: $(BUILD_DIR)/inhassoro_sca/14_eco.odb $(ROUTE_INPUTS_inhassoro_sca) FORCE
+	$(call content_sum,$(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/clock_align.tcl $(ROUTE_INPUTS) $(ROUTE_INPUTS_inhassoro_sca) \
+	  $(call sdc_inputs,inhassoro_sca) $(BUILD_DIR)/inhassoro_sca/14_eco.odb $(BUILD_DIR)/inhassoro_sca/14_eco.spef,corners=ss ff align)
+
+$(ALIGN_DIR)/14_eco.odb: $(ALIGN_DIR)/14_eco.sum
+	@echo "inhassoro_sca: clock alignment"
+	@mkdir -p $(ALIGN_DIR)/logs $(ALIGN_DIR)/reports
+	cd $(PROJECT_DIR) && LEVEL=inhassoro_sca PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(ALIGN_DIR) \
+	  ALIGN_INPUT=$(BUILD_DIR)/inhassoro_sca NETLIST=$(BUILD_DIR)/inhassoro_sca/1_synth.v $(ENV_inhassoro_sca) \
+	  /usr/bin/time -f "inhassoro_sca align: %e s, %M kB" $(OPENROAD) $(FLOW_DIR)/scripts/clock_align.tcl \
+	  > $(BUILD_DIR)/inhassoro_sca/logs/14_align.log 2>&1 || (tail -20 $(BUILD_DIR)/inhassoro_sca/logs/14_align.log; exit 1)
+	@grep -E "^(align:|top: eco|timing )" $(BUILD_DIR)/inhassoro_sca/logs/14_align.log || true
+
+.PHONY: align-inhassoro_sca
+align-inhassoro_sca: $(ALIGN_DIR)/14_eco.odb
+
 # Fill and final database
+# The top finishes the aligned database and copies the result to its folder.
+FINISH_FROM_inhassoro_sca := $(ALIGN_DIR)
+FINISH_INPUTS_inhassoro_sca := $(FLOW_DIR)/scripts/clock_align.tcl
 define finish_rules
-$(BUILD_DIR)/$(1)/final.sum: $(BUILD_DIR)/$(1)/14_eco.odb FORCE
+$(BUILD_DIR)/$(1)/final.sum: $(or $(FINISH_FROM_$(1)),$(BUILD_DIR)/$(1))/14_eco.odb FORCE
 	$$(call content_sum,$(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/finish.tcl $(ROUTE_INPUTS) $(ROUTE_INPUTS_$(1)) \
-	  $(BUILD_DIR)/$(1)/14_eco.odb,fill)
+	  $(FINISH_INPUTS_$(1)) $(or $(FINISH_FROM_$(1)),$(BUILD_DIR)/$(1))/14_eco.odb,fill)
 
 $(BUILD_DIR)/$(1)/final.odb: $(BUILD_DIR)/$(1)/final.sum
 	@echo "$(1): finish"
-	cd $(PROJECT_DIR) && LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(BUILD_DIR)/$(1) $(ENV_$(1)) \
+	cd $(PROJECT_DIR) && LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(or $(FINISH_FROM_$(1)),$(BUILD_DIR)/$(1)) $(ENV_$(1)) \
 	  /usr/bin/time -f "$(1) finish: %e s, %M kB" $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl \
 	  > $(BUILD_DIR)/$(1)/logs/15_finish.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/logs/15_finish.log; exit 1)
 	@grep -E "^finish:" $(BUILD_DIR)/$(1)/logs/15_finish.log
+	$(if $(FINISH_FROM_$(1)),cp $(FINISH_FROM_$(1))/final.def $(FINISH_FROM_$(1))/final.v $(BUILD_DIR)/$(1)/ \
+	  && cp $(FINISH_FROM_$(1))/final.odb $(BUILD_DIR)/$(1)/final.odb)
 
 $(BUILD_DIR)/$(1)/final.gds: $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/scripts/stream.sh $(STREAM_DEPS_$(1))
 	STREAM_GDS="$(STREAM_GDS_$(1))" $(FLOW_DIR)/scripts/stream.sh $(1) $(BUILD_DIR)/$(1) $(STREAM_LEFS_$(1)) \
