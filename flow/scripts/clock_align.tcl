@@ -27,7 +27,8 @@
 # - a late subtree behind the flow's own delay buffers loses as many of
 #   them as it is late, at about 20 ps each;
 # - a late leaf with no delay to lose hangs on the ungated tree net within
-#   50 um whose arrival puts its flops nearest the middle of the window;
+#   50 um (100 um where none nearer serves) whose arrival puts its flops
+#   nearest the middle of the window;
 # - early leaves and early partition pins get delay buffers as before.
 # Every decision is taken on the routed extraction before the first edit.
 # A partition input whose pin sees more than 60 ps of slew at SS gets a
@@ -54,6 +55,8 @@ set align_above_ps 62.0
 # SS delay of one delay buffer beside its load, and the FF share of a change
 set align_buffer_ps 20.0
 set align_ff_ratio 0.65
+# The second pass raises leaves below this much under the median
+set align_below_pass2_ps 22.0
 # Partition pins within this of their target are on time
 set align_partition_ps 15.0
 # Partition input slew bound
@@ -184,7 +187,7 @@ proc realign_clocks {} {
   set ::align_shift [dict create]
   set median [median_flop_arrival ss core_clk]
   set top_mean [mean_flop_arrival ss core_clk]
-  set low [expr {$median - $align_below_ps}]
+  set low [expr {$median - ($::align_pass == 1 ? $align_below_ps : $::align_below_pass2_ps)}]
   set high [expr {$median + $align_above_ps}]
   puts [format "align: median top flop %.1f ps, mean %.1f ps, window %.1f to %.1f ps" $median $top_mean $low $high]
 
@@ -217,159 +220,177 @@ proc realign_clocks {} {
     puts [format "align: %s/core_clk at %.1f ps, wanted at %.1f ps" [$inst getName] $arrival [expr {$top_mean - $internal}]]
   }
 
-  # Late partition pins take the feed of an on-time one
-  set on_time {}
-  set late {}
-  dict for {name entry} $parts {
-    lassign $entry iterm tail head arrival target
-    if {$arrival - $target > $align_partition_ps} {
-      lappend late [list $name [expr {$arrival - $target}]]
-    } elseif {abs($arrival - $target) <= $align_partition_ps} {
-      lappend on_time $name
-    }
-  }
-  set predicted [dict create]
-  foreach name $on_time {
-    dict set predicted $name [lindex [dict get $parts $name] 3]
-  }
+  # The first pass moves feeds and removes delay; the second only delays
+  # early leaves, inside a narrower window
   set feed_edits {}
-  foreach item [lsort -real -index 1 $late] {
-    set name [lindex $item 0]
-    lassign [dict get $parts $name] iterm tail head arrival target
-    set partner ""
-    foreach other [dict keys $predicted] {
-      if {[um_between $tail [lindex [dict get $parts $other] 1]] <= 20.0} {
-        set partner $other
-        break
+  set partition_delays {}
+  set bypasses {}
+  set rehung {}
+  if {$::align_pass == 1} {
+    # Late partition pins take the feed of an on-time one
+    set on_time {}
+    set late {}
+    dict for {name entry} $parts {
+      lassign $entry iterm tail head arrival target
+      if {$arrival - $target > $align_partition_ps} {
+        lappend late [list $name [expr {$arrival - $target}]]
+      } elseif {abs($arrival - $target) <= $align_partition_ps} {
+        lappend on_time $name
       }
     }
-    if {$partner ne ""} {
-      lappend feed_edits [list tail $name $partner]
-      set guess [expr {[dict get $predicted $partner] + 2.0}]
-    } else {
+    set predicted [dict create]
+    foreach name $on_time {
+      dict set predicted $name [lindex [dict get $parts $name] 3]
+    }
+    set feed_edits {}
+    foreach item [lsort -real -index 1 $late] {
+      set name [lindex $item 0]
+      lassign [dict get $parts $name] iterm tail head arrival target
+      set partner ""
+      foreach other [dict keys $predicted] {
+        if {[um_between $tail [lindex [dict get $parts $other] 1]] <= 20.0} {
+          set partner $other
+          break
+        }
+      }
+      if {$partner ne ""} {
+        lappend feed_edits [list tail $name $partner]
+        set guess [expr {[dict get $predicted $partner] + 2.0}]
+      } else {
+        set best ""
+        set best_um 1e9
+        foreach other $on_time {
+          set distance [um_between [$iterm getInst] [[lindex [dict get $parts $other] 0] getInst]]
+          if {$distance < $best_um} {
+            set best $other
+            set best_um $distance
+          }
+        }
+        if {$best eq ""} {
+          puts "align: $name is late and no partition pin is on time"
+          continue
+        }
+        set partner $best
+        lappend feed_edits [list head $name $partner]
+        set guess [expr {[dict get $predicted $partner] + 2.0}]
+      }
+      if {abs($guess - $target) > abs($arrival - $target) - 10.0} {
+        puts [format "align: %s/core_clk at %.1f ps stays, the feed of %s would give about %.1f ps" \
+                $name $arrival $partner $guess]
+        set feed_edits [lrange $feed_edits 0 end-1]
+        continue
+      }
+      dict set predicted $name $guess
+      add_shift [list $iterm] [expr {$guess - $arrival}]
+      puts [format "align: %s/core_clk from %.1f ps to about %.1f ps on the feed of %s (%s)" \
+              $name $arrival $guess $partner [lindex $feed_edits end 0]]
+    }
+
+    # Early partition pins get delay buffers, as in the ECO stage
+    set partition_delays {}
+    dict for {name entry} $parts {
+      lassign $entry iterm tail head arrival target
+      if {[dict exists $predicted $name] && $name ni $on_time} continue
+      set count [delay_count $arrival [expr {$target - 7.0}] [expr {$target + 7.0}]]
+      if {$count} {
+        lappend partition_delays [list [$head findITerm A] $count]
+        dict set added [get_full_name [iterm_pin $iterm]] $count
+        add_shift [list $iterm] [expr {14.0 * $count}]
+        puts [format "align: %s/core_clk at %.1f ps, wanted at %.1f ps: %d buffers" $name $arrival $target $count]
+      }
+    }
+
+    # Late subtrees lose delay buffers
+    set bypasses {}
+    foreach inst [[block] getInsts] {
+      if {![is_delay_buffer $inst]} continue
+      set driver [net_driver [[$inst findITerm A] getNet]]
+      if {$driver ne "" && [is_delay_buffer $driver]} continue
+      set chain [list $inst]
+      while 1 {
+        set next [single_load [[[lindex $chain end] findITerm Y] getNet]]
+        if {$next eq "" || ![is_delay_buffer $next]} break
+        lappend chain $next
+      }
+      set sinks [clock_sinks_below [[[lindex $chain end] findITerm Y] getNet]]
+      if {![llength $sinks]} continue
+      lassign [arrival_span $sinks] earliest latest
+      if {$latest eq "" || $latest <= $high} continue
+      set count [expr {min([llength $chain], int(ceil(($latest - $high) / $align_buffer_ps)))}]
+      while {$count > 0 && $earliest - $count * $align_buffer_ps < $low} {
+        incr count -1
+      }
+      if {!$count} continue
+      lappend bypasses [list [lrange $chain end-[expr {$count - 1}] end] $latest]
+      add_shift $sinks [expr {-$align_buffer_ps * $count}]
+    }
+
+    # Late leaves with nothing to lose hang on a nearby earlier tree net
+    set sources {}
+    foreach inst [instances_of BUFx12_ASAP7_75t_SL] {
+      if {[regexp {^clkbuf_(partition|macro)_} [$inst getName]] || [is_delay_buffer $inst]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+      set trunk 1
+      set loads 0
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        # The tree builder's dummy loads (clkload*) drive nothing
+        set load [$iterm getInst]
+        if {![string match BUF* [[$load getMaster] getName]] && ![string match clkload* [$load getName]]} {
+          set trunk 0
+        }
+      }
+      if {!$trunk || !$loads || ![ungated_buffer $inst]} continue
+      set arrival [pin_arrival [get_pins [$inst getName]/Y] ss core_clk]
+      if {$arrival ne ""} {
+        lappend sources [list $inst $arrival]
+      }
+    }
+    set rehung {}
+    set target_mid [expr {$median + 15.0}]
+    foreach leaf [instances_of BUFx12_ASAP7_75t_SL] {
+      set pins [leaf_sink_pins $leaf]
+      if {![llength $pins]} continue
+      set iterms [clock_sinks_below [[$leaf findITerm Y] getNet]]
+      lassign [arrival_span $iterms] earliest latest
+      if {$latest eq ""} continue
+      set shift [shift_of [lindex $iterms 0]]
+      if {$latest + $shift <= $high} continue
+      set input_arrival [pin_arrival [get_pins [$leaf getName]/A] ss core_clk]
+      if {$input_arrival eq ""} continue
+      set own [expr {$latest - $input_arrival}]
+      set spread [expr {$latest - $earliest}]
       set best ""
-      set best_um 1e9
-      foreach other $on_time {
-        set distance [um_between [$iterm getInst] [[lindex [dict get $parts $other] 0] getInst]]
-        if {$distance < $best_um} {
-          set best $other
-          set best_um $distance
+      set best_cost 1e9
+      foreach candidate $sources {
+        lassign $candidate source arrival
+        if {$source eq $leaf} continue
+        set distance [um_between $source $leaf]
+        if {$distance > 100.0} continue
+        set new_latest [expr {$arrival + 0.12 * $distance + 3.0 + $own}]
+        set new_earliest [expr {$new_latest - $spread}]
+        if {$new_earliest < $low || $new_latest >= $latest + $shift - 10.0} continue
+        # Sources beyond 50 um count only where no nearer one serves
+        set cost [expr {abs(($new_latest + $new_earliest) / 2.0 - $target_mid) + ($new_latest > $high ? 100.0 : 0.0) \
+                        + ($distance > 50.0 ? 200.0 : 0.0)}]
+        if {$cost < $best_cost} {
+          set best [list $source $new_latest $distance]
+          set best_cost $cost
         }
       }
       if {$best eq ""} {
-        puts "align: $name is late and no partition pin is on time"
+        puts [format "align: leaf %s at %.1f ps has no earlier source within 100 um" [$leaf getName] [expr {$latest + $shift}]]
         continue
       }
-      set partner $best
-      lappend feed_edits [list head $name $partner]
-      set guess [expr {[dict get $predicted $partner] + 2.0}]
+      lassign $best source new_latest distance
+      lappend rehung [list $leaf $source]
+      add_shift $iterms [expr {$new_latest - $latest - $shift}]
+      puts [format "align: leaf %s from %.1f ps to about %.1f ps on %s (%.0f um)" \
+              [$leaf getName] [expr {$latest + $shift}] $new_latest [$source getName] $distance]
     }
-    dict set predicted $name $guess
-    add_shift [list $iterm] [expr {$guess - $arrival}]
-    puts [format "align: %s/core_clk from %.1f ps to about %.1f ps on the feed of %s (%s)" \
-            $name $arrival $guess $partner [lindex $feed_edits end 0]]
-  }
 
-  # Early partition pins get delay buffers, as in the ECO stage
-  set partition_delays {}
-  dict for {name entry} $parts {
-    lassign $entry iterm tail head arrival target
-    if {[dict exists $predicted $name] && $name ni $on_time} continue
-    set count [delay_count $arrival [expr {$target - 7.0}] [expr {$target + 7.0}]]
-    if {$count} {
-      lappend partition_delays [list [$head findITerm A] $count]
-      dict set added [get_full_name [iterm_pin $iterm]] $count
-      add_shift [list $iterm] [expr {14.0 * $count}]
-      puts [format "align: %s/core_clk at %.1f ps, wanted at %.1f ps: %d buffers" $name $arrival $target $count]
-    }
-  }
-
-  # Late subtrees lose delay buffers
-  set bypasses {}
-  foreach inst [[block] getInsts] {
-    if {![is_delay_buffer $inst]} continue
-    set driver [net_driver [[$inst findITerm A] getNet]]
-    if {$driver ne "" && [is_delay_buffer $driver]} continue
-    set chain [list $inst]
-    while 1 {
-      set next [single_load [[[lindex $chain end] findITerm Y] getNet]]
-      if {$next eq "" || ![is_delay_buffer $next]} break
-      lappend chain $next
-    }
-    set sinks [clock_sinks_below [[[lindex $chain end] findITerm Y] getNet]]
-    if {![llength $sinks]} continue
-    lassign [arrival_span $sinks] earliest latest
-    if {$latest eq "" || $latest <= $high} continue
-    set count [expr {min([llength $chain], int(ceil(($latest - $high) / $align_buffer_ps)))}]
-    while {$count > 0 && $earliest - $count * $align_buffer_ps < $low} {
-      incr count -1
-    }
-    if {!$count} continue
-    lappend bypasses [list [lrange $chain end-[expr {$count - 1}] end] $latest]
-    add_shift $sinks [expr {-$align_buffer_ps * $count}]
-  }
-
-  # Late leaves with nothing to lose hang on a nearby earlier tree net
-  set sources {}
-  foreach inst [instances_of BUFx12_ASAP7_75t_SL] {
-    if {[regexp {^clkbuf_(partition|macro)_} [$inst getName]] || [is_delay_buffer $inst]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-    set trunk 1
-    set loads 0
-    foreach iterm [$output getITerms] {
-      if {![$iterm isInputSignal]} continue
-      incr loads
-      set master [[$iterm getInst] getMaster]
-      if {![string match BUF* [$master getName]]} {
-        set trunk 0
-      }
-    }
-    if {!$trunk || !$loads || ![ungated_buffer $inst]} continue
-    set arrival [pin_arrival [get_pins [$inst getName]/Y] ss core_clk]
-    if {$arrival ne ""} {
-      lappend sources [list $inst $arrival]
-    }
-  }
-  set rehung {}
-  set target_mid [expr {$median + 15.0}]
-  foreach leaf [instances_of BUFx12_ASAP7_75t_SL] {
-    set pins [leaf_sink_pins $leaf]
-    if {![llength $pins]} continue
-    set iterms [clock_sinks_below [[$leaf findITerm Y] getNet]]
-    lassign [arrival_span $iterms] earliest latest
-    if {$latest eq ""} continue
-    set shift [shift_of [lindex $iterms 0]]
-    if {$latest + $shift <= $high} continue
-    set input_arrival [pin_arrival [get_pins [$leaf getName]/A] ss core_clk]
-    if {$input_arrival eq ""} continue
-    set own [expr {$latest - $input_arrival}]
-    set spread [expr {$latest - $earliest}]
-    set best ""
-    set best_cost 1e9
-    foreach candidate $sources {
-      lassign $candidate source arrival
-      if {$source eq $leaf} continue
-      set distance [um_between $source $leaf]
-      if {$distance > 50.0} continue
-      set new_latest [expr {$arrival + 0.12 * $distance + 3.0 + $own}]
-      set new_earliest [expr {$new_latest - $spread}]
-      if {$new_earliest < $low || $new_latest >= $latest + $shift - 10.0} continue
-      set cost [expr {abs(($new_latest + $new_earliest) / 2.0 - $target_mid) + ($new_latest > $high ? 100.0 : 0.0)}]
-      if {$cost < $best_cost} {
-        set best [list $source $new_latest $distance]
-        set best_cost $cost
-      }
-    }
-    if {$best eq ""} {
-      puts [format "align: leaf %s at %.1f ps has no earlier source within 50 um" [$leaf getName] [expr {$latest + $shift}]]
-      continue
-    }
-    lassign $best source new_latest distance
-    lappend rehung [list $leaf $source]
-    add_shift $iterms [expr {$new_latest - $latest - $shift}]
-    puts [format "align: leaf %s from %.1f ps to about %.1f ps on %s (%.0f um)" \
-            [$leaf getName] [expr {$latest + $shift}] $new_latest [$source getName] $distance]
   }
 
   # Early leaves get delay buffers, as in the ECO stage
@@ -470,7 +491,9 @@ proc realign_clocks {} {
   puts [format "align: %d clock pins take the FF arrival that they lost here as hold uncertainty (up to %.1f ps)" \
           [llength $lost] $worst]
 
-  speed_partition_inputs $::align_input_slew_ps 3
+  if {$::align_pass == 1} {
+    speed_partition_inputs $::align_input_slew_ps 3
+  }
 }
 
 # Stronger drivers for partition inputs over the slew bound at SS
@@ -517,6 +540,21 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# route_eco keeps the ECO stage's router report beside its own
+file copy -force $input/reports/route_drc.rpt $build/reports/route_drc.rpt
+
+# Two passes of the ECO stage's route
+# The first aligns the clock. Its hold repair reads the clock pins of the
+# changed nets without their wires, so it works with the lost arrival as
+# uncertainty; on the run of e1f56f1 that left -6.8 ps of hold at FF on the
+# route's extraction. The second pass extracts the first's route, raises the
+# leaves that came early, and repairs slew and hold on the extracted wires.
+set align_pass 1
+top_step route_eco
+extract_routed $build/14_align_pass1.spef
+report_corners "after the first pass"
+report_clock_tree $build/reports/align_clock_pass1.txt
+set align_pass 2
 top_step route_eco
 save_stage 14_eco
 top_step after_eco_save
