@@ -97,7 +97,7 @@ plusargs = ["+test=stream_limit", "+test=stream_flip", "+test=bank_fill +latency
 # routed database before fill, as for the partitions: sign-off refuses a
 # start that is the final layout itself, which the base's final.odb is here.
 [frozen]
-start = "build/inhassoro_sca/14_eco.odb"
+start = "build/inhassoro_sca/aligned/14_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = []
-reason = "Both ECOs change only the partitions: the top's netlist, synthesized again from the ECO revision's sources, and the partitions' abstracts equal the base's. The top's ECO stage only swaps the two reset input buffers to their SLVT twins in place, which keeps every cell, place, pin and wire."
+reason = "Both ECOs change only the partitions: the top's netlist, synthesized again from the ECO revision's sources, and the partitions' abstracts equal the base's. The start is the base top's aligned database before fill. The top's ECO stage only swaps the two reset input buffers to their SLVT twins and the two forward registers that drive lane 2's in_data[29] and in_data[62] to their RVT twins, in place, which keeps every cell, place, pin and wire."
