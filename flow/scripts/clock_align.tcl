@@ -30,7 +30,11 @@
 #   50 um (100 um where none nearer serves) whose arrival puts its flops
 #   nearest the middle of the window;
 # - early leaves and early partition pins get delay buffers as before.
-# Every decision is taken on the routed extraction before the first edit.
+# Every decision is taken on the routed extraction before the first edit,
+# and no edit takes more setup from the paths into or out of its flops than
+# they have beyond a margin.
+# A first version that ignored setup hung a leaf 78 ps earlier and sign-off
+# found a 900 ps reset path into it 8.0 ps short.
 # A partition input whose pin sees more than 60 ps of slew at SS gets a
 # stronger driver: flat timing found scan_in[2] 14.5 ps short at u_lane2,
 # where the 138 ps slew of a BUFx3 over 40.9 fF took the lane's hold delay
@@ -61,6 +65,10 @@ set align_below_pass2_ps 22.0
 set align_partition_ps 15.0
 # Partition input slew bound
 set align_input_slew_ps 60.0
+# Setup slack that a clock edit must leave, on this session's extraction:
+# it read +10.5 ps where sign-off read -8.0 ps on a reset path of about
+# 900 ps into a leaf that the first version hung 78 ps earlier
+set align_setup_margin_ps 25.0
 
 # A pin in the timer for an odb iterm
 proc iterm_pin {iterm} {
@@ -180,10 +188,43 @@ proc shift_of {iterm} {
   return [expr {[dict exists $::align_shift $name] ? [dict get $::align_shift $name] : 0.0}]
 }
 
+# Worst setup slack at SS, in ps, of the paths that end at or start from
+# pins; none gives a large number
+proc worst_setup {direction pins} {
+  if {![llength $pins]} {
+    return 1e9
+  }
+  set worst 1e9
+  foreach path_end [find_timing_paths -path_delay max -scenes ss $direction $pins \
+                      -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+  }
+  return $worst
+}
+
+# Setup slack into the data pins of the cells whose clock pins are given
+# (a later capture clock gains it, an earlier one loses it)
+proc setup_into {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    foreach other [[$iterm getInst] getITerms] {
+      if {![$other isInputSignal] || [$other getNet] eq "NULL" || $other eq $iterm} continue
+      if {[[$other getNet] getSigType] ne "SIGNAL"} continue
+      lappend pins [iterm_pin $other]
+    }
+  }
+  return [worst_setup -to $pins]
+}
+
+# Setup slack of the paths launched by the given clock pins
+proc setup_from {iterms} {
+  return [worst_setup -from [lmap iterm $iterms {iterm_pin $iterm}]]
+}
+
 # The alignment, called by route_eco between the incremental global route's
 # start and end
 proc realign_clocks {} {
-  global align_below_ps align_above_ps align_buffer_ps align_partition_ps align_ff_ratio
+  global align_below_ps align_above_ps align_buffer_ps align_partition_ps align_ff_ratio align_setup_margin_ps
   set ::align_shift [dict create]
   set median [median_flop_arrival ss core_clk]
   set top_mean [mean_flop_arrival ss core_clk]
@@ -274,6 +315,12 @@ proc realign_clocks {} {
         lappend feed_edits [list head $name $partner]
         set guess [expr {[dict get $predicted $partner] + 2.0}]
       }
+      set slack [setup_into [list $iterm]]
+      if {$arrival - $guess > $slack - $align_setup_margin_ps} {
+        puts [format "align: %s/core_clk at %.1f ps stays, its inputs have %.1f ps of setup" $name $arrival $slack]
+        set feed_edits [lrange $feed_edits 0 end-1]
+        continue
+      }
       if {abs($guess - $target) > abs($arrival - $target) - 10.0} {
         puts [format "align: %s/core_clk at %.1f ps stays, the feed of %s would give about %.1f ps" \
                 $name $arrival $partner $guess]
@@ -320,6 +367,16 @@ proc realign_clocks {} {
       while {$count > 0 && $earliest - $count * $align_buffer_ps < $low} {
         incr count -1
       }
+      if {$count} {
+        set slack [setup_into $sinks]
+        while {$count > 0 && $count * $align_buffer_ps > $slack - $align_setup_margin_ps} {
+          incr count -1
+        }
+        if {!$count} {
+          puts [format "align: subtree of %s at %.1f ps keeps its delay, its flops have %.1f ps of setup" \
+                  [[lindex $chain end] getName] $latest $slack]
+        }
+      }
       if {!$count} continue
       lappend bypasses [list [lrange $chain end-[expr {$count - 1}] end] $latest]
       add_shift $sinks [expr {-$align_buffer_ps * $count}]
@@ -362,6 +419,8 @@ proc realign_clocks {} {
       if {$input_arrival eq ""} continue
       set own [expr {$latest - $input_arrival}]
       set spread [expr {$latest - $earliest}]
+      # Earlier by at most what setup into its flops allows
+      set allowed [expr {[setup_into $iterms] - $align_setup_margin_ps + $shift}]
       set best ""
       set best_cost 1e9
       foreach candidate $sources {
@@ -372,6 +431,7 @@ proc realign_clocks {} {
         set new_latest [expr {$arrival + 0.12 * $distance + 3.0 + $own}]
         set new_earliest [expr {$new_latest - $spread}]
         if {$new_earliest < $low || $new_latest >= $latest + $shift - 10.0} continue
+        if {$latest + $shift - $new_latest > $allowed} continue
         # Sources beyond 50 um count only where no nearer one serves
         set cost [expr {abs(($new_latest + $new_earliest) / 2.0 - $target_mid) + ($new_latest > $high ? 100.0 : 0.0) \
                         + ($distance > 50.0 ? 200.0 : 0.0)}]
@@ -381,7 +441,8 @@ proc realign_clocks {} {
         }
       }
       if {$best eq ""} {
-        puts [format "align: leaf %s at %.1f ps has no earlier source within 100 um" [$leaf getName] [expr {$latest + $shift}]]
+        puts [format "align: leaf %s at %.1f ps has no earlier source within 100 um that setup allows (%.1f ps)" \
+                [$leaf getName] [expr {$latest + $shift}] $allowed]
         continue
       }
       lassign $best source new_latest distance
@@ -403,6 +464,13 @@ proc realign_clocks {} {
     if {$earliest eq ""} continue
     set shift [shift_of [lindex $iterms 0]]
     set count [delay_count [expr {$earliest + $shift}] $low $high]
+    if {$count} {
+      # Later by at most what setup from its flops allows
+      set slack [setup_from $iterms]
+      while {$count > 0 && 14.0 * $count > $slack - $align_setup_margin_ps} {
+        incr count -1
+      }
+    }
     if {$count} {
       lappend leaf_delays [list [$inst findITerm A] $count]
       foreach pin $pins {
@@ -493,6 +561,10 @@ proc realign_clocks {} {
 
   if {$::align_pass == 1} {
     speed_partition_inputs $::align_input_slew_ps 3
+  } else {
+    # Setup on the first pass's extraction, by threshold swaps and sizing
+    repair_timing -setup -setup_margin $align_setup_margin_ps -sequence "vt_swap,sizeup" \
+      -repair_tns 100 -max_iterations 300
   }
 }
 
@@ -548,7 +620,8 @@ file copy -force $input/reports/route_drc.rpt $build/reports/route_drc.rpt
 # changed nets without their wires, so it works with the lost arrival as
 # uncertainty; on the run of e1f56f1 that left -6.8 ps of hold at FF on the
 # route's extraction. The second pass extracts the first's route, raises the
-# leaves that came early, and repairs slew and hold on the extracted wires.
+# leaves that came early, and repairs setup (threshold swaps and sizing,
+# with the same margin), slew and hold on the extracted wires.
 set align_pass 1
 top_step route_eco
 extract_routed $build/14_align_pass1.spef
