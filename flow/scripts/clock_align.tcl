@@ -69,6 +69,8 @@ set align_input_slew_ps 60.0
 # it read +10.5 ps where sign-off read -8.0 ps on a reset path of about
 # 900 ps into a leaf that the first version hung 78 ps earlier
 set align_setup_margin_ps 25.0
+# Hold that a delay cell before a partition scan input must leave at FF
+set align_scan_hold_ps 20.0
 
 # A pin in the timer for an odb iterm
 proc iterm_pin {iterm} {
@@ -562,10 +564,86 @@ proc realign_clocks {} {
   if {$::align_pass == 1} {
     speed_partition_inputs $::align_input_slew_ps 3
   } else {
+    trim_scan_input_delays $::align_scan_hold_ps
     # Setup on the first pass's extraction, by threshold swaps and sizing
     repair_timing -setup -setup_margin $align_setup_margin_ps -sequence "vt_swap,sizeup" \
       -repair_tns 100 -max_iterations 300
   }
+}
+
+# Worst hold slack at FF, in ps, of the paths through pins
+proc worst_hold_through {pins} {
+  set worst 1e9
+  foreach path_end [find_timing_paths -path_delay min -scenes ff -through $pins \
+                      -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+  }
+  return $worst
+}
+
+# Partition scan input pins that a cell drives, directly or through buffers
+proc scan_inputs_below {inst} {
+  set found {}
+  set nets [list [[$inst findITerm Y] getNet]]
+  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] getName] in $::partitions} {
+          if {[[$iterm getMTerm] getName] eq "scan_in"} {
+            lappend found [iterm_pin $iterm]
+          }
+        } elseif {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+          lappend next [[$load findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Take out the top's delay cells before partition scan inputs that hold no
+# longer needs
+# Each lane holds its scan input with a delay cell of its own, whose delay
+# its timing view does not show: flat timing read 260 to 306 ps in the one
+# of u_lane2 at SS, and the top's own delay cell in front of it (126 ps)
+# took scan_in[2] 58.4 ps past setup once the alignment had brought lane 2's
+# clock forward, with 169.4 ps of hold left at FF in scan shift. A delay cell
+# goes when hold through it keeps the margin at FF without it; its loads
+# then read their net without wires, which only makes hold look worse.
+proc trim_scan_input_delays {margin_ps} {
+  set removed 0
+  foreach inst [instances_of HB*] {
+    set through [scan_inputs_below $inst]
+    if {![llength $through]} continue
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set before [worst_hold_through $through]
+    move_pins $loads $input_net
+    set after [worst_hold_through $through]
+    if {$after < $margin_ps} {
+      move_pins $loads $output_net
+      puts [format "align: %s stays before %s, hold %.1f ps at FF without it" \
+              [$inst getName] [get_full_name [lindex $through 0]] $after]
+      continue
+    }
+    puts [format "align: %s taken out before %s, hold %.1f ps at FF, %.1f ps with it" \
+            [$inst getName] [get_full_name [lindex $through 0]] $after $before]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed
+  }
+  puts "align: $removed delay cells taken out before partition scan inputs"
 }
 
 # Stronger drivers for partition inputs over the slew bound at SS
