@@ -806,7 +806,13 @@ report that they share.
      - ``eco.tcl``
      - ``14_eco.odb`` (and ``14_eco.spef`` at the top)
      - ``eco-LEVEL``
-   * - Fill, final database, DEF and netlist
+   * - At the top only: clock alignment across the levels, with the ECO
+       stage's repairs and route run twice more
+     - ``clock_align.tcl``
+     - ``aligned/14_eco.odb``, ``aligned/14_eco.spef``
+     - ``align-inhassoro_sca``
+   * - Fill, final database, DEF and netlist (the top's from its aligned
+       database)
      - ``finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``
      - ``finish-LEVEL``
@@ -1048,6 +1054,65 @@ in this session, so each clock pin that reads earlier at FF than it will be
 takes the difference as hold uncertainty for the hold repair.
 After saving, the stage extracts its own database once to report its
 timing (``14_eco.spef``).
+
+Clock alignment across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage can only delay a clock pin, and the top's routed arrivals
+differ from the tree stage's estimates by up to 100 ps in both directions.
+The top therefore has one more stage on its routed database,
+``flow/scripts/clock_align.tcl`` (``make align-inhassoro_sca``), which runs
+the ECO stage's ``route_eco`` twice more on ``14_eco.odb`` and its
+extraction, with an alignment of its own in place of the ECO stage's. It
+writes ``build/inhassoro_sca/aligned/14_eco.odb``, and the top's finish
+stage fills that database and copies the final files to the top's folder.
+The window is the median of the top's own flops less 30 ps to the median
+plus 62 ps at SS, and every decision of a pass is taken on the extraction
+before its first edit. No edit takes more setup from the paths into a pin
+that it makes earlier, or out of one that it makes later, than they have
+beyond 25 ps at SS on that extraction, which read +10.5 ps for the design
+where sign-off found a 900 ps reset path 8.0 ps short after a first version
+had hung its capturing leaf 78 ps earlier:
+
+* a partition pin more than 15 ps after its target (the top flops' mean
+  less the partition's own mean insertion, as in the tree stage) takes the
+  feed of an on-time partition where that comes at least 10 ps nearer the
+  target: its feed buffer moves onto that partition's feed net when the two
+  feed buffers stand within 20 um (the lanes' pins face each other across
+  the channel between the lane rows), else a new head buffer beside the
+  on-time partition's head takes the feed from that head's source;
+* a subtree behind the flow's own delay buffers (``clkleaf_delay``,
+  ``clkgate_delay``, ``clkeco_delay``, one load each) whose latest flop
+  comes after the window loses as many of them, nearest its flops first,
+  as it is late at about 20 ps each, while its earliest flop stays inside
+  the window;
+* a leaf buffer whose flops still come after the window hangs on the
+  ungated trunk net within 50 um (100 um where none nearer serves) whose
+  arrival, plus 0.12 ps/um and the leaf's own delay, puts its flops nearest
+  the median plus 15 ps without leaving the window;
+* early partition pins and leaves get delay buffers as in the ECO stage,
+  against the window's lower edge;
+* a partition input pin over 60 ps of slew at SS gets a stronger buffer or
+  inverter as its driver, in up to three rounds: flat timing found the
+  138 ps slew of a ``BUFx3`` over 40.9 fF at ``u_lane2/scan_in`` taking the
+  lane's hold delay cell to 306 ps, which the lane's timing view does not
+  show.
+
+The first pass's hold repair reads the clock pins of the changed nets
+without their wires and takes the arrival that they lose as hold
+uncertainty, as the ECO stage does; on its own it left -6.8 ps of hold at
+FF after its route. The second pass therefore extracts the first pass's
+route, delays the leaves that come more than 22 ps before the median,
+takes out the top's delay cells before a partition's scan input where hold
+at FF through them keeps 20 ps without them (each lane holds its scan input
+with a delay cell of its own, which its timing view does not show: flat
+timing read it at 260 to 306 ps at SS, and with lane 2's clock brought
+forward the top's own cell in front of it took ``scan_in[2]`` 58.4 ps past
+setup in functional mode), and repairs setup (threshold swaps and sizing to
+the same 25 ps margin), slew and hold on the extracted wires before routing
+again. The
+figures of the first aligned top are in the run record *Clock alignment
+across the levels*.
 
 Functional ECO
 ~~~~~~~~~~~~~~
