@@ -847,6 +847,47 @@ macros.
      - 5,588.9
      - *Sign-off of the last-beat RTL*
 
+   * - Clock alignment, first version (e504d7b)
+     - ``inhassoro_sca``
+     - GDS and sign-off (setup -8.0 ps at SS; stopped)
+     - -8.0
+     -
+     -
+     -
+     - 0
+     -
+     - *Clock alignment across the levels*
+   * - Clock alignment with setup margins (a3e9a3c)
+     - ``inhassoro_sca``
+     - GDS and sign-off to LVS (stopped before drc); flat func setup -58.4 ps on ``scan_in[2]``
+     - pass
+     -
+     - pass
+     -
+     - 0
+     -
+     - *Clock alignment across the levels*
+   * - Clock alignment without the scan input delay cell (a8b2455), run at e6244ae
+     - ``inhassoro_sca``
+     - GDS and sign-off (OPEN on the throughput goal alone); flat timing and clock pass
+     - +14.6
+     - 0
+     - +3.5 FF
+     -
+     - 0
+     - 5,636.8
+     - *Clock alignment across the levels*
+   * - ECO top of the aligned top (e6244ae)
+     - ``inhassoro_sca_eco``
+     - GDS and sign-off (OPEN on the throughput goal alone); skew across the levels 102.2 ps
+     - +14.6
+     - 0
+     - +3.5 FF
+     -
+     - 0
+     - 5,636.8
+     - *Clock alignment across the levels*
+
 .. toctree::
 
    placement
@@ -870,3 +911,4 @@ macros.
    clean_signoff
    latency_hold
    latency_signoff
+   clock_align
