@@ -150,10 +150,60 @@ hold +3.5 ps at FF.
        (setup +14.6 ps at SS, hold +3.5 ps at FF, no unannotated net, no
        unconstrained endpoint)
 
-The ECO revision's skew across the levels stays open in ``signoff/pending``:
-the ECO keeps the top's tree, which the stage aligned for the base
-partitions, and the stage's second pass did not raise the leaf of those 14
-registers (why was not traced).
+In the ECO revision the skew across the levels missed: the ECO keeps the
+top's tree, which the stage aligned for the base partitions, and the
+stage's second pass did not raise the leaf of those 14 registers (why was
+not traced). That miss stands in ``signoff/pending``.
+
+Partition feed delay (3380a7f, taken back)
+------------------------------------------
+
+``u_stats``'s pin stood 15.2 ps after its target on the routed top, behind
+a delay buffer (``clkeco_delay_2``) that the ECO stage had put before its
+feed when the pin read 8 ps early, and ECO 2 clocks ``sca_stats``'s flops
+about 18 ps later than the base, in a tree that the ECO top keeps. At
+3380a7f the first pass also took the flow's own delay buffers off the feed
+of a partition pin more than 10 ps late, each that brought it nearer its
+target, as far as setup into it allowed: ``u_stats/core_clk`` from 216.6 ps
+to about 196.6 ps, wanted at 201.4 ps. The rest of the decisions came out
+as before; the stage's extraction read setup +32.7 ps at SS and hold
++4.7 ps at FF, and the lanes' shared feed came out at 250.0 to 250.2 ps
+(237.0 ps in the run before: its route varies between runs that change
+other nets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/inhassoro_sca.toml -j 8 --record`` at 3380a7f
+     - SIGNOFF FAIL on electrical alone (and open on throughput), 27 checks
+       passed: one pin over the slew limit, ``clkrelay_0/A`` at 332.3 ps
+       against 320 at SS (326.2 ps at TT, 324.1 ps at FF); setup +14.6 ps,
+       hold +4.7 ps, drop 1.99%, LVS and drc pass
+   * - ``signoff run signoff/inhassoro_sca_eco.toml -j 6 --record`` at
+       3380a7f
+     - stopped after its slew, slack, LVS and mutants checks, once the base
+       run had failed; the layout holds the same relay
+   * - ``make flat-timing clock-tree MEASURE_FAIL_ON_MISS=1``, in both
+       revisions
+     - pass: func setup +9.3 ps (+10.4 ps in the ECO revision) at SS, hold
+       +4.7 ps at FF in both modes; the top's flops 412.2 to 488.5 ps
+       (76.3 ps of skew), ``sca_stats`` from its pin at 199.2 ps; 87.7 ps
+       across the levels at SS and 96.1 ps at FF in the base, 80.9 and
+       89.5 ps in the ECO revision
+   * - scan shift of both tops' chains
+     - pass
+
+``clkrelay_0`` is the relay that the tree stage had put at the centre of
+the far loads of a slow tree net; the alignment hung every one of its eight
+loads on other nets, and left the relay with no load at the end of its
+170 um input wire, which now came out slower than in the run before (the
+a8b2455 top passed the same check). The flow was taken back to a8b2455
+(ed8a211), so that it builds the top that these records sign off, and the
+ECO revision's skew across the levels stays open. The next version should
+remove the clock buffers that the alignment leaves without loads, and keep
+the feed-delay removal.
 
 Build folder
 ------------
@@ -166,4 +216,7 @@ from the signed-off files in their time stamps, which the top's levels
 check compares. They were copied back from the base hand-off folder, whose
 copies carry the sums that the partitions' sign-off runs recorded, before
 either top's run. Later stages of this pass ran in a build folder of their
-own and were copied into the main one.
+own and were copied into the main one. The build folder ends this pass
+with the top of 3380a7f and its sign-off run; the committed flow builds the
+top of a8b2455 again from the top's ``14_eco.odb`` with
+``make gds-inhassoro_sca`` (the alignment stage takes about 35 minutes).

@@ -877,6 +877,16 @@ macros.
      - 0
      - 5,636.8
      - *Clock alignment across the levels*
+   * - Clock alignment with delay taken off late partition feeds (3380a7f, taken back at ed8a211)
+     - ``inhassoro_sca``
+     - GDS and sign-off (FAIL on one slew pin, ``clkrelay_0/A`` 332.3 ps); flat timing and clock pass in both revisions
+     - +14.6
+     - 0
+     - +4.7 FF
+     -
+     - 0
+     -
+     - *Clock alignment across the levels*
    * - ECO top of the aligned top (e6244ae)
      - ``inhassoro_sca_eco``
      - GDS and sign-off (OPEN on the throughput goal alone); skew across the levels 102.2 ps
