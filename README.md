@@ -157,7 +157,9 @@ full-size RTL of every level, the testbench, mutants and coverage at every
 level (in CI), Murphi models of the lane pipeline, SDC by mode, every level
 of the base revision placed, routed to GDS and through a whole sign-off run
 on this RTL, both partitions signed off, scan shift through every chain and
-the four-state reset check of both revisions' sources. `make signoff` runs
+the four-state reset check of both revisions' sources, and the hand-off
+views of both revisions (`make handoff` on the sign-off runs of e6244ae,
+the run record *Clock alignment across the levels*). `make signoff` runs
 all of it; on the RTL before the latency change its base part was run from a
 clean checkout at fe864d8 (the run record *Sign-off from a clean checkout*).
 
