@@ -177,6 +177,34 @@ proc ungated_buffer {inst} {
   return 0
 }
 
+# Clock buffers that drive no input any more, with the buffers that then
+# drive nothing above them. The tree builder's dummy loads (clkload*) drive
+# nothing by design and stay. A relay whose loads were all hung elsewhere
+# kept its input wire and read 332.3 ps of slew at sign-off (3380a7f).
+proc remove_unloaded_clock_buffers {} {
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {![string match clk* $name] || [string match clkload* $name]} continue
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        if {[llength [$output getBTerms]] || [single_load $output] ne ""} continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set changed 1
+    }
+  }
+  puts [format "align: %d clock buffers without loads removed" $removed]
+}
+
 # Record a change of SS arrival for a list of iterms
 proc add_shift {iterms delta} {
   foreach iterm $iterms {
@@ -267,9 +295,45 @@ proc realign_clocks {} {
   # early leaves, inside a narrower window
   set feed_edits {}
   set partition_delays {}
+  set partition_bypasses {}
   set bypasses {}
   set rehung {}
   if {$::align_pass == 1} {
+    # Late partition pins lose the flow's delay buffers before their feed
+    # The ECO stage put one before u_stats's head when its pin read 8 ps
+    # early; routed and aligned it came 15.2 ps late, and ECO 2 clocks
+    # sca_stats's flops about 18 ps later again, which the ECO top keeps.
+    # A pin more than 10 ps late loses each buffer that brings it nearer its
+    # target, at about 20 ps each, as far as setup into it allows.
+    set partition_bypasses {}
+    dict for {name entry} $parts {
+      lassign $entry iterm tail head arrival target
+      if {$arrival - $target <= 10.0} continue
+      set chain {}
+      set driver [net_driver [[$head findITerm A] getNet]]
+      while {$driver ne "" && [is_delay_buffer $driver]} {
+        lappend chain $driver
+        set driver [net_driver [[$driver findITerm A] getNet]]
+      }
+      set count 0
+      while {$count < [llength $chain] && \
+             abs($arrival - ($count + 1) * $align_buffer_ps - $target) < abs($arrival - $count * $align_buffer_ps - $target)} {
+        incr count
+      }
+      if {!$count} continue
+      set slack [setup_into [list $iterm]]
+      while {$count > 0 && $count * $align_buffer_ps > $slack - $align_setup_margin_ps} {
+        incr count -1
+      }
+      if {!$count} continue
+      lappend partition_bypasses [list [lrange $chain 0 [expr {$count - 1}]] $arrival]
+      set guess [expr {$arrival - $count * $align_buffer_ps}]
+      add_shift [list $iterm] [expr {$guess - $arrival}]
+      dict set parts $name [list $iterm $tail $head $guess $target]
+      puts [format "align: %s/core_clk from %.1f ps to about %.1f ps without %d delay buffers, wanted at %.1f ps" \
+              $name $arrival $guess $count $target]
+    }
+
     # Late partition pins take the feed of an on-time one
     set on_time {}
     set late {}
@@ -511,7 +575,7 @@ proc realign_clocks {} {
     delay_clock_input {*}$edit
   }
   set removed 0
-  foreach item $bypasses {
+  foreach item [concat $partition_bypasses $bypasses] {
     lassign $item chain latest
     foreach buffer [lreverse $chain] {
       set input_net [[$buffer findITerm A] getNet]
@@ -535,8 +599,9 @@ proc realign_clocks {} {
   foreach edit $leaf_delays {
     delay_clock_input {*}$edit
   }
-  puts [format "align: %d partition feeds moved, %d delayed; %d delay buffers removed before %d subtrees; %d leaves hung on earlier nets; %d early leaves delayed" \
-          [llength $feed_edits] [llength $partition_delays] $removed [llength $bypasses] [llength $rehung] [llength $leaf_delays]]
+  remove_unloaded_clock_buffers
+  puts [format "align: %d partition feeds moved, %d delayed, %d without delay buffers; %d delay buffers removed in all, %d subtrees; %d leaves hung on earlier nets; %d early leaves delayed" \
+          [llength $feed_edits] [llength $partition_delays] [llength $partition_bypasses] $removed [llength $bypasses] [llength $rehung] [llength $leaf_delays]]
 
   # Pins that read earlier at FF than they will be take the difference as
   # hold uncertainty for the hold repair, as in the ECO stage
