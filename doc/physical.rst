@@ -1074,8 +1074,14 @@ beyond 25 ps at SS on that extraction, which read +10.5 ps for the design
 where sign-off found a 900 ps reset path 8.0 ps short after a first version
 had hung its capturing leaf 78 ps earlier:
 
-* a partition pin more than 15 ps after its target (the top flops' mean
-  less the partition's own mean insertion, as in the tree stage) takes the
+* a partition pin more than 10 ps after its target (the top flops' mean
+  less the partition's own mean insertion, as in the tree stage) first
+  loses the flow's own delay buffers before its feed, at about 20 ps each,
+  as many as bring it nearer its target and as setup into it allows
+  (``u_stats``'s pin came 15.2 ps late behind a buffer that the ECO stage
+  had put there, and ECO 2 clocks ``sca_stats``'s flops about 18 ps later,
+  in the tree that the ECO top keeps);
+* a partition pin still more than 15 ps after its target takes the
   feed of an on-time partition where that comes at least 10 ps nearer the
   target: its feed buffer moves onto that partition's feed net when the two
   feed buffers stand within 20 um (the lanes' pins face each other across
@@ -1092,6 +1098,10 @@ had hung its capturing leaf 78 ps earlier:
   the median plus 15 ps without leaving the window;
 * early partition pins and leaves get delay buffers as in the ECO stage,
   against the window's lower edge;
+* a clock buffer that the edits leave without loads goes, with each buffer
+  above it that then drives nothing (the tree's dummy loads, ``clkload``,
+  stay): a relay whose eight loads had all been hung elsewhere kept its
+  170 um input wire and read 332.3 ps of slew at sign-off, over the limit;
 * a partition input pin over 60 ps of slew at SS gets a stronger buffer or
   inverter as its driver, in up to three rounds: flat timing found the
   138 ps slew of a ``BUFx3`` over 40.9 fF at ``u_lane2/scan_in`` taking the

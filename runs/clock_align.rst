@@ -205,6 +205,72 @@ ECO revision's skew across the levels stays open. The next version should
 remove the clock buffers that the alignment leaves without loads, and keep
 the feed-delay removal.
 
+Partition feed delay and unloaded clock buffers (901a81d)
+---------------------------------------------------------
+
+901a81d takes the feed-delay removal of 3380a7f back in and, after every
+edit of a pass, removes each clock buffer left without loads, with the
+buffers above it that then drive nothing (the tree's ``clkload`` dummy
+loads stay). The stage ran in a clone sharing the main build folder whose
+file dates had been set before the build's, so that no rule that goes by
+date ran again; the partitions' GDS kept the sums that their sign-off runs
+recorded. The first pass made the same decisions as 3380a7f:
+
+.. code-block:: text
+
+   align: u_stats/core_clk from 216.6 ps to about 196.6 ps without 1 delay buffers, wanted at 201.4 ps
+   align: 1 clock buffers without loads removed
+   align: 2 partition feeds moved, 0 delayed, 1 without delay buffers; 72 delay buffers removed in all, 66 subtrees; 14 leaves hung on earlier nets; 38 early leaves delayed
+   timing after route eco ss: setup WNS 26.9 ps, TNS 0.0 ps, hold WNS 23.1 ps
+   timing after route eco ff: setup WNS 205.8 ps, TNS 0.0 ps, hold WNS 4.6 ps
+
+The stage took about 30 minutes at 6 threads, and its second pass again took out
+``hold7604`` alone. The ECO top's stage made the same two reset buffer and
+two forward register swaps as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/inhassoro_sca.toml -j 8 --record`` at 901a81d
+     - SIGNOFF OPEN on the throughput goal alone, 28 checks passed: setup
+       +14.6 ps at SS, hold +4.7 ps at FF in both modes, every pin inside
+       the slew limit, 327.3 mW, drop 1.99% on VDD and 1.91% on VSS, LVS
+       and drc pass
+   * - ``signoff run signoff/inhassoro_sca_eco.toml -j 6 --record`` at
+       901a81d
+     - SIGNOFF OPEN on the throughput goal alone, 29 checks passed: setup
+       +14.6 ps, hold +4.7 ps, 328.0 mW, frozen with 0 changes against the
+       base top's aligned database
+   * - ``make flat-timing clock-tree MEASURE_FAIL_ON_MISS=1``
+     - pass: func setup +9.3 ps (SS), hold +3.9 ps (FF), shift hold +3.9 ps
+       (FF), no endpoint unconstrained; the top's flops 414.3 to 475.9 ps
+       (61.6 ps of skew at SS, 80.8 ps at FF), the partitions' pins 199.4
+       to 253.3 ps, 89.9 ps across the levels at SS (87.3 ps at FF)
+   * - ``make flat-timing clock-tree MEASURE_FAIL_ON_MISS=1
+       MEASURE_REVISION=eco``
+     - pass: func setup +10.4 ps (SS), hold +4.7 ps (FF); ``sca_stats_eco``'s
+       pin at 203.3 ps and its flops 428.6 to 484.8 ps; 81.2 ps across the
+       levels at SS (80.8 ps at FF)
+   * - ``scripts/scan_shift.py --level inhassoro_sca --stage final`` and
+       ``make scan-shift-inhassoro_sca_eco``
+     - pass on both tops' chains (7,027 and 45 flops)
+   * - ``make cell-report``, also with ``MEASURE_REVISION=eco``
+     - top 17.0% SLVT of 36,573 cells; whole chip 25.4% of 188,309 (ECO
+       revision 26.2% of 192,341)
+   * - ``make handoff``, also with ``HANDOFF_REVISION=eco``
+     - every level's views, netlists, extractions, SDC, timing and IR
+       reports; the tops' timing reports give the same slack as sign-off
+       (setup +14.6 ps at SS, hold +4.7 ps at FF, no unannotated net, no
+       unconstrained endpoint)
+
+The ECO revision's skew across the levels, 102.2 ps on the layout of
+a8b2455's flow, is now inside its limit, and the base revision reads 89.9
+ps (86.7 ps before): ``u_stats``'s flops come about 20 ps earlier and now
+set the base's earliest, 407.0 ps. The leaf of 14 ``u_forward`` registers
+that stood at 403.0 ps is no longer the top's earliest (414.3 ps).
+
 Build folder
 ------------
 
@@ -216,7 +282,7 @@ from the signed-off files in their time stamps, which the top's levels
 check compares. They were copied back from the base hand-off folder, whose
 copies carry the sums that the partitions' sign-off runs recorded, before
 either top's run. Later stages of this pass ran in a build folder of their
-own and were copied into the main one. The build folder ends this pass
-with the top of 3380a7f and its sign-off run; the committed flow builds the
-top of a8b2455 again from the top's ``14_eco.odb`` with
-``make gds-inhassoro_sca`` (the alignment stage takes about 35 minutes).
+own and were copied into the main one. That pass ended with the top of
+3380a7f and its sign-off run in the build folder, and the flow of ed8a211
+built the top of a8b2455 again from the top's ``14_eco.odb`` with
+``make gds-inhassoro_sca``.

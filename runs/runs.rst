@@ -897,6 +897,26 @@ macros.
      - 0
      - 5,636.8
      - *Clock alignment across the levels*
+   * - Clock alignment with delay taken off late partition feeds and unloaded clock buffers removed (901a81d)
+     - ``inhassoro_sca``
+     - GDS and sign-off (OPEN on the throughput goal alone); flat timing and clock pass, 89.9 ps across the levels
+     - +14.6
+     - 0
+     - +4.7 FF
+     -
+     - 0
+     - 5,637.7
+     - *Clock alignment across the levels*
+   * - ECO top of the aligned top (901a81d)
+     - ``inhassoro_sca_eco``
+     - GDS and sign-off (OPEN on the throughput goal alone); flat timing and clock pass, 81.2 ps across the levels
+     - +14.6
+     - 0
+     - +4.7 FF
+     -
+     - 0
+     - 5,637.7
+     - *Clock alignment across the levels*
 
 .. toctree::
 

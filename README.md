@@ -21,23 +21,20 @@ again from this RTL (the run record *Sign-off of the last-beat RTL*).
 
 In the base revision both partitions are SIGNOFF PASS, and the top is
 SIGNOFF OPEN on the throughput goal alone (28 checks passed, setup +14.6
-ps, hold +3.5 ps) in a run at e6244ae on the top that the flow of a8b2455
-builds.
+ps, hold +4.7 ps) in a run at 901a81d.
 In the ECO revision the lane with ECO 1 (805c218) and `sca_stats` with ECO 2
 (2f74683) are SIGNOFF PASS, and the ECO top is SIGNOFF OPEN on the
 throughput goal alone in the same way (29 checks passed, frozen with 0
 changes). Both tops now come from
 a clock alignment stage on the routed top (the run record *Clock alignment
 across the levels*), which brings the late partition pins and leaves
-forward as well as delaying early ones: the top's own flops span 403.0 to
-473.3 ps at SS (396.5 to 607.0 ps before) and the partitions' clock pins
-219.8 to 246.3 ps (219.9 to 338.2 ps before). The project's flat timing passes in both modes
-and both revisions, and the clock insertion and skew limits hold in the
-base revision (86.7 ps across the levels); in the ECO revision the skew
-across the levels is 102.2 ps against 100, because ECO 2 clocks
-`sca_stats`'s flops about 18 ps later and the ECO keeps the top's tree
-(`signoff/pending`). Scan shift through every chain and the four-state
-reset check pass in both revisions. `make signoff` has not been run from a
+forward as well as delaying early ones: the top's own flops span 414.3 to
+475.9 ps at SS (396.5 to 607.0 ps before) and the partitions' clock pins
+199.4 to 253.3 ps (219.9 to 338.2 ps before). The project's flat timing
+passes in both modes and both revisions, and the clock insertion and skew
+limits hold in both revisions: 89.9 ps across the levels in the base and
+81.2 ps in the ECO revision, at SS. Scan shift through every chain and the
+four-state reset check pass in both revisions. `make signoff` has not been run from a
 clean checkout on this RTL, so release 1.0 is not made and no `v1.0` tag
 exists.
 
@@ -62,19 +59,19 @@ is the base revision; the ECO revision follows.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 1.0 GHz at SS | lane setup +3.6 ps, hold +8.9 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps; top setup +14.6 ps at SS, hold +3.5 ps at FF in both modes | `signoff run` of each level at ba2c94a and 2f74683 (partitions) and e6244ae (top, built by the flow of a8b2455) |
-| Flat timing across the levels | setup and hold met in both modes, no endpoint unconstrained | met: func setup +9.3 ps (SS), +180.8 ps (FF), hold +23.0 ps (SS), +3.5 ps (FF); shift setup +659.6 ps (SS), +818.2 ps (FF), hold +23.0 ps (SS), +3.5 ps (FF); no endpoint unconstrained in either mode | `make flat-timing MEASURE_FAIL_ON_MISS=1` at e6244ae on the partitions' sign-off runs (2f74683, ba2c94a) and the top's of e6244ae |
-| Cells | synthesis at most 1.5 times the `cells` setting: 40,000 lane, 42,000 `sca_stats`, 24,000 top | lane 23,745, `sca_stats` 41,051, top 26,257 at synthesis; 26,617, 45,268 and 36,571 after routing | sign-off runs at ba2c94a and e6244ae; `make cell-report` at e6244ae |
-| Cells, whole chip | about 113,000 placed (first estimate) | 162,288 at synthesis, 188,307 routed, with four lanes | `make cell-report` at e6244ae |
-| SLVT share | at most 35% of cells | lane 29.3%, `sca_stats` 23.0%, top 17.0%, whole chip 25.4% | `make cell-report` at e6244ae |
+| Clock | 1.0 GHz at SS | lane setup +3.6 ps, hold +8.9 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps; top setup +14.6 ps at SS, hold +4.7 ps at FF in both modes | `signoff run` of each level at ba2c94a and 2f74683 (partitions) and 901a81d (top) |
+| Flat timing across the levels | setup and hold met in both modes, no endpoint unconstrained | met: func setup +9.3 ps (SS), +182.3 ps (FF), hold +23.0 ps (SS), +3.9 ps (FF); shift setup +659.6 ps (SS), +818.2 ps (FF), hold +23.0 ps (SS), +3.9 ps (FF); no endpoint unconstrained in either mode | `make flat-timing MEASURE_FAIL_ON_MISS=1` at 901a81d on the partitions' sign-off runs (2f74683, ba2c94a) and the top's of 901a81d |
+| Cells | synthesis at most 1.5 times the `cells` setting: 40,000 lane, 42,000 `sca_stats`, 24,000 top | lane 23,745, `sca_stats` 41,051, top 26,257 at synthesis; 26,617, 45,268 and 36,573 after routing | sign-off runs at ba2c94a and 901a81d; `make cell-report` at 901a81d |
+| Cells, whole chip | about 113,000 placed (first estimate) | 162,288 at synthesis, 188,309 routed, with four lanes | `make cell-report` at 901a81d |
+| SLVT share | at most 35% of cells | lane 29.3%, `sca_stats` 23.0%, top 17.0%, whole chip 25.4% | `make cell-report` at 901a81d |
 | Partition utilization | 48% at start | lane 47.6%, `sca_stats` 47.7% at the floorplan; lane 59.9%, `sca_stats` 58.6% of the free core after routing | floorplan logs at 3a07709; `make cell-report` |
 | Outline | fixed at RTL freeze: lane at most 9,658 um2, `sca_stats` 12,169 um2, die 69,819 um2 | 9,657.8, 12,169 and 69,818 um2 | `goals` of the sign-off runs |
 | Throughput | at most 400 cycles per CTU | 540 (grouped issue and the last-beat wait; 525 before the wait, 508 with occupancy bits that do not fit the outline); 387 with the streamed issue stage, which does not fit the lane's outline | bench `+test=workload` at 05b57bf; the run records *Latency of the last beat*, *Lane throughput* and *Streamed issue in the frozen outline* |
 | Latency | at most 340 cycles | 334 worst at `dec_` (`latency_tail`, 330 to the FIFO write), 256 on the workload; every bench run passes `+latency_limit=340` where it is given | bench at 05b57bf and 5f9558a; *Latency of the last beat* |
 | Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 244.3 ps inside, skew 52.9 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` at 2f74683, same runs |
-| Clock insertion and skew across levels | 595 ps, 100 ps | met: the top's own flops 403.0 to 473.3 ps at SS (70.3 ps of skew; 79.3 ps at FF), lane flops 428.0 to 489.7 ps, `sca_stats` 427.4 to 479.8 ps; 86.7 ps across the levels at SS (79.3 ps at FF) | `make clock-tree MEASURE_FAIL_ON_MISS=1`, same runs |
-| Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86%; top 1.99% on VDD (13.9 mV), 1.91% on VSS, at the feed points that *Integration* requires of the chip | `signoff run` at ba2c94a and e6244ae |
-| Scan shift, every chain | pattern out equals pattern in | pass on every chain: lane 4,129 flops, `sca_stats` 6,307, the top's own chains of 7,027 (`core_clk`) and 45 (`enc_clk`) flops | `make scan-shift-final` at 805c218 on the routed databases; the top's chains again on its aligned database at e6244ae (`scripts/scan_shift.py --level inhassoro_sca --stage final`) |
+| Clock insertion and skew across levels | 595 ps, 100 ps | met: the top's own flops 414.3 to 475.9 ps at SS (61.6 ps of skew; 80.8 ps at FF), lane flops 427.0 to 496.9 ps, `sca_stats` 407.0 to 459.4 ps; 89.9 ps across the levels at SS (87.3 ps at FF) | `make clock-tree MEASURE_FAIL_ON_MISS=1` at 901a81d, same runs |
+| Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86%; top 1.99% on VDD (13.9 mV), 1.91% on VSS, at the feed points that *Integration* requires of the chip | `signoff run` at ba2c94a and 901a81d |
+| Scan shift, every chain | pattern out equals pattern in | pass on every chain: lane 4,129 flops, `sca_stats` 6,307, the top's own chains of 7,027 (`core_clk`) and 45 (`enc_clk`) flops | `make scan-shift-final` at 805c218 on the routed databases; the top's chains again on its aligned database at 901a81d (`scripts/scan_shift.py --level inhassoro_sca --stage final`) |
 | Four-state reset | no control output unknown | pass, power-up and each reset alone | `make four-state` at 05b57bf |
 | Mutants caught | 26 of 30, 14 of 20 | lane and `sca_stats` 28 and 18; top 28 and 19 | mutants check of each level's sign-off run |
 | Coverage, lines and branches | 90% each at every level | 100% and 100% at every level but the top's branches, 99.8% | coverage check of each sign-off run |
@@ -89,11 +86,11 @@ ECO revision (both ECOs, built on the base's routed databases of this RTL):
 | ECO 2 (flat-neighbour edge rule) on `sca_stats`: sign-off | SIGNOFF PASS | PASS, 29 checks: setup +8.1 ps at SS, hold +10.1 ps at FF, slew, equiv, frozen (with the one removed base delay cell named), bench, coverage, mutants, LVS, drc, power (28.5 mW) and drop (0.86%) | `signoff run` of `sca_stats_eco` at 2f74683, after six repair rounds on its routed wires |
 | ECO 2: size | about 100 gates and four flops, cells moved at most 2% | ECO stage: 4,523 cells added (34 flops), 840 removed, 539 resized; the six repair rounds gave the same figures as on the RTL of 9af0211 (setup -46.0, -18.7, -16.0, -16.0, -1.8 and +12.5 ps); base cells moved 0.25% | the ECO stage and its repair rounds on this build; the run record *ECO revision* for the rounds |
 | ECO 2: scan shift | pattern out equals pattern in | pass, 6,337 flops | `make scan-shift-sca_stats_eco` at 2f74683 |
-| ECO top | SIGNOFF PASS | not signed off: SIGNOFF OPEN on the throughput goal alone, 29 checks passed; setup +14.6 ps at SS, hold +3.5 ps at FF, 328.0 mW, drop 1.99%, levels (both ECO partitions PASS), frozen (0 changes against the base top's aligned database), LVS and drc pass; its stage swaps the two reset input buffers to SLVT and the two forward registers that drive lane 2's in_data[29] and in_data[62] to RVT, all in place | `signoff run` of `inhassoro_sca_eco` at e6244ae (the base top of a8b2455's flow) |
-| ECO top: scan shift | pattern out equals pattern in | pass on the top's own chains, 7,027 (`core_clk`) and 45 (`enc_clk`) flops | `make scan-shift-inhassoro_sca_eco` at e6244ae |
-| ECO revision: flat timing | setup and hold met in both modes, no endpoint unconstrained | met: func setup +10.4 ps (SS), +178.1 ps (FF), hold +23.1 ps (SS), +3.5 ps (FF); shift setup +659.6 ps (SS), +818.2 ps (FF), hold +23.1 ps (SS), +3.5 ps (FF); no endpoint unconstrained | `make flat-timing MEASURE_REVISION=eco` at e6244ae on the ECO partitions' sign-off runs and the ECO top's of e6244ae |
-| ECO revision: clock skew | 80 ps inside a partition, 100 ps across levels | `sca_stats_eco` 56.2 ps inside (insertion up to 281.4 ps), lanes 51.2 ps; top flops 403.0 to 473.3 ps (70.3 ps); across the levels missed: 102.2 ps at SS (79.3 ps at FF), from the top's earliest flops to `sca_stats_eco`'s latest (505.2 ps), listed in `signoff/pending` | `make clock-tree MEASURE_REVISION=eco`, same runs |
-| ECO revision: SLVT share | at most 35% | lane 29.4%, `sca_stats_eco` 26.1%, top 17.0%, whole chip 26.2% of 192,339 cells | `make cell-report MEASURE_REVISION=eco` at e6244ae |
+| ECO top | SIGNOFF PASS | not signed off: SIGNOFF OPEN on the throughput goal alone, 29 checks passed; setup +14.6 ps at SS, hold +4.7 ps at FF, 328.0 mW, drop 1.99%, levels (both ECO partitions PASS), frozen (0 changes against the base top's aligned database), LVS and drc pass; its stage swaps the two reset input buffers to SLVT and the two forward registers that drive lane 2's in_data[29] and in_data[62] to RVT, all in place | `signoff run` of `inhassoro_sca_eco` at 901a81d |
+| ECO top: scan shift | pattern out equals pattern in | pass on the top's own chains, 7,027 (`core_clk`) and 45 (`enc_clk`) flops | `make scan-shift-inhassoro_sca_eco` at 901a81d |
+| ECO revision: flat timing | setup and hold met in both modes, no endpoint unconstrained | met: func setup +10.4 ps (SS), +181.0 ps (FF), hold +23.1 ps (SS), +4.7 ps (FF); shift setup +659.6 ps (SS), +818.2 ps (FF), hold +23.1 ps (SS), +4.7 ps (FF); no endpoint unconstrained | `make flat-timing MEASURE_REVISION=eco` at 901a81d on the ECO partitions' sign-off runs and the ECO top's of 901a81d |
+| ECO revision: clock skew | 80 ps inside a partition, 100 ps across levels | met: `sca_stats_eco` 56.2 ps inside (insertion up to 281.4 ps), lanes 51.2 ps; top flops 414.3 to 475.9 ps (61.6 ps); 81.2 ps across the levels at SS (80.8 ps at FF), `sca_stats_eco`'s flops 428.6 to 484.8 ps from its pin at 203.3 ps | `make clock-tree MEASURE_REVISION=eco MEASURE_FAIL_ON_MISS=1` at 901a81d, same runs |
+| ECO revision: SLVT share | at most 35% | lane 29.4%, `sca_stats_eco` 26.1%, top 17.0%, whole chip 26.2% of 192,341 cells | `make cell-report MEASURE_REVISION=eco` at 901a81d |
 | ECO revision: four-state reset | no control output unknown | pass, power-up and each reset alone, on the ECO revision's sources | `make four-state-eco` at 2f74683 |
 
 ## Using the repository
@@ -158,14 +155,13 @@ level (in CI), Murphi models of the lane pipeline, SDC by mode, every level
 of the base revision placed, routed to GDS and through a whole sign-off run
 on this RTL, both partitions signed off, scan shift through every chain and
 the four-state reset check of both revisions' sources, and the hand-off
-views of both revisions (`make handoff` on the sign-off runs of e6244ae,
+views of both revisions (`make handoff` on the sign-off runs of 901a81d,
 the run record *Clock alignment across the levels*). `make signoff` runs
 all of it; on the RTL before the latency change its base part was run from a
 clean checkout at fe864d8 (the run record *Sign-off from a clean checkout*).
 
 Open, listed in `signoff/pending`: throughput (540 cycles per CTU against
-400) in both revisions, and the ECO revision's clock skew across the levels
-(102.2 ps against 100). Three issue stages have been tried: the first lane
+400) in both revisions. Three issue stages have been tried: the first lane
 (772 cycles per CTU), the grouped stage of this revision (525 before the
 last-beat wait, 540 with it), and the streamed stage (387 cycles per CTU on
 the bench, commit fad9e5f), which adds 38% to the lane's cells and leaves 614
