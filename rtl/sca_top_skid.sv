@@ -88,12 +88,73 @@ module sca_top_skid (
     end
   end
 
+  // Follow, for each lane, whether the pixels of its quadrant taken so far
+  // in the open CTU are all one color, and whether the CTU has taken only
+  // pixel beats. The compares read the beat at the port: pixels 1 to 3
+  // against pixel 0 of the same beat, and pixel 0 against the color of the
+  // CTU's first beat.
+  logic [3:0]       single;
+  logic [3:0]       single_next;
+  logic [29:0]      single_color [4];
+  logic             pixels_only;
+  logic             pixels_only_next;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_single
+    logic [29:0] pixel [4];
+    logic        beat_single;
+
+    for (genvar p = 0; p < 4; p++) begin : g_pixel
+      assign pixel[p] = pix_data[120*lane + 30*p +: 30];
+    end
+
+    assign beat_single = (pixel[1] == pixel[0]) && (pixel[2] == pixel[0]) && (pixel[3] == pixel[0]);
+
+    always_comb begin
+      single_next[lane] = single[lane];
+      if (pixel_push && pix_data[487]) begin
+        single_next[lane] = beat_single;
+      end else if (pixel_push && input_open) begin
+        single_next[lane] = single[lane] && beat_single && (pixel[0] == single_color[lane]);
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (pixel_push && pix_data[487]) begin
+        single_color[lane] <= pixel[0];
+      end
+    end
+  end
+
+  always_comb begin
+    pixels_only_next = pixels_only;
+    if (pixel_push && pix_data[487]) begin
+      pixels_only_next = 1'b1;
+    end else if (push && !pixel_push) begin
+      pixels_only_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      single <= 4'd0;
+      pixels_only <= 1'b0;
+    end else begin
+      single <= single_next;
+      pixels_only <= pixels_only_next;
+    end
+  end
+
   // Hold the last beat of a CTU until every earlier beat has left this
-  // buffer and the lanes have decided all their colors. The latency bound
-  // counts from that beat, and a lane's probing of the beats queued ahead
-  // of it could otherwise take hundreds of cycles.
+  // buffer and the lanes have decided all their colors, unless each lane
+  // has taken one color in the CTU so far and no configuration beat came
+  // inside it. The latency bound counts from the last beat, and a lane's
+  // probing of the beats queued ahead of it could otherwise take hundreds
+  // of cycles. A lane with one color stores it at probe 0 of its empty
+  // set and finds it there in one group per beat, so its queued beats
+  // drain at the rate at which the last beat follows them, and the last
+  // beat never waits behind a tree write in this buffer.
   assign final_next = input_open_next && (input_beats_next == 8'd255);
-  assign final_release = lanes_drained && (count == 2'd0) && !push;
+  assign final_release = (lanes_drained && (count == 2'd0) && !push) || ((&single_next) && pixels_only_next);
 
   // Raise ready only when a beat taken next cycle has a free entry. Ready
   // falls with the early reset, so no beat is taken in the first cycle in

@@ -77,6 +77,8 @@ module sca_tb;
   int unsigned dec_stall = 0;
   int unsigned latency_limit = 0;
   bit latency_limited = 1'b0;
+  int unsigned cycles_limit = 0;
+  bit cycles_limited = 1'b0;
   real core_period = 1.0;
   bit settings_ready = 1'b0;
   bit failed = 1'b0;
@@ -279,6 +281,10 @@ module sca_tb;
     load_stimulus();
     load_expected();
     watchdog_cycles += 50000 + 40 * longint'(stimulus_count);
+    cycles_limited = $value$plusargs("cycles_limit=%d", cycles_limit);
+    if (cycles_limited) begin
+      $display("run: throughput limit %0d core cycles per CTU", cycles_limit);
+    end
     settings_ready = 1'b1;
   end
 
@@ -788,6 +794,18 @@ module sca_tb;
       end
       $display("throughput: %0d cycles per CTU over %0d CTUs, target at most %0d on the workload",
                cycles_per_ctu, ctu_starts, CYCLES_PER_CTU_TARGET);
+    end
+
+    // Check the input rate against +cycles_limit, the cycles per CTU from
+    // the first beat of the first CTU to the first beat of the last
+    if (cycles_limited) begin
+      if (ctu_starts < 2) begin
+        fail($sformatf("+cycles_limit=%0d needs at least two CTUs, the run started %0d", cycles_limit, ctu_starts));
+      end else if (cycles_per_ctu > int'(cycles_limit)) begin
+        fail($sformatf("%0d cycles per CTU exceeds the limit of %0d", cycles_per_ctu, cycles_limit));
+      end else begin
+        $display("throughput: within the limit of %0d cycles per CTU", cycles_limit);
+      end
     end
 
     if (!failed) begin
