@@ -42,7 +42,7 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=3 +pix_gap=30 +dec_stall=50",
-      "+test=flat",
+      "+test=flat +cycles_limit=256",
       "+test=config",
       "+test=collide",
       "+test=parked_replay",

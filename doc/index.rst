@@ -351,9 +351,13 @@ The specification's limit is 340 core cycles.
      - 330
 
 The top takes the last beat of a CTU only once the lanes have decided every
-color of the beats before it (*Top level*, section "Input and decode"). So
-no backlog of probing work is left in the lanes when the latency starts,
-only the colors of that beat. The total leaves 10 cycles (3%) of margin, and
+color of the beats before it, unless every quadrant of the CTU so far is one
+color (*Top level*, section "Input and decode"). So no backlog of probing
+work is left in the lanes when the latency starts, only the colors of that
+beat: in a CTU of one color per quadrant the beats ahead of it decide in one
+group each while it travels, and its four colors meet only the lane's one
+stored color and each other, so they read at most 2, 3, 4 and 5 entries,
+inside the 36 cycles of the table. The total leaves 10 cycles (3%) of margin, and
 the ``dec_`` handshake follows the last FIFO write by at most 28 core cycles
 (*Interface*, section "Throughput and latency"). The testbench prints
 ``FIGURE latency_cycles`` as the worst CTU of every run without output
@@ -374,9 +378,10 @@ CTU's features have arrived.
 Throughput
 ~~~~~~~~~~
 
-The input takes one beat per cycle, and the last beat of a CTU waits about
-14 cycles until the lanes have decided the colors before it, so a CTU without
-bank conflicts takes about 270 cycles. The specification's limit is an
+The input takes one beat per cycle. A CTU whose quadrants are each one color
+takes 256 cycles. In every other CTU the last beat waits about 14 cycles
+until the lanes have decided the colors before it, so such a CTU takes about
+270 cycles even without bank conflicts. The specification's limit is an
 average of 400 cycles per CTU on the desktop-capture workload, which leaves
 an average of 130 more stall cycles per CTU. The stalls come from these
 sources:
@@ -393,10 +398,12 @@ sources:
   first beat of CTU n+2 waits until the walks of CTU n have ended.
 
 The last item ties the chain of the last beat, scan and walks to the CTU
-period. At full rate the first beat of CTU n+2 comes about 271 cycles after
-the last beat of CTU n, and the walks of CTU n end at most 330 cycles after
-it, so the first beat waits up to about 60 cycles with the deepest trees and
-the slowest last beat. The scan alone (91 cycles) and the walks alone (191
+period. At full rate the first beat of CTU n+2 comes 257 cycles after the
+last beat of CTU n when CTU n+1 is one color per quadrant, and about 271
+cycles after it otherwise. The walks of CTU n end at most 330 cycles after
+that last beat, so the first beat waits up to about 60 cycles with the
+deepest trees and the slowest last beat, and up to about 75 cycles with the
+deepest trees after a one-color CTU n+1. The scan alone (91 cycles) and the walks alone (191
 cycles) fit in a CTU period, and the lane sets and count banks are free again
 long before they are needed.
 
@@ -404,8 +411,8 @@ The output side does not limit the rate. ``enc_clk`` takes 0.8 words per core
 cycle, so the 85 words of a CTU leave in 106 core cycles. The FIFO is written
 at most once per cycle, so even the fastest walks (85 cycles) leave a backlog
 of about 17 words, inside the 32-word FIFO, and the rest of the FIFO absorbs
-short pauses of ``dec_ready``. The walks take at most 191 of every 270 or more
-cycles, which leaves at least 80 cycles in which queued tree writes reach the
+short pauses of ``dec_ready``. The walks take at most 191 of every 256 or more
+cycles, which leaves at least 65 cycles in which queued tree writes reach the
 macros.
 
 The testbench prints ``FIGURE cycles_per_ctu`` on the workload run.

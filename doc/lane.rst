@@ -450,9 +450,13 @@ the FIFO, and the merge stage, the key register and the beat queue hold six
 more.
 
 The top takes the last beat of a CTU only while every lane reports
-``in_idle`` and all credits are home (*Top level*, section "Input"). The
-latency of a CTU then holds the colors of that one beat, at most four colors
-that each read five entries, or about 36 cycles.
+``in_idle`` and all credits are home, unless every lane's pixels of the CTU
+so far are one color (*Top level*, section "Input and decode"). The latency
+of a CTU then holds the colors of that one beat, at most four colors that
+each read five entries, or about 36 cycles. A lane of one color stores it at
+probe 0 and finds it there in one group per beat, so the beats that it still
+holds when the last beat is taken decide before that beat reaches its issue
+stage.
 
 Reset
 -----
@@ -503,9 +507,11 @@ Throughput
 A beat costs one cycle per group. Until the table is full each collision costs
 two more cycles, and after that one cycle for each detached group that no
 colors join. Colors found at probe 1 to 3 are looked up at that
-probe the next time, while they are remembered. A CTU with one or two colors
-per beat in distinct banks takes 256 cycles at the input, plus the wait of its
-last beat at the top (*Top level*, section "Input and decode"). Random colors
+probe the next time, while they are remembered. A CTU of one color in every
+quadrant takes 256 cycles at the input. A CTU with one or two colors per beat
+in distinct banks takes 256 cycles at the input, plus the wait of its last
+beat at the top when a quadrant holds more than one color (*Top level*,
+section "Input and decode"). Random colors
 need about two groups per beat, and in a table that holds 128 colors a lookup
 probes several entries, so photographic quadrants take several times longer
 until all their blocks are saturated. Use ``NUM_BANKS`` = 4 where the

@@ -154,7 +154,8 @@ Cases
        ``dec_ready`` stalls.
    * - ``flat``
      - 16
-     - One-color CTUs back to back, which must run at 256 cycles per CTU.
+     - One-color CTUs back to back, which must run at 256 cycles per CTU; the
+       bench run checks it with ``+cycles_limit=256``.
    * - ``config``
      - 12 (1 discarded)
      - Seed and threshold writes one beat after the first beat of CTU 2, while
@@ -244,6 +245,14 @@ Cases
        after it sends a tree write between beats 254 and 255 and four colors in
        beat 255 that park after five probes. A CTU of 60 random colors ends the
        case.
+   * - ``single_tail``
+     - 8
+     - Four pairs under a tree of depth six. The first CTU of each pair ends
+       with the probe-4, parked, refused or mixed tails of ``latency_tail``
+       in every lane; the second holds one color per quadrant for 255 beats,
+       and beat 255 brings four new colors of that color's home, which store
+       at probes 1 to 4. The top takes that beat without waiting for the
+       lanes.
 
 The quadrants of ``stream_limit`` and ``stream_flip`` and the lane tails of
 ``latency_tail`` are planned color by color: each color is drawn for a bank

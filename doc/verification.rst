@@ -55,6 +55,11 @@ Plusargs
      - none
      - Fails the run as soon as a timed CTU's latency (section "Figures")
        exceeds N core cycles
+   * - ``+cycles_limit=N``
+     - none
+     - Fails the run at its end when the cycles per CTU, from the first beat
+       of the first CTU to the first beat of the last, rounded up, exceed N,
+       or when fewer than two CTUs started
 
 ``+pix_gap`` and ``+dec_stall`` are limited to 90. A missing ``+test``,
 ``+latency_limit`` with ``+dec_stall``, a missing or empty case file, a
@@ -185,9 +190,10 @@ its case, so the table names only what each one adds.
        The expected words are those of an unstalled run, and every held word
        is checked for stability.
      - R2-2
-   * - ``+test=flat``
+   * - ``+test=flat +cycles_limit=256``
      - One-color CTUs back to back, the case that exposes a short credit
-       loop
+       loop, at 256 cycles per CTU (270 with the last beat held until the
+       lanes are idle, which fails)
      - DR-1
    * - ``+test=config``
      - Tree-write batches in 32 one-color CTUs that lead from every queue
@@ -247,6 +253,15 @@ its case, so the table names only what each one adds.
        color for 224 beats and then 128 new colors of one bank of its lane,
        so the lane has the most probing work left when the last beat is
        accepted. The run fails if the CTU takes more than 340 cycles.
+     - R3-3
+   * - ``+test=single_tail +latency_limit=340`` (extra bench)
+     - Four pairs of CTUs back to back under a tree in which every walk reads
+       six nodes. The first CTU of a pair ends with colors that probe all
+       five entries of one bank in every lane; the second holds one color a
+       quadrant, so the top takes its last beat without waiting for the
+       lanes, and that beat holds four colors of the quadrant color's home,
+       which store at probes 1 to 4. The run fails if any CTU takes more than
+       340 cycles.
      - R3-3
    * - ``+test=latency_tail +latency_limit=340``
      - CTUs back to back under a tree in which every walk reads six nodes,
@@ -625,11 +640,11 @@ is an upper bound. Only mandatory CTUs are timed. A run with ``+dec_stall``
 prints a line saying that latency is not reported, because the stall time
 would be counted in. A run that should give a latency but times no CTU fails.
 
-The other runs print the same throughput measure as a plain line, which for
-``flat`` should stay close to 256 cycles per CTU. Both targets are printed
-beside the figures. The bench does not fail a run on
-them, because sign-off judges them as goals. The latency cases are the
-exception, since ``latency_tail`` and ``bank_fill`` run with
+The other runs print the same throughput measure as a plain line. Both
+targets are printed beside the figures. The bench does not fail a run on
+them, because sign-off judges them as goals. The ``flat`` run is an
+exception, since it runs with ``+cycles_limit=256`` and fails above 256
+cycles per CTU. The latency cases are the other exception, since ``latency_tail`` and ``bank_fill`` run with
 ``+latency_limit=340`` and fail above 340 cycles at ``dec_``, which is
 stricter than the target because the figure is an upper bound of the
 specification's latency.

@@ -894,6 +894,38 @@ def case_skid_reset(banks):
     return stimulus, "core reset while a full tree-write queue holds two writes in the skid buffer", kinds
 
 
+def case_single_tail(banks):
+    # Follow a CTU whose last beats probe five entries of one bank in every
+    # lane with a CTU of one color a quadrant, whose last beat the top takes
+    # without waiting for the lanes. The lanes then still hold the beats that
+    # queued behind the probing tail, and the four colors of the last beat
+    # share the home of the quadrant's color, so they store at probes 1 to 4.
+    rng = Random(0xC0DE0010)
+    stimulus = Stimulus()
+    stimulus.tree(full_tree(rng))
+    kinds = []
+    number = 0
+    for pair, variant in enumerate(["probe 4", "parked", "refused", "mixed"]):
+        quadrants = [tail_quadrant(rng, banks, (quadrant + pair) % banks, variant) for quadrant in range(4)]
+        stimulus.ctu(from_quadrants(quadrants), number)
+        kinds.append("%s tails in every quadrant" % variant)
+        number += 1
+        quadrants = []
+        for quadrant in range(4):
+            colors, _ = Layout(rng, banks).stack((quadrant + pair) % banks, PROBES)
+            pixels = colors[:1] * (4 * 255) + colors[1:]
+            result = QuadrantCount(pixels, 0, banks)
+            require([outcome[1] for outcome in result.outcomes[4 * 255:]] == [1, 2, 3, 4],
+                    "the colors of beat 255 do not store at probes 1 to 4")
+            quadrants.append(pixels)
+        stimulus.ctu(from_quadrants(quadrants), number)
+        kinds.append("one color a quadrant, then four colors of its home in beat 255")
+        number += 1
+    stimulus.drain()
+    stimulus.end()
+    return stimulus, "CTUs back to back under a six-deep tree: each CTU whose last beats probe five entries of one bank in every lane is followed by a CTU of one color a quadrant, whose beat 255 is taken without waiting for the lanes and holds four colors that store at probes 1 to 4", kinds
+
+
 # Planned quadrants
 
 class Layout:
@@ -1758,6 +1790,7 @@ CASE_BUILDERS = [
     ("workload", case_workload),
     ("backpressure", case_backpressure),
     ("flat", case_flat),
+    ("single_tail", case_single_tail),
     ("config", case_config),
     ("collide", case_collide),
     ("parked_replay", case_parked_replay),

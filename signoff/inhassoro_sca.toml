@@ -88,4 +88,4 @@ reason = "FIFO words written on core_clk and read on enc_clk only after the writ
 [[extra_bench]]
 top = "sca_tb"
 files = ["tb/sca_tb.sv"]
-plusargs = ["+test=stream_limit", "+test=stream_flip", "+test=bank_fill +latency_limit=340"]
+plusargs = ["+test=stream_limit", "+test=stream_flip", "+test=bank_fill +latency_limit=340", "+test=single_tail +latency_limit=340"]

@@ -90,7 +90,7 @@ reason = "FIFO words written on core_clk and read on enc_clk only after the writ
 [[extra_bench]]
 top = "sca_tb"
 files = ["build/eco/src/tb/sca_tb.sv"]
-plusargs = ["+test=stream_limit", "+test=stream_flip", "+test=bank_fill +latency_limit=340", "+test=latency_tail +latency_limit=340"]
+plusargs = ["+test=stream_limit", "+test=stream_flip", "+test=bank_fill +latency_limit=340", "+test=single_tail +latency_limit=340", "+test=latency_tail +latency_limit=340"]
 
 # The ECO top is the base top's routed database, since neither ECO changes
 # the top's netlist or a partition's abstract. The start is the base top's
