@@ -292,10 +292,13 @@ out for their area, and found no fault in them.
        256 that the specification's function paragraph gives, since the
        wait drains the lane pipeline.
      - Moderate
-     - None in this revision. A wait that does not drain the pipeline would
-       have to bound the probing of beats not yet looked up, which only a
-       faster issue stage can. The figures of the plan give 270.
-     - ``flat``
+     - Partly mended at c8164d6: the top takes the last beat of a CTU whose
+       quadrants are each one color without the wait, so ``flat`` runs at 256
+       cycles per CTU and fails above it (``+cycles_limit=256``). Any other
+       CTU still waits: a wait that does not drain the pipeline would have
+       to bound the probing of beats not yet looked up, which only a faster
+       issue stage or lane state before lookup can.
+     - ``flat``, ``single_tail``
    * - R4-5
      - "Configuration beats taken during the wait do not end it" named no
        case, since ``pix_ready`` is low during the wait.

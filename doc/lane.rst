@@ -554,6 +554,13 @@ slowest lane) in the bench run ``workload`` at commit 3a07709, with
      - 538
      - 641
 
+The table was measured before the top took the last beat of a one-color CTU
+without the wait. The ``flat`` run at c8164d6, whose CTUs are one color a
+quadrant, takes 256 cycles per CTU with either bank setting (scratch builds,
+``NUM_BANKS`` = 2 in a copy of the RTL). The workload's flat CTUs are one
+color as well, so they no longer wait either; the table has not been
+measured again.
+
 Below 128 stored colors every collision still stops the whole lane for two
 cycles, and colors in one bank of a beat still take a group each. That is
 what limits gradients, palettes and text.

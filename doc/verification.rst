@@ -710,6 +710,11 @@ its last run.
      - 27 of 30
      - 19 of 20
      - 4, 21, 25 and 108 (below)
+   * - ``inhassoro_sca``
+     - c8164d6, twelve runs and three extra
+     - 28 of 30
+     - 19 of 20
+     - 4, 21 and 108 (below)
    * - ``sca_hash_lane``
      - f6c6087, ten runs
      - 28 of 30
@@ -749,6 +754,11 @@ is the one numbered 107 there. Two are new:
   at CTU 0 with 858 cycles and ``bank_fill`` with 753, and both pass on the
   RTL. A sign-off mutant run with the limit in place has not been made at
   this commit.
+
+The run at c8164d6 (``make mutants-inhassoro_sca JOBS=3``, 692 s) drew
+survivors 4, 21 and 108 again. Its mutant 22 held ``&single_next`` at 0 in
+the one-color release of ``sca_top_skid``, and ``+test=flat
++cycles_limit=256`` caught it.
 
 The text below is that of the run at 1e9268e.
 

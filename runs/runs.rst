@@ -917,6 +917,26 @@ macros.
      - 0
      - 5,637.7
      - *Clock alignment across the levels*
+   * - Top of the one-color release RTL (c8164d6, flow of 901a81d)
+     - ``inhassoro_sca``
+     - global route, stopped in hold repair (2,400 endpoints, no second iteration in two hours)
+     - -251.9
+     - -5,034.5
+     - -178.8 FF
+     - 350
+     -
+     -
+     - *One-color release of the last beat*
+   * - Top of c8164d6 with the output FIFO drawn into one block (trial, not committed)
+     - ``inhassoro_sca``
+     - tree stage (-104.1 ps after legalizing); global route stopped in its overflow iterations
+     - -104.1
+     - -491.6
+     - +5.5 FF
+     -
+     -
+     -
+     - *One-color release of the last beat*
 
 .. toctree::
 
@@ -942,3 +962,4 @@ macros.
    latency_hold
    latency_signoff
    clock_align
+   single_color

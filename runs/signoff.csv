@@ -29,8 +29,8 @@ inhassoro_sca_eco,setup_slack_ns,0.014626
 inhassoro_sca_eco,synth_cells,26257
 inhassoro_sca_eco,timed_endpoints,31214
 inhassoro_sca_eco,wire_length_um,334367
-sca_hash_lane,bench_cycles_per_ctu,540
-sca_hash_lane,bench_latency_cycles,256
+sca_hash_lane,bench_cycles_per_ctu,539
+sca_hash_lane,bench_latency_cycles,257
 sca_hash_lane,cell_area_um2,3980.66
 sca_hash_lane,core_area_um2,9264.02
 sca_hash_lane,die_area_um2,9657.79
@@ -38,13 +38,13 @@ sca_hash_lane,excepted_endpoints,0
 sca_hash_lane,exceptions,1
 sca_hash_lane,hold_slack_ns,0.008863
 sca_hash_lane,period_ns,1
-sca_hash_lane,power_mw,69.39
+sca_hash_lane,power_mw,69.3993
 sca_hash_lane,setup_slack_ns,0.00358
 sca_hash_lane,synth_cells,23745
 sca_hash_lane,timed_endpoints,17936
 sca_hash_lane,wire_length_um,202690
-sca_hash_lane_eco,bench_cycles_per_ctu,540
-sca_hash_lane_eco,bench_latency_cycles,256
+sca_hash_lane_eco,bench_cycles_per_ctu,539
+sca_hash_lane_eco,bench_latency_cycles,257
 sca_hash_lane_eco,cell_area_um2,3984.61
 sca_hash_lane_eco,cells_added_per_estimate,1.025
 sca_hash_lane_eco,cells_moved_pct,0
@@ -54,14 +54,14 @@ sca_hash_lane_eco,excepted_endpoints,0
 sca_hash_lane_eco,exceptions,1
 sca_hash_lane_eco,hold_slack_ns,0.008214
 sca_hash_lane_eco,period_ns,1
-sca_hash_lane_eco,power_mw,69.3917
-sca_hash_lane_eco,registers_added,8
+sca_hash_lane_eco,power_mw,69.401
+sca_hash_lane_eco,registers_added,2
 sca_hash_lane_eco,setup_slack_ns,0.004724
 sca_hash_lane_eco,synth_cells,23657
 sca_hash_lane_eco,timed_endpoints,17944
 sca_hash_lane_eco,wire_length_um,202446
-sca_stats,bench_cycles_per_ctu,540
-sca_stats,bench_latency_cycles,255
+sca_stats,bench_cycles_per_ctu,539
+sca_stats,bench_latency_cycles,257
 sca_stats,cell_area_um2,6502.67
 sca_stats,core_area_um2,11720.9
 sca_stats,die_area_um2,12168.8
@@ -69,13 +69,13 @@ sca_stats,excepted_endpoints,0
 sca_stats,exceptions,1
 sca_stats,hold_slack_ns,0.006336
 sca_stats,period_ns,1
-sca_stats,power_mw,27.7747
+sca_stats,power_mw,27.7891
 sca_stats,setup_slack_ns,0.005237
 sca_stats,synth_cells,41051
 sca_stats,timed_endpoints,27106
 sca_stats,wire_length_um,242102
-sca_stats_eco,bench_cycles_per_ctu,540
-sca_stats_eco,bench_latency_cycles,256
+sca_stats_eco,bench_cycles_per_ctu,539
+sca_stats_eco,bench_latency_cycles,257
 sca_stats_eco,cell_area_um2,6919.1
 sca_stats_eco,cells_added_per_estimate,47.08
 sca_stats_eco,cells_moved_pct,0.246255
@@ -85,7 +85,7 @@ sca_stats_eco,excepted_endpoints,0
 sca_stats_eco,exceptions,1
 sca_stats_eco,hold_slack_ns,0.010057
 sca_stats_eco,period_ns,1
-sca_stats_eco,power_mw,28.4525
+sca_stats_eco,power_mw,28.4685
 sca_stats_eco,registers_added_per_estimate,7.5
 sca_stats_eco,setup_slack_ns,0.008058
 sca_stats_eco,synth_cells,42375

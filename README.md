@@ -10,22 +10,30 @@ levels: the top `inhassoro_sca` and the hardened partitions `sca_hash_lane`
 
 ![sca_stats after detailed routing](runs/pictures/sca_stats_routed.png)
 
-The design is not signed off. This revision changes the RTL so that the
-latency bound holds for the worst CTU of any input stream: the top takes the
-last beat of a CTU only once the lanes have decided every earlier color, and
-a walk reads at most four tree nodes from a macro whatever the tree (the run
-record *Latency of the last beat*). The worst latency on the bench is now 334
-cycles against 340, and the throughput goal stays open at 540 cycles per CTU
-against 400 after three attempts (`signoff/pending`). Every level was built
-again from this RTL (the run record *Sign-off of the last-beat RTL*).
+The design is not signed off. The latency bound holds for the worst CTU of
+any input stream: the top takes the last beat of a CTU only once the lanes
+have decided every earlier color, and a walk reads at most four tree nodes
+from a macro whatever the tree (the run record *Latency of the last beat*).
+Since c8164d6 the top takes the last beat at once when every quadrant of the
+CTU so far is one color, so a one-color CTU runs at 256 cycles instead of
+270 (the run record *One-color release of the last beat*). The worst
+latency on the bench is 334 cycles against 340, and the throughput goal
+stays open at 539 cycles per CTU against 400 (`signoff/pending`).
 
-In the base revision both partitions are SIGNOFF PASS, and the top is
-SIGNOFF OPEN on the throughput goal alone (28 checks passed, setup +14.6
-ps, hold +4.7 ps) in a run at 901a81d.
-In the ECO revision the lane with ECO 1 (805c218) and `sca_stats` with ECO 2
-(2f74683) are SIGNOFF PASS, and the ECO top is SIGNOFF OPEN on the
+The top has not been laid out from the RTL of c8164d6: its global route
+overflowed at the decision pins and its repair did not finish (same run
+record). The top's layout, its sign-off runs, flat timing, clock measures,
+scan shift, cell report and hand-off views below are therefore of the RTL
+before c8164d6, at 901a81d. The partitions' layouts are unchanged by that
+RTL, and all four partitions were signed off again at 294fe2d.
+
+In the base revision both partitions are SIGNOFF PASS (294fe2d), and the top
+of the RTL before c8164d6 is SIGNOFF OPEN on the throughput goal alone (28
+checks passed, setup +14.6 ps, hold +4.7 ps) in a run at 901a81d.
+In the ECO revision the lane with ECO 1 and `sca_stats` with ECO 2 are
+SIGNOFF PASS (294fe2d), and the ECO top is SIGNOFF OPEN on the
 throughput goal alone in the same way (29 checks passed, frozen with 0
-changes). Both tops now come from
+changes), also on the RTL before c8164d6. Both tops come from
 a clock alignment stage on the routed top (the run record *Clock alignment
 across the levels*), which brings the late partition pins and leaves
 forward as well as delaying early ones: the top's own flops span 414.3 to
@@ -33,8 +41,9 @@ forward as well as delaying early ones: the top's own flops span 414.3 to
 199.4 to 253.3 ps (219.9 to 338.2 ps before). The project's flat timing
 passes in both modes and both revisions, and the clock insertion and skew
 limits hold in both revisions: 89.9 ps across the levels in the base and
-81.2 ps in the ECO revision, at SS. Scan shift through every chain and the
-four-state reset check pass in both revisions. `make signoff` has not been run from a
+81.2 ps in the ECO revision, at SS, on those tops. Scan shift through every
+chain passes in both revisions on those layouts, and the four-state reset
+check passes on this RTL in both revisions. `make signoff` has not been run from a
 clean checkout on this RTL, so release 1.0 is not made and no `v1.0` tag
 exists.
 
@@ -46,7 +55,9 @@ enables and `sca_stats`'s line buffer names at f6c6087, a second walk set
 register at the top at eed04e0 (*Physical design*, section "RTL freeze"),
 and the latency change (a08f726 to 05b57bf): the lane's `in_idle` port and
 the top's wait for it, the register copies of the tree root's children, and
-registers on the walk start. The lane's streamed issue stage meets the
+registers on the walk start; and at c8164d6 the one-color release of the
+last beat in the top's skid buffer (*Design review*, R4-4). The lane's
+streamed issue stage meets the
 throughput goal on the bench but does not route inside the lane's outline,
 and occupancy bits in the lane (508 cycles per CTU) raise its starting
 utilization to 50.4%, so neither was adopted.
@@ -55,35 +66,36 @@ utilization to 50.4%, so neither was adopted.
 
 Figures name the run that made them; the records are in `runs/`, the
 sign-off summaries in `runs/signoff/` (by level and commit). The first table
-is the base revision; the ECO revision follows.
+is the base revision; the ECO revision follows. Every figure of the top's
+layout (runs at 901a81d) is of the RTL before c8164d6.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 1.0 GHz at SS | lane setup +3.6 ps, hold +8.9 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps; top setup +14.6 ps at SS, hold +4.7 ps at FF in both modes | `signoff run` of each level at ba2c94a and 2f74683 (partitions) and 901a81d (top) |
+| Clock | 1.0 GHz at SS | lane setup +3.6 ps, hold +8.9 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps; top setup +14.6 ps at SS, hold +4.7 ps at FF in both modes | `signoff run` of each partition at 294fe2d and of the top at 901a81d (RTL before c8164d6) |
 | Flat timing across the levels | setup and hold met in both modes, no endpoint unconstrained | met: func setup +9.3 ps (SS), +182.3 ps (FF), hold +23.0 ps (SS), +3.9 ps (FF); shift setup +659.6 ps (SS), +818.2 ps (FF), hold +23.0 ps (SS), +3.9 ps (FF); no endpoint unconstrained in either mode | `make flat-timing MEASURE_FAIL_ON_MISS=1` at 901a81d on the partitions' sign-off runs (2f74683, ba2c94a) and the top's of 901a81d |
 | Cells | synthesis at most 1.5 times the `cells` setting: 40,000 lane, 42,000 `sca_stats`, 24,000 top | lane 23,745, `sca_stats` 41,051, top 26,257 at synthesis; 26,617, 45,268 and 36,573 after routing | sign-off runs at ba2c94a and 901a81d; `make cell-report` at 901a81d |
 | Cells, whole chip | about 113,000 placed (first estimate) | 162,288 at synthesis, 188,309 routed, with four lanes | `make cell-report` at 901a81d |
 | SLVT share | at most 35% of cells | lane 29.3%, `sca_stats` 23.0%, top 17.0%, whole chip 25.4% | `make cell-report` at 901a81d |
 | Partition utilization | 48% at start | lane 47.6%, `sca_stats` 47.7% at the floorplan; lane 59.9%, `sca_stats` 58.6% of the free core after routing | floorplan logs at 3a07709; `make cell-report` |
 | Outline | fixed at RTL freeze: lane at most 9,658 um2, `sca_stats` 12,169 um2, die 69,819 um2 | 9,657.8, 12,169 and 69,818 um2 | `goals` of the sign-off runs |
-| Throughput | at most 400 cycles per CTU | 540 (grouped issue and the last-beat wait; 525 before the wait, 508 with occupancy bits that do not fit the outline); 387 with the streamed issue stage, which does not fit the lane's outline | bench `+test=workload` at 05b57bf; the run records *Latency of the last beat*, *Lane throughput* and *Streamed issue in the frozen outline* |
-| Latency | at most 340 cycles | 334 worst at `dec_` (`latency_tail`, 330 to the FIFO write), 256 on the workload; every bench run passes `+latency_limit=340` where it is given | bench at 05b57bf and 5f9558a; *Latency of the last beat* |
+| Throughput | at most 400 cycles per CTU | 539 (grouped issue and the last-beat wait, which one-color CTUs skip; 525 with no wait, 508 with occupancy bits that do not fit the outline); 387 with the streamed issue stage, which does not fit the lane's outline; `flat` 256, checked by `+cycles_limit=256` | bench of the partitions' sign-off runs at 294fe2d; the run records *One-color release of the last beat*, *Latency of the last beat*, *Lane throughput* and *Streamed issue in the frozen outline* |
+| Latency | at most 340 cycles | 334 worst at `dec_` (`latency_tail`, 330 to the FIFO write), 333 in `single_tail` (one-color CTUs released at once, 322), 257 on the workload; every bench run passes `+latency_limit=340` where it is given | bench of the partitions' sign-off runs at 294fe2d; *One-color release of the last beat* |
 | Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 244.3 ps inside, skew 52.9 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` at 2f74683, same runs |
 | Clock insertion and skew across levels | 595 ps, 100 ps | met: the top's own flops 414.3 to 475.9 ps at SS (61.6 ps of skew; 80.8 ps at FF), lane flops 427.0 to 496.9 ps, `sca_stats` 407.0 to 459.4 ps; 89.9 ps across the levels at SS (87.3 ps at FF) | `make clock-tree MEASURE_FAIL_ON_MISS=1` at 901a81d, same runs |
 | Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86%; top 1.99% on VDD (13.9 mV), 1.91% on VSS, at the feed points that *Integration* requires of the chip | `signoff run` at ba2c94a and 901a81d |
 | Scan shift, every chain | pattern out equals pattern in | pass on every chain: lane 4,129 flops, `sca_stats` 6,307, the top's own chains of 7,027 (`core_clk`) and 45 (`enc_clk`) flops | `make scan-shift-final` at 805c218 on the routed databases; the top's chains again on its aligned database at 901a81d (`scripts/scan_shift.py --level inhassoro_sca --stage final`) |
-| Four-state reset | no control output unknown | pass, power-up and each reset alone | `make four-state` at 05b57bf |
-| Mutants caught | 26 of 30, 14 of 20 | lane and `sca_stats` 28 and 18; top 28 and 19 | mutants check of each level's sign-off run |
+| Four-state reset | no control output unknown | pass, power-up and each reset alone | `make four-state` at 294fe2d |
+| Mutants caught | 26 of 30, 14 of 20 | lane and `sca_stats` 28 and 18; top 28 and 19 | mutants check of each partition's sign-off run at 294fe2d; `make mutants-inhassoro_sca` at c8164d6 |
 | Coverage, lines and branches | 90% each at every level | 100% and 100% at every level but the top's branches, 99.8% | coverage check of each sign-off run |
 
 ECO revision (both ECOs, built on the base's routed databases of this RTL):
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| ECO 1 (dither tolerance) on the lane: sign-off | SIGNOFF PASS | PASS, 29 checks: setup +4.7 ps at SS, hold +8.2 ps at FF, drop 0.78%, mutants 28 and 18, equiv and frozen pass | `signoff run` of `sca_hash_lane_eco` at 805c218 |
+| ECO 1 (dither tolerance) on the lane: sign-off | SIGNOFF PASS | PASS, 29 checks: setup +4.7 ps at SS, hold +8.2 ps at FF, drop 0.78%, mutants 28 and 18, equiv and frozen pass | `signoff run` of `sca_hash_lane_eco` at 294fe2d (layout of 805c218) |
 | ECO 1: size | about 40 gates a lane, cells moved at most 2% | 41 cells added (2 flops), 26 resized, 0 moved; every signal net routed again after the ECO stage's route left 104 DRC violations | same run; the run record *Sign-off of the last-beat RTL* |
 | ECO 1: scan shift | pattern out equals pattern in | pass, 4,131 flops | `make scan-shift-sca_hash_lane_eco` at 3ea78dc |
-| ECO 2 (flat-neighbour edge rule) on `sca_stats`: sign-off | SIGNOFF PASS | PASS, 29 checks: setup +8.1 ps at SS, hold +10.1 ps at FF, slew, equiv, frozen (with the one removed base delay cell named), bench, coverage, mutants, LVS, drc, power (28.5 mW) and drop (0.86%) | `signoff run` of `sca_stats_eco` at 2f74683, after six repair rounds on its routed wires |
+| ECO 2 (flat-neighbour edge rule) on `sca_stats`: sign-off | SIGNOFF PASS | PASS, 29 checks: setup +8.1 ps at SS, hold +10.1 ps at FF, slew, equiv, frozen (with the one removed base delay cell named), bench, coverage, mutants, LVS, drc, power (28.5 mW) and drop (0.86%) | `signoff run` of `sca_stats_eco` at 294fe2d (layout of 2f74683, after six repair rounds on its routed wires) |
 | ECO 2: size | about 100 gates and four flops, cells moved at most 2% | ECO stage: 4,523 cells added (34 flops), 840 removed, 539 resized; the six repair rounds gave the same figures as on the RTL of 9af0211 (setup -46.0, -18.7, -16.0, -16.0, -1.8 and +12.5 ps); base cells moved 0.25% | the ECO stage and its repair rounds on this build; the run record *ECO revision* for the rounds |
 | ECO 2: scan shift | pattern out equals pattern in | pass, 6,337 flops | `make scan-shift-sca_stats_eco` at 2f74683 |
 | ECO top | SIGNOFF PASS | not signed off: SIGNOFF OPEN on the throughput goal alone, 29 checks passed; setup +14.6 ps at SS, hold +4.7 ps at FF, 328.0 mW, drop 1.99%, levels (both ECO partitions PASS), frozen (0 changes against the base top's aligned database), LVS and drc pass; its stage swaps the two reset input buffers to SLVT and the two forward registers that drive lane 2's in_data[29] and in_data[62] to RVT, all in place | `signoff run` of `inhassoro_sca_eco` at 901a81d |
@@ -91,7 +103,7 @@ ECO revision (both ECOs, built on the base's routed databases of this RTL):
 | ECO revision: flat timing | setup and hold met in both modes, no endpoint unconstrained | met: func setup +10.4 ps (SS), +181.0 ps (FF), hold +23.1 ps (SS), +4.7 ps (FF); shift setup +659.6 ps (SS), +818.2 ps (FF), hold +23.1 ps (SS), +4.7 ps (FF); no endpoint unconstrained | `make flat-timing MEASURE_REVISION=eco` at 901a81d on the ECO partitions' sign-off runs and the ECO top's of 901a81d |
 | ECO revision: clock skew | 80 ps inside a partition, 100 ps across levels | met: `sca_stats_eco` 56.2 ps inside (insertion up to 281.4 ps), lanes 51.2 ps; top flops 414.3 to 475.9 ps (61.6 ps); 81.2 ps across the levels at SS (80.8 ps at FF), `sca_stats_eco`'s flops 428.6 to 484.8 ps from its pin at 203.3 ps | `make clock-tree MEASURE_REVISION=eco MEASURE_FAIL_ON_MISS=1` at 901a81d, same runs |
 | ECO revision: SLVT share | at most 35% | lane 29.4%, `sca_stats_eco` 26.1%, top 17.0%, whole chip 26.2% of 192,341 cells | `make cell-report MEASURE_REVISION=eco` at 901a81d |
-| ECO revision: four-state reset | no control output unknown | pass, power-up and each reset alone, on the ECO revision's sources | `make four-state-eco` at 2f74683 |
+| ECO revision: four-state reset | no control output unknown | pass, power-up and each reset alone, on the ECO revision's sources | `make four-state-eco` at 294fe2d |
 
 ## Using the repository
 
@@ -153,23 +165,32 @@ Closed: the specification and interface, the reference model and cases, the
 full-size RTL of every level, the testbench, mutants and coverage at every
 level (in CI), Murphi models of the lane pipeline, SDC by mode, every level
 of the base revision placed, routed to GDS and through a whole sign-off run
-on this RTL, both partitions signed off, scan shift through every chain and
-the four-state reset check of both revisions' sources, and the hand-off
-views of both revisions (`make handoff` on the sign-off runs of 901a81d,
+(the top on the RTL before c8164d6), both partitions signed off on this
+RTL, scan shift through every chain and the four-state reset check of both
+revisions' sources, and the hand-off views of both revisions (`make
+handoff` on the sign-off runs of 901a81d, the tops of the RTL before c8164d6,
 the run record *Clock alignment across the levels*). `make signoff` runs
 all of it; on the RTL before the latency change its base part was run from a
 clean checkout at fe864d8 (the run record *Sign-off from a clean checkout*).
 
-Open, listed in `signoff/pending`: throughput (540 cycles per CTU against
+Open, listed in `signoff/pending`: throughput (539 cycles per CTU against
 400) in both revisions. Three issue stages have been tried: the first lane
-(772 cycles per CTU), the grouped stage of this revision (525 before the
-last-beat wait, 540 with it), and the streamed stage (387 cycles per CTU on
-the bench, commit fad9e5f), which adds 38% to the lane's cells and leaves 614
-overflow in global routing inside the frozen outline. Occupancy bits in the
-grouped stage give 508 but raise the lane's starting utilization to 50.4%.
-A CTU without bank conflicts now takes about 270 cycles instead of the 256
-that the specification's function paragraph gives, because its last beat
-waits for the lanes (*Design review*, R4-4).
+(772 cycles per CTU), the grouped stage of this revision (525 with no
+last-beat wait, 539 with the wait that one-color CTUs skip), and the
+streamed stage (387 cycles per CTU on the bench, commit fad9e5f), which adds
+38% to the lane's cells and leaves 614 overflow in global routing inside the
+frozen outline. Occupancy bits in the grouped stage give 508 but raise the
+lane's starting utilization to 50.4%. A CTU whose quadrants are each one
+color takes 256 cycles; any other CTU without bank conflicts takes about 270,
+because its last beat waits for the lanes (*Design review*, R4-4), and only
+4 of the workload's 40 CTUs are one color in every quadrant (counted from
+`tests/cases/workload/stimulus.hex`).
+
+Open, not in `signoff/pending`: the top has not been laid out from the RTL of
+c8164d6 (the run record *One-color release of the last beat*). Its last
+layout, sign-off runs and the project's measures of both tops are of the RTL
+before it, so at this commit neither top is signed off or measured, and the
+skew across the levels is measured only on that earlier layout.
 
 The top's static IR drop is analysed at the feed points that its sign-off
 configuration lists, and *Integration* (section "Power and IR drop") makes
@@ -194,7 +215,9 @@ one stage swaps the two reset input buffers to SLVT (the run record *ECO
 revision*), and on this RTL it also slows the two forward registers that
 drive lane 2's in_data[29] and in_data[62] to RVT, for hold.
 
-Release: `make signoff` over both revisions has not been run on this RTL.
+Release: `make signoff` over both revisions has not been run on this RTL; it
+would lay the top out again from the RTL of c8164d6, which this session's
+run did not finish.
 It builds both revisions from the sources in about seven hours on this
 machine, more than one session, so release 1.0 and its `v1.0` tag wait for
 it.
