@@ -449,7 +449,8 @@ FIFO holds at most about 17 words more than it has sent when the walks are
 fastest, sends 0.8 words a core cycle and adds about 6 cycles of crossing.
 
 When every quadrant of a CTU has been one color up to its 255th beat and no
-configuration beat came inside it, the 256th beat is taken without a wait,
+configuration or reserved beat came inside it, the 256th beat is taken
+without a wait,
 and such a CTU takes 256 cycles at the input. Otherwise ``pix_ready`` stays
 low before the 256th beat until the lanes have decided every color of the
 beats before it, and a CTU without lane stalls takes 256 cycles at the input

@@ -919,7 +919,7 @@ macros.
      - *Clock alignment across the levels*
    * - Top of the one-color release RTL (c8164d6, flow of 901a81d)
      - ``inhassoro_sca``
-     - global route, stopped in hold repair (2,400 endpoints, no second iteration in two hours)
+     - global route, stopped in hold repair (2,400 endpoints, no second iteration in three hours)
      - -251.9
      - -5,034.5
      - -178.8 FF
@@ -929,10 +929,20 @@ macros.
      - *One-color release of the last beat*
    * - Top of c8164d6 with the output FIFO drawn into one block (trial, not committed)
      - ``inhassoro_sca``
-     - tree stage (-104.1 ps after legalizing); global route stopped in its overflow iterations
-     - -104.1
-     - -491.6
-     - +5.5 FF
+     - global route, before repair (tree stage -104.1 ps after legalizing); stopped
+     - -10,777.2
+     - -3,257,528.5
+     - -269.8 FF
+     - 333,542
+     -
+     -
+     - *One-color release of the last beat*
+   * - Top of c8164d6 with the FIFO block under its write side (trial, not committed)
+     - ``inhassoro_sca``
+     - tree stage (-74.2 ps after legalizing); global route stopped in its 25th iteration
+     - -74.2
+     - -315.3
+     - +4.4 FF
      -
      -
      -

@@ -155,17 +155,23 @@ y = 78 to 108 um, so its 1,024 storage outputs converged there through the
 counts; global route detoured the nets, the counts' clock nets among them.
 The repair after global route left setup at -251.9 ps (71 endpoints, the
 walk scheduler's ``lanes_arrived``) and started hold repair on 2,400
-endpoints at -178.8 ps; it had not reported a second iteration after more
-than two hours, and the run was not used.
+endpoints at -178.8 ps; it had not reported a second iteration after about
+three hours, and the run was stopped.
 
 A trial in a second clone drew the FIFO's cells after global placement, in
 their placed order, into a block of the strip's width at their median
 height (x = 345.2 to 372.8 um, y = 94.5 to 126.3 um), fixed them while an
 incremental global placement moved the other cells out, and released them.
 Its tree stage read -104.1 ps after legalizing (the walkers' ``x_info``
-from the counts, now packed round the FIFO), and its global route was
-still in its extra iterations against overflow after 25 minutes. The
-change is not in the repository.
+from the counts, now packed round the FIFO), and its global route took 76
+minutes over its 30 iterations and left 333,542 units of overflow, with
+1,180,745 um of wire against 469,001 um in the run above, setup at
+-10.8 ns and the top flops' clock up to 881.3 ps before repair. A third
+clone put the block's north edge at the height of the FIFO's write side
+(y = 110.0 to 141.8 um, as on 05b57bf); its tree stage read -74.2 ps, and
+its global route was still in its 25th iteration after 40 minutes. Why
+drawing the FIFO together made global route so much worse was not traced.
+All three runs were stopped. The trial change is not in the repository.
 
 The net change of 900 cells in the input strip moved the placement of the
 decision strip, 340 um away, into a state that the top's steering does not
