@@ -151,8 +151,18 @@ c8164d6 the global placer stretched it into a column about 10 um wide
 along the east edge from y = 56 to 143 um, with ``u_counts`` packed west of
 it from y = 50 to 130 um. The FIFO's read side takes all 32 words into one
 32-to-1 mux before the ``dec_data`` registers, beside the decision pins at
-y = 78 to 108 um, so its 1,024 storage outputs converged there through the
-counts; global route detoured the nets, the counts' clock nets among them.
+y = 78 to 108 um, so its 1,024 storage outputs converge there through the
+counts, where the overflow is. The top flops' clock rose from 516.0 ps at
+the tree stage to 707.3 ps at SS on the global route's wires. A scratch
+session on the tree stage's database (the flow's global route settings,
+not part of the project) traced the worst hold endpoint,
+``u_counts/index_q[17]``: its clock comes through the tree's relay
+``clkrelay_0`` (12 loads, 67 fF, 122.6 ps) and a leaf buffer (139.5 ps) at
+538.9 ps at FF on the global route's wires, 530.4 ps on the placement
+estimate, while the launching pin of ``u_lane0`` is at 152.7 ps. So the
+counts' late leaves already stand behind that relay at the tree stage, as
+on the earlier top (the run record *Clock alignment across the levels*),
+and the clock alignment after routing is what brought them forward there.
 The repair after global route left setup at -251.9 ps (71 endpoints, the
 walk scheduler's ``lanes_arrived``) and started hold repair on 2,400
 endpoints at -178.8 ps; it had not reported a second iteration after about
