@@ -59,6 +59,23 @@ proc release_steering {} {
   puts "steer: $removed steering blockages removed"
 }
 
+# Place the top a second time, from its first placement
+# The global placer starts from a quadratic placement that packs the cells
+# by connectivity alone, and its result follows small changes of the
+# netlist. On the run of c8164d6 it stretched the output FIFO into a column
+# about 10 um wide along the east edge, beside the tree macros from y = 56
+# to 143 um, with u_counts packed west of it: the FIFO's 1,024 storage
+# outputs converged on its read mux beside the decision pins, between the
+# two macros, through the counts, and global route after the tree left 350
+# units of overflow there. A second global placement that starts from the
+# first one's spread cells (-skip_initial_place) put the FIFO in one block at
+# the north end of the decision strip, the walkers beside their tree macros
+# and u_counts south of them, with 13% less wire (HPWL 193,800 um against
+# 224,000 um). The steering blockages still stand for it.
+proc place_again {} {
+  global_placement -skip_initial_place -density $::density
+}
+
 # Bring the western cells of the top's eastern modules to the east of u_stats
 # The global placer balances a module's pulls from both sides of u_stats and
 # left some cells of u_sets over u_stats or in the input strip (24 of 194 in
@@ -73,6 +90,7 @@ proc release_steering {} {
 # eastern cells there. Modules of the input strip are left alone: their
 # eastern cells feed the tree queue and the sets beside u_stats.
 proc gather_east {} {
+  place_again
   set stats [[[block] findInst u_stats] getBBox]
   set centre [expr {([$stats xMin] + [$stats xMax]) / 2}]
   set halo 1000
