@@ -1338,6 +1338,9 @@ proc route_eco {} {
   puts "top: eco hold repair changed [expr {[llength [eco_changed_cells $cells]] - $before}] cells, $index delay cells at pins"
 
   # Legalize the new and resized cells, every other cell held in place
+  # Where the held cells leave a new cell no room within the legalizer's
+  # reach, it stops with DPL-0036. The cells are then legalized again with
+  # every cell free; the nets of each cell that moves are routed again below.
   set changed [dict create]
   foreach inst [eco_changed_cells $cells] {
     dict set changed [$inst getName] 1
@@ -1350,7 +1353,15 @@ proc route_eco {} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  if {[catch {detailed_placement} message]} {
+    puts "top: eco legalization with [llength $locked] cells held failed: $message"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+    puts "top: eco legalization done with every cell free"
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
