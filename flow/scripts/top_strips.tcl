@@ -466,11 +466,16 @@ proc before_groute {} {
 # worst). On the run of 5ca75c3 the walkers came next: detailed routing
 # took their flops from +1.9 ps at global route to -32.0 ps, between the
 # walker's flops beside u_stats and those in the decision strip (92 ps of
-# skew at FF). Their clock pins get 15 ps more hold uncertainty than the clock
-# for this stage's repairs; after_groute_repair sets the clock's value again
-# for the reports and the saved stage. A margin of 25 ps on every endpoint
-# took 7,345 endpoints into hold repair and was stopped.
-set hold_extra_modules {u_forward u_tree_queue g_walker[0].u_walker g_walker[1].u_walker}
+# skew at FF). The walkers' clock pins get 15 ps more hold uncertainty than
+# the clock for this stage's repairs; after_groute_repair sets the clock's
+# value again for the reports and the saved stage. A margin of 25 ps on
+# every endpoint took 7,345 endpoints into hold repair and was stopped.
+# u_forward and the tree queue stand in the 12 um channel beside u_stats
+# and repair their hold on the routed wires instead (route_eco): with the
+# extra margin their repair here took 855 more endpoints and about 1,000
+# more buffers into that channel on the RTL of c8164d6, and the incremental
+# route after it detoured 89 nets there by up to 1.2 mm.
+set hold_extra_modules {g_walker[0].u_walker g_walker[1].u_walker}
 set hold_extra_ps 15.0
 set clock_hold_uncertainty_ps 8.0
 
