@@ -314,6 +314,16 @@ every fence's free area as negative and diverged (GPL-0302, GPL-0305). So
   edge channel at the far end of ``u_stats`` from its driver, and the far
   sinks move to it, before repair, before each legalization and before
   global routing, since repair and tree buffers also land on either side;
+* global placement runs twice: the second run starts from the first one's
+  spread cells (``-skip_initial_place``), with the blockages still in
+  place. From its quadratic start alone the placer can stretch the output
+  FIFO along the east edge beside the tree macros, with ``u_counts`` west of
+  it, so that the FIFO's 1,024 storage outputs meet its read mux beside the
+  decision pins, between the macros, through the counts (350 units of
+  overflow there on the RTL of c8164d6). The second run keeps the FIFO in
+  one block at the north end of the decision strip, the walkers beside
+  their tree macros and ``u_counts`` south of them (the run record *Second
+  global placement of the top*);
 * after global placement, a module with 85% or more of its cells east of
   ``u_stats``'s centre has its western cells moved to the channel east of
   ``u_stats``, since every path through such a cell crosses ``u_stats``
@@ -325,7 +335,11 @@ every fence's free area as negative and diverged (GPL-0302, GPL-0305). So
   decision strip counts as two columns, so that the chain ends at the
   south edge beside ``scan_out``.
 
-With these the top's global route ended with no overflow.
+With these the top's global route ended with no overflow. On the RTL of
+c8164d6 it still does before its repair, but the hold buffers that the
+repair adds fill the channel beside ``u_stats``, and the incremental route
+after it leaves long detours there (the run record *Second global
+placement of the top*).
 
 Pin plan
 --------
@@ -1001,7 +1015,12 @@ iterations leave, so that it reaches sign-off with its markers. It then repairs 
 more with 40% and 20%, since the hold buffers left weak drivers on long nets
 and the detailed route lengthens them (the routed lane had 13 pins over the
 slew limit after a second repair with 20%), all on the routed wires, and
-legalizes and routes the changed nets again.
+legalizes and routes the changed nets again. At the top, the walkers' clock
+pins take 15 ps more hold uncertainty for this repair, since detailed
+routing takes their hold furthest; ``u_forward`` and the tree queue, in the
+channel beside ``u_stats``, repair their hold on the routed wires in the
+ECO stage instead, because with that margin their buffers filled the
+channel (the run record *Second global placement of the top*).
 At the top, the nets of the detailed route's markers lose their wires and
 are routed again for up to 10 iterations (``after_droute``): the second
 routed top ended with one M6 short between ``cnt_value[30]`` and a lane's
@@ -1039,8 +1058,9 @@ to its farthest load; ``repair_design`` alone judged its own wire estimate
 and resized 3 of 12 such drivers. Hold is then repaired with a 5 ps margin,
 with the partitions' early delays derated as at global route, and an
 endpoint left below zero gets a delay cell at its pin. The new and resized
-cells are legalized with every other cell locked, every net whose pins
-changed or moved loses its wires, and incremental global and detailed
+cells are legalized with every other cell locked; where the locked cells
+leave a new cell no room (DPL-0036), every cell is freed and legalized
+again. Every net whose pins changed or moved loses its wires, and incremental global and detailed
 routes wire those nets again (up to 20 iterations, then ``after_droute``).
 Before the slew repair, the clock pins that routing made early get buffers
 in front of them on the detailed route's timing: a partition pin wanted at

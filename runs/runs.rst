@@ -947,6 +947,36 @@ macros.
      -
      -
      - *One-color release of the last beat*
+   * - Top of c8164d6 with the second global placement (a190a0d)
+     - ``inhassoro_sca``
+     - detailed route, stopped after its 15th optimization iteration (553 violations); global route's repair left 256 nets with detours beside ``u_stats``
+     - -9,555.2
+     - -662,279.9
+     - +4.9 FF
+     - 0 (congestion left by the incremental route)
+     - 553 (unfinished)
+     -
+     - *Second global placement of the top*
+   * - Global route of a190a0d's tree stage with the walkers alone taking the extra hold margin (scratch run of the stage, the change of 4833fac)
+     - ``inhassoro_sca``
+     - global route, after repair
+     - -16.5
+     - -29.3
+     - +4.5 FF
+     - 0
+     -
+     -
+     - *Second global placement of the top*
+   * - Top of 4833fac (``make gds-inhassoro_sca``, six threads)
+     - ``inhassoro_sca``
+     - global route, after repair (the same figures as the scratch run); its detailed route was started
+     - -16.5
+     - -29.3
+     - +4.5 FF
+     - 0
+     -
+     -
+     - *Second global placement of the top*
 
 .. toctree::
 
@@ -973,3 +1003,4 @@ macros.
    latency_signoff
    clock_align
    single_color
+   second_placement

@@ -20,12 +20,22 @@ CTU so far is one color, so a one-color CTU runs at 256 cycles instead of
 latency on the bench is 334 cycles against 340, and the throughput goal
 stays open at 539 cycles per CTU against 400 (`signoff/pending`).
 
-The top has not been laid out from the RTL of c8164d6: its global route
-overflowed at the decision pins and its repair did not finish (same run
-record). The top's layout, its sign-off runs, flat timing, clock measures,
-scan shift, cell report and hand-off views below are therefore of the RTL
-before c8164d6, at 901a81d. The partitions' layouts are unchanged by that
-RTL, and all four partitions were signed off again at 294fe2d.
+No top of the RTL of c8164d6 has been routed clean. `make signoff` from a
+clean checkout of 22c883d stopped in the top's ECO stage (DPL-0036 in its
+legalization), after a global route that overflowed at the decision pins.
+Since a190a0d the top's global placement runs a second time from its own
+result, which keeps the output FIFO in one block, and the global route then
+has no overflow there; since 4833fac the hold repair after it no longer
+fills the channel beside `u_stats`, and the ECO stage's legalization frees
+every cell where the locked ones leave no room (4bbdd75). That layout has
+not been routed in detail yet (the run record *Second global placement of
+the top*). The top's layout,
+its sign-off runs, flat timing, clock measures, scan shift, cell report and
+hand-off views below are therefore of the RTL before c8164d6, at 901a81d,
+and so are the tops' rows in `runs/signoff.csv`. The partitions' layouts
+are unchanged by that RTL; the lane, `sca_stats` and the lane with ECO 1
+were built again from the sources and signed off at a190a0d, and all four
+partitions at 294fe2d.
 
 In the base revision both partitions are SIGNOFF PASS (294fe2d), and the top
 of the RTL before c8164d6 is SIGNOFF OPEN on the throughput goal alone (28
@@ -150,7 +160,7 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, Python 3, and `rumur`
 | `formal/` | Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Synthesis configuration and the Tcl stages |
-| `scripts/` | Floorplan check, four-state reset check, scan shift simulation |
+| `scripts/` | Floorplan check, four-state reset check, scan shift simulation, module map of a placement |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `doc/` | Specification, interface, unit descriptions, physical design, review |
 | `eco/` | ECO patches by revision and the make rules that apply them |
@@ -172,6 +182,8 @@ handoff` on the sign-off runs of 901a81d, the tops of the RTL before c8164d6,
 the run record *Clock alignment across the levels*). `make signoff` runs
 all of it; on the RTL before the latency change its base part was run from a
 clean checkout at fe864d8 (the run record *Sign-off from a clean checkout*).
+On the RTL of c8164d6 it does not finish: from a clean checkout of 22c883d
+it stopped in the top's ECO stage (DPL-0036), so neither top was signed off.
 
 Open, listed in `signoff/pending`: throughput (539 cycles per CTU against
 400) in both revisions. Three issue stages have been tried: the first lane
@@ -186,11 +198,23 @@ because its last beat waits for the lanes (*Design review*, R4-4), and only
 4 of the workload's 40 CTUs are one color in every quadrant (counted from
 `tests/cases/workload/stimulus.hex`).
 
-Open, not in `signoff/pending`: the top has not been laid out from the RTL of
-c8164d6 (the run record *One-color release of the last beat*). Its last
-layout, sign-off runs and the project's measures of both tops are of the RTL
-before it, so at this commit neither top is signed off or measured, and the
-skew across the levels is measured only on that earlier layout.
+Open, not in `signoff/pending`: no top of the RTL of c8164d6 has been routed
+clean or signed off (the run records *One-color release of the last beat*
+and *Second global placement of the top*). With the second global placement
+(a190a0d) the top's global route has no overflow before its repair, and
+setup is repaired to +2.9 ps; its hold repair then added about 3,200
+buffers, 1,943 of them in the 12 um channel beside `u_stats`, where the
+incremental route left 256 nets with long detours (slews up to 8.3 ns on the
+global route's estimate), and that layout's detailed route was stopped at
+553 violations. Since 4833fac only the walkers take the extra hold margin
+at global route: the stage then adds 1,314 hold buffers to that channel in
+all, leaves no congestion, and ends at -16.5 ps of setup and +4.5 ps of hold
+(a run of the stage on the same tree stage's database). The detailed route,
+ECO stage, clock alignment and sign-off of that layout have not been run to
+the end. The tops' last layouts, sign-off
+runs and the project's measures of both tops are of the RTL before c8164d6,
+so at this commit neither top is signed off or measured, and the skew across
+the levels is measured only on that earlier layout.
 
 The top's static IR drop is analysed at the feed points that its sign-off
 configuration lists, and *Integration* (section "Power and IR drop") makes
@@ -215,9 +239,9 @@ one stage swaps the two reset input buffers to SLVT (the run record *ECO
 revision*), and on this RTL it also slows the two forward registers that
 drive lane 2's in_data[29] and in_data[62] to RVT, for hold.
 
-Release: `make signoff` over both revisions has not been run on this RTL; it
-would lay the top out again from the RTL of c8164d6, which this session's
-run did not finish.
-It builds both revisions from the sources in about seven hours on this
-machine, more than one session, so release 1.0 and its `v1.0` tag wait for
-it.
+Release: `make signoff` over both revisions has not passed on this RTL: from
+a clean checkout of 22c883d it stopped in the top's ECO stage, and at this
+commit it has not been run. Release 1.0 and its `v1.0` tag wait for a top
+that closes. On a new machine the partitions took about an hour from the
+sources to GDS and views, and their sign-off runs about 25 minutes each at
+four threads.
