@@ -183,8 +183,9 @@ global route; what detailed routing then takes from their hold is left to
 the ECO stage, which repairs hold on the detailed route's extraction and
 routes the changed nets again. ``make gds-inhassoro_sca`` of 4833fac, from
 the floorplan on the partitions above, gave the same tree stage and the same global route figures (2,015
-endpoints, setup -16.5 ps, hold +4.5 ps, 710 s), and its detailed route was
-started; it had not ended when this record was written.
+endpoints, setup -16.5 ps, hold +4.5 ps, 710 s). Its detailed route left
+10,437 violations after its first pass (30,023 on the layout of a190a0d)
+and had not ended when this record was written.
 
 Partitions
 ----------
@@ -203,7 +204,8 @@ revision*: 4,523 cells added, 840 removed, 539 resized, 0 moved, and setup
 -199.0 ps after the ECO stage, then -46.0, -18.7, -16.0, -16.0, -1.8 and
 +12.5 ps after the six repair rounds (about four hours beside the other
 runs).
-Its sign-off run was started beside the top's detailed route.
+Its sign-off run at 4833fac is SIGNOFF PASS too, 29 checks, setup +8.1 ps
+and hold +10.1 ps as before (``runs/signoff/sca_stats_eco_4833fac.txt``).
 
 What is open
 ------------
@@ -215,5 +217,4 @@ What is open
 * Hold of ``u_forward`` and the tree queue after detailed routing, which
   the extra margin at global route was there to cover, is not yet known on
   this layout.
-* ``sca_stats`` with ECO 2 was not signed off again, and ``make signoff``
-  has not been run at any of these commits.
+* ``make signoff`` has not been run at any of these commits.

@@ -33,9 +33,10 @@ the top*). The top's layout,
 its sign-off runs, flat timing, clock measures, scan shift, cell report and
 hand-off views below are therefore of the RTL before c8164d6, at 901a81d,
 and so are the tops' rows in `runs/signoff.csv`. The partitions' layouts
-are unchanged by that RTL; the lane, `sca_stats` and the lane with ECO 1
-were built again from the sources and signed off at a190a0d, and all four
-partitions at 294fe2d.
+are unchanged by that RTL; all four partitions were built again from the
+sources and are SIGNOFF PASS with the figures of 294fe2d (the lane,
+`sca_stats` and the lane with ECO 1 at a190a0d, `sca_stats` with ECO 2 at
+4833fac).
 
 In the base revision both partitions are SIGNOFF PASS (294fe2d), and the top
 of the RTL before c8164d6 is SIGNOFF OPEN on the throughput goal alone (28
