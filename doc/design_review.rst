@@ -292,13 +292,19 @@ out for their area, and found no fault in them.
        256 that the specification's function paragraph gives, since the
        wait drains the lane pipeline.
      - Moderate
-     - Partly mended at c8164d6: the top takes the last beat of a CTU whose
-       quadrants are each one color without the wait, so ``flat`` runs at 256
-       cycles per CTU and fails above it (``+cycles_limit=256``). Any other
-       CTU still waits: a wait that does not drain the pipeline would have
-       to bound the probing of beats not yet looked up, which only a faster
-       issue stage or lane state before lookup can.
-     - ``flat``, ``single_tail``
+     - Partly mended: the top takes the last beat at once when every
+       quadrant of the CTU so far holds at most two colors in beats of one
+       color, the second first before beat 224, so ``flat`` and
+       ``bank_split`` run at 256 cycles per CTU and fail above it
+       (``+cycles_limit=256``). A CTU whose beats hold several colors still
+       waits, even without bank conflicts (``bank_four``, 270 cycles per
+       CTU): a wait that does not drain the pipeline there would have to
+       know each color's bank under the lane's seed before lookup, which
+       cost 401 um2 of cells and missed setup by 321.9 ps at ``pix_ready``
+       in a scratch build (run record *Two-color release of the last
+       beat*).
+     - ``flat``, ``bank_split``, ``bank_four``, ``single_tail``,
+       ``pair_tail``, ``pair_late``
    * - R4-5
      - "Configuration beats taken during the wait do not end it" named no
        case, since ``pix_ready`` is low during the wait.

@@ -351,13 +351,14 @@ The specification's limit is 340 core cycles.
      - 330
 
 The top takes the last beat of a CTU only once the lanes have decided every
-color of the beats before it, unless every quadrant of the CTU so far is one
-color (*Top level*, section "Input and decode"). So no backlog of probing
-work is left in the lanes when the latency starts, only the colors of that
-beat: in a CTU of one color per quadrant the beats ahead of it decide in one
-group each while it travels, and its four colors meet only the lane's one
-stored color and each other, so they read at most 2, 3, 4 and 5 entries,
-inside the 36 cycles of the table. The total leaves 10 cycles (3%) of margin, and
+color of the beats before it, unless every quadrant of the CTU so far holds
+at most two colors in beats of one color (*Top level*, section "Input and
+decode"). So no backlog of probing work is left in the lanes when the
+latency starts, only the colors of that beat: in a CTU that the top takes at
+once, the beats ahead of the last beat decide in one group each while it
+travels, and its four colors meet only the lane's one or two stored colors
+and each other, so they read at most 3, 4, 5 and 5 entries, inside the 36
+cycles of the table. The total leaves 10 cycles (3%) of margin, and
 the ``dec_`` handshake follows the last FIFO write by at most 28 core cycles
 (*Interface*, section "Throughput and latency"). The testbench prints
 ``FIGURE latency_cycles`` as the worst CTU of every run without output
@@ -378,10 +379,11 @@ CTU's features have arrived.
 Throughput
 ~~~~~~~~~~
 
-The input takes one beat per cycle. A CTU whose quadrants are each one color
-takes 256 cycles. In every other CTU the last beat waits about 14 cycles
-until the lanes have decided the colors before it, so such a CTU takes about
-270 cycles even without bank conflicts. The specification's limit is an
+The input takes one beat per cycle. A CTU whose quadrants each hold one or
+two colors in beats of one color takes 256 cycles. In every other CTU the
+last beat waits about 14 cycles until the lanes have decided the colors
+before it, so such a CTU takes about 270 cycles even without bank conflicts,
+against the specification's 256. The specification's limit is an
 average of 400 cycles per CTU on the desktop-capture workload, which leaves
 an average of 130 more stall cycles per CTU. The stalls come from these
 sources:
@@ -399,11 +401,11 @@ sources:
 
 The last item ties the chain of the last beat, scan and walks to the CTU
 period. At full rate the first beat of CTU n+2 comes 257 cycles after the
-last beat of CTU n when CTU n+1 is one color per quadrant, and about 271
+last beat of CTU n when the top takes the last beat of CTU n+1 at once, and about 271
 cycles after it otherwise. The walks of CTU n end at most 330 cycles after
 that last beat, so the first beat waits up to about 60 cycles with the
 deepest trees and the slowest last beat, and up to about 75 cycles with the
-deepest trees after a one-color CTU n+1. The scan alone (91 cycles) and the walks alone (191
+deepest trees after such a CTU n+1. The scan alone (91 cycles) and the walks alone (191
 cycles) fit in a CTU period, and the lane sets and count banks are free again
 long before they are needed.
 

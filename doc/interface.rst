@@ -448,14 +448,19 @@ is taken at ``dec_`` at most 28 core cycles after that write, because the
 FIFO holds at most about 17 words more than it has sent when the walks are
 fastest, sends 0.8 words a core cycle and adds about 6 cycles of crossing.
 
-When every quadrant of a CTU has been one color up to its 255th beat and no
-configuration or reserved beat came inside it, the 256th beat is taken
-without a wait,
-and such a CTU takes 256 cycles at the input. Otherwise ``pix_ready`` stays
+When, in every quadrant of a CTU, each beat up to the 255th has been one
+color, the quadrant holds at most two colors and the second of them first
+came before beat 224, and no configuration or reserved beat came inside the
+CTU, the 256th beat is taken without a wait. Such a CTU takes 256 cycles at
+the input when its two colors do not share a bank and home index. When they
+do, each lane's second color collides once or twice before its bank
+remembers it, and since the top sends to all four lanes together, these
+stalls add up to about ten cycles per CTU. Otherwise ``pix_ready`` stays
 low before the 256th beat until the lanes have decided every color of the
 beats before it, and a CTU without lane stalls takes 256 cycles at the input
-plus about 14 cycles of this wait. Either way the latency starts with only
-that beat's colors left to probe in the lanes.
+plus about 14 cycles of this wait. This is the case for a CTU whose beats
+hold several colors, even in distinct banks. Either way the latency starts
+with only that beat's colors left to probe in the lanes.
 
 Partition boundaries
 --------------------
@@ -573,8 +578,8 @@ Color-hash lane (``sca_hash_lane``)
 The input FIFO holds 8 entries. The top holds 8 credits per lane and sends an
 entry only when every lane has a credit. It takes the 256th beat of a CTU at
 ``pix_`` only while it holds all credits of every lane and every lane's
-``in_idle`` is high, unless every quadrant of the CTU so far is one color
-(section "Throughput and latency"). After the last entry of a CTU, the
+``in_idle`` is high, unless every quadrant of the CTU so far holds at most
+two colors in beats of one color (section "Throughput and latency"). After the last entry of a CTU, the
 lane gives 22 count words in index order, one per cycle at most, with no
 back-pressure (after an abort too, with the counts of the pixels received).
 

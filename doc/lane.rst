@@ -451,12 +451,13 @@ more.
 
 The top takes the last beat of a CTU only while every lane reports
 ``in_idle`` and all credits are home, unless every lane's pixels of the CTU
-so far are one color (*Top level*, section "Input and decode"). The latency
-of a CTU then holds the colors of that one beat, at most four colors that
-each read five entries, or about 36 cycles. A lane of one color stores it at
-probe 0 and finds it there in one group per beat, so the beats that it still
-holds when the last beat is taken decide before that beat reaches its issue
-stage.
+so far are at most two colors in beats of one color (*Top level*, section
+"Input and decode"). The latency of a CTU then holds the colors of that one
+beat, at most four colors that each read five entries, or about 36 cycles.
+A lane with one or two colors stores the first at probe 0 and the second at
+probe 0 or at a remembered probe 1, and finds each in one read and one group
+per beat, so the beats that it still holds when the last beat is taken
+decide before that beat reaches its issue stage.
 
 Reset
 -----
@@ -509,8 +510,9 @@ two more cycles, and after that one cycle for each detached group that no
 colors join. Colors found at probe 1 to 3 are looked up at that
 probe the next time, while they are remembered. A CTU of one color in every
 quadrant takes 256 cycles at the input. A CTU with one or two colors per beat
-in distinct banks takes 256 cycles at the input, plus the wait of its last
-beat at the top when a quadrant holds more than one color (*Top level*,
+in distinct banks takes 256 cycles in the lane, and at the input too when
+each of its quadrants holds at most two colors in beats of one color;
+otherwise the last beat waits at the top (*Top level*,
 section "Input and decode"). Random colors
 need about two groups per beat, and in a table that holds 128 colors a lookup
 probes several entries, so photographic quadrants take several times longer
@@ -554,12 +556,13 @@ slowest lane) in the bench run ``workload`` at commit 3a07709, with
      - 538
      - 641
 
-The table was measured before the top took the last beat of a one-color CTU
-without the wait. The ``flat`` run at c8164d6, whose CTUs are one color a
-quadrant, takes 256 cycles per CTU with either bank setting (scratch builds,
-``NUM_BANKS`` = 2 in a copy of the RTL). The workload's flat CTUs are one
-color as well, so they no longer wait either; the table has not been
-measured again.
+The table was measured before the top took the last beat of some CTUs
+without the wait, and has not been measured again. In the bench runs of the
+run record *Two-color release of the last beat*, the ``flat`` and
+``bank_split`` runs, whose CTUs are one or two colors a quadrant in beats of
+one color, take 256 cycles per CTU with either bank setting (``NUM_BANKS`` =
+2 in a scratch copy of the RTL), and the ``workload`` run takes 539 cycles
+per CTU with four banks and 642 with two, as before the two-color release.
 
 Below 128 stored colors every collision still stops the whole lane for two
 cycles, and colors in one bank of a beat still take a group each. That is

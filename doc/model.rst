@@ -253,6 +253,42 @@ Cases
        and beat 255 brings four new colors of that color's home, which store
        at probes 1 to 4. The top takes that beat without waiting for the
        lanes.
+   * - ``bank_split``
+     - 8
+     - Quadrants of two colors in different banks, the left 16 columns one
+       and the right 16 the other, at the reset configuration. Every beat is
+       one color and every color is found at probe 0. Run with
+       ``+cycles_limit=256``.
+   * - ``bank_four``
+     - 8
+     - Quadrants of one color in every bank, every color in every beat, so
+       no beat has a bank conflict. The top waits before beat 255 here.
+   * - ``spread_tail``
+     - 17
+     - Under a tree of depth six, CTUs whose quadrants keep at most one color
+       a bank, in beats of one or several colors, the last new colors in
+       beats 250 to 254, and whose beat 255 brings four colors of one home
+       that store at probes 1 to 4. Each follows a CTU with a probing tail, a
+       discarded CTU or one of its own kind.
+   * - ``clash_tail``
+     - 19
+     - Under the same tree, CTUs whose quadrants keep at most one color a
+       bank until a beat from 240 to 254, after which their colors share the
+       home of a stored color and probe as deep as they can, ahead of a beat
+       255 whose last color probes the fifth entry. The last three run under
+       a hash seed.
+   * - ``pair_tail``
+     - 19
+     - Under the same tree, CTUs whose quadrants hold two colors of one bank
+       and home in beats of one color, the second first at beats 1 to 223 and
+       stored at probe 1, with a beat 255 of four colors of that home that
+       store at probes 2 to 4 and park. They follow probing tails, discarded
+       CTUs or their own kind, two of them under a hash seed. The top takes
+       their beat 255 at once.
+   * - ``pair_late``
+     - 19
+     - As ``pair_tail``, with the second color first at beats 224 to 254, so
+       that the top waits before beat 255.
 
 The quadrants of ``stream_limit`` and ``stream_flip`` and the lane tails of
 ``latency_tail`` are planned color by color: each color is drawn for a bank

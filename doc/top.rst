@@ -53,27 +53,43 @@ delay of ``pix_ready``.
 The skid buffer also counts the pixel beats of the open CTU as they are taken,
 from the tag of ``pix_data``. A first beat starts the count at 1, and a beat
 with ``last`` or the 256th beat closes the CTU. For each lane it also follows
-whether the pixels of its quadrant taken so far in the CTU are all one color:
-at the port, pixels 1 to 3 of a beat are compared with pixel 0, and pixel 0
-with the color of the CTU's first beat, which is held in a register. A flag
-records whether a configuration or reserved beat came inside the CTU.
+whether every beat of its quadrant so far is one color and the quadrant
+holds at most two colors: at the port, pixels 1 to 3 of a beat are compared
+with pixel 0, and pixel 0 with the quadrant's first color and, once one has
+come, its second, both held in registers. A second color that first comes
+at beat 224 or later counts as a third. A flag records whether a
+configuration or reserved beat came inside the CTU.
 
-After the 255th beat the last beat is taken at once when every lane has seen
-one color and no other kind of beat came inside the CTU. Such a lane stores
-its color at probe 0 of its empty set and finds it there in one group per
-beat, so the beats queued ahead of the last beat drain at the rate at which
-the last beat follows them, and no tree write waits ahead of it in the skid
-buffer. A CTU without bank conflicts whose quadrants are each one color, the
-reference model's ``flat`` case, therefore runs at 256 cycles per CTU.
+After the 255th beat the last beat is taken at once when every lane has
+seen beats of one color and at most two colors, and no other kind of beat
+came inside the CTU. Such a lane stores its first color at probe 0 of its
+empty set. Its second is stored at probe 0 too, or at probe 1 after one
+collision when it shares the first color's bank and home, and that bank
+then remembers it at probe 1 for the rest of the CTU. Every later beat is
+therefore one group that reads one entry, so the beats queued ahead of the
+last beat drain at the rate at which the last beat follows them, and no
+tree write waits ahead of it in the skid buffer. The limit of beat 224
+keeps the collision of the second color, and those of its next beats before
+its bank remembers it, away from the beats that can still be queued ahead of
+the last beat, at most about 24 in the skid buffer, the channel, the lane's
+FIFO and its front end. The limit is a margin rather than what holds the
+bound: without it a late second color costs the last beat up to about four
+cycles (run record *Two-color release of the last beat*). A CTU without bank
+conflicts whose quadrants are each one or two colors in beats of one color,
+the reference model's ``flat`` and ``bank_split`` cases, therefore runs at
+256 cycles per CTU, whatever the hash seed.
 
 Otherwise ``pix_ready`` stays low until the skid buffer is empty, every
 lane's credits are home and every lane reports ``in_idle``. The lanes have
 then decided every color of the CTU but those of its last beat, so their
 probing can no longer add a backlog to the latency. This wait costs about 14
 cycles per CTU: three to see the lanes idle and eleven for the last beat to
-reach the lanes' issue stages. The top cannot tell before lookup whether
-colors of several values will probe, so every CTU with more than one color in
-a quadrant waits. ``pix_ready`` is computed from the beat taken in the same
+reach the lanes' issue stages. Before lookup the top cannot tell whether
+colors that share a beat, or more than two colors in a quadrant, will
+probe, since that depends on their hash banks and homes and on the seed.
+So such a CTU waits even without bank conflicts (the ``bank_four`` case,
+four colors in four banks in every beat, takes 270 cycles per CTU).
+``pix_ready`` is computed from the beat taken in the same
 cycle, so it is already low in the cycle after the 255th beat. When the wait
 ends, ``pix_ready`` is high for one cycle and falls again if a configuration
 beat is taken then, so the 256th beat is only ever taken into an empty skid
@@ -108,7 +124,7 @@ four lanes and is sent only when all four have one. Each ``in_credit`` pulse,
 registered on the top side, returns one. ``u_stats`` takes no credit because
 it never stalls. Each lane's ``in_idle`` is registered on the top side too,
 and together with four full credit counts it ends the wait for the last beat
-of a CTU whose quadrants are not each one color (section "Input and decode").
+of a CTU that the top does not take at once (section "Input and decode").
 
 Every opened CTU takes the next of the two sets, set 0 first after reset, the
 same order that the partitions follow. A set is busy from the first beat of
@@ -239,13 +255,13 @@ is 191 cycles from the start to the last FIFO write.
 
 The figures are those of CTU 0 of the bench run ``latency_tail`` at commit
 2f72b37, read from the flip, count and FIFO write signals in a copy of the
-testbench. When a quadrant of the CTU holds more than one color, the last
-beat is taken only after the lanes have decided every earlier color, so no
-stall before it reaches this chain. When every quadrant is one color, the
-beats ahead of the last beat decide in one group each while it travels, and
-the colors of the last beat can meet only the one stored color of their lane
-and each other, so four of them read at most 2, 3, 4 and 5 entries, about 24 cycles
-against the 36 below (bench case ``single_tail``). Its two variable
+testbench. When the top waits for the lanes, the last beat is taken only
+after they have decided every earlier color, so no stall before it reaches
+this chain. When it takes the last beat at once, the beats ahead of it
+decide in one group each while it travels, and the colors of the last beat
+can meet only the one or two stored colors of their lane and each other, so
+four of them read at most 3, 4, 5 and 5 entries, inside the 36 cycles below
+(bench cases ``single_tail`` and ``pair_tail``). Its two variable
 steps are then at their worst together: four colors of one bank that each
 read five entries (36 cycles from the first read, the most that four colors
 can take) and walks that read four tree nodes from the macros for every

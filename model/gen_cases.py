@@ -1628,6 +1628,476 @@ def last_beat_quadrant(rng, banks, bank):
     return pixels
 
 
+# Latency and throughput: the last beat taken at once
+
+def lane_banks(colors, banks, seed=0):
+    return [hash_slot(value ^ seed, banks)[0] for value in colors]
+
+
+def banks_apart(colors, banks, seed=0):
+    found = lane_banks(colors, banks, seed)
+    return len(found) == len(set(found))
+
+
+def colors_before(pixels, beat):
+    return list(dict.fromkeys(pixels[:4 * beat]))
+
+
+def first_beats(pixels, colors):
+    return [pixels.index(value) // 4 for value in colors]
+
+
+def probes_of(result, start, stop):
+    return [outcome[1] for outcome in result.outcomes[4 * start:4 * stop]]
+
+
+def split_quadrant(rng, banks, same_home):
+    # Give the left 16 columns one color and the right 16 columns a color of another bank
+    size = 256 // banks
+    left_bank = rng.below(banks)
+    right_bank = (left_bank + 1 + rng.below(banks - 1)) % banks
+    left = window_colors(rng, 0, banks, 1, left_bank, range(size))[0]
+    homes = {hash_slot(left, banks)[1]} if same_home else range(size)
+    right = window_colors(rng, 0, banks, 1, right_bank, homes, [left])[0]
+    pixels = [left if position & 31 < 16 else right for position in range(1024)]
+
+    result = QuadrantCount(pixels, 0, banks)
+    require(banks_apart([left, right], banks), "the left and right colors share a bank")
+    require(all(len(set(pixels[4 * beat:4 * beat + 4])) == 1 for beat in range(256)), "a beat holds two colors")
+    require(result.stored == 2 and set(probes_of(result, 0, 256)) == {0}, "a color probes past its home")
+    return pixels
+
+
+def case_bank_split(banks):
+    rng = Random(0xC0DE0011)
+    stimulus = Stimulus()
+    kinds = []
+    for number in range(8):
+        same_home = number % 2 == 1
+        stimulus.ctu(from_quadrants([split_quadrant(rng, banks, same_home) for _ in range(4)]), number)
+        kinds.append("left and right colors in two banks%s" % (", one home index" if same_home else ""))
+    stimulus.drain()
+    stimulus.end()
+    return stimulus, "eight CTUs back to back at the reset configuration, whose quadrants hold one color in the left 16 columns and one of another bank in the right 16, found at probe 0, for 256 cycles per CTU", kinds
+
+
+def every_bank_quadrant(rng, banks):
+    # Draw one color of every bank and put all of them in every beat
+    colors = []
+    for bank in range(banks):
+        colors += window_colors(rng, 0, banks, 1, bank, range(256 // banks), colors)
+    beats = []
+    for _ in range(256):
+        values = colors + [rng.choice(colors) for _ in range(4 - banks)]
+        rng.shuffle(values)
+        beats.append(values)
+    pixels = flatten(beats)
+
+    result = QuadrantCount(pixels, 0, banks)
+    require(banks_apart(colors, banks), "two colors share a bank")
+    require(all(set(beat) == set(colors) for beat in beats), "a beat misses a color")
+    require(result.stored == banks and set(probes_of(result, 0, 256)) == {0}, "a color probes past its home")
+    return pixels
+
+
+def case_bank_four(banks):
+    rng = Random(0xC0DE0012)
+    stimulus = Stimulus()
+    stimulus.tree(DESKTOP_TREE)
+    kinds = []
+    for number in range(8):
+        stimulus.ctu(from_quadrants([every_bank_quadrant(rng, banks) for _ in range(4)]), number)
+        kinds.append("one color of every bank in every beat")
+    stimulus.drain()
+    stimulus.end()
+    return stimulus, "eight CTUs back to back whose quadrants hold one color of every bank, all of them in every beat, without bank conflicts", kinds
+
+
+# First beats of the colors of the other banks, the latest in beats 250 to 254,
+# for beats of several colors and for beats of one color. With two banks only
+# the last one is used.
+SPREAD_ARRIVALS = {
+    False: [(254, 254, 254), (250, 252, 254), (0, 0, 253), (0, 240, 252),
+            (251, 251, 251), (0, 0, 250), (253, 253, 254), (0, 252, 253)],
+    True: [(250, 252, 254), (252, 253, 254), (0, 128, 254), (0, 251, 253),
+           (200, 251, 252), (0, 1, 250), (240, 250, 254), (251, 252, 253)],
+}
+
+
+def spread_beats(rng, first, others, arrivals, stop, single):
+    # Send the first color from beat 0 and each other color from its arrival on
+    present = [first]
+    beats = []
+    for number in range(stop):
+        arriving = [value for value, beat in zip(others, arrivals) if beat == number]
+        present += arriving
+        if single:
+            beats.append([arriving[0] if arriving else rng.choice(present)] * 4)
+            continue
+        values = arriving + [rng.choice(present) for _ in range(4 - len(arriving))]
+        rng.shuffle(values)
+        beats.append(values)
+    return beats
+
+
+def spread_quadrant(rng, banks, bank, plan, single=False):
+    # Keep one color of every bank, the color of the given bank from beat 0,
+    # and end with four new colors of that color's home, which store at
+    # probes 1 to 4
+    layout = Layout(rng, banks)
+    home = layout.home(bank, PROBES)
+    first = layout.at(bank, home)[0]
+    others = [layout.singles(1, [(bank + step) % banks])[0] for step in range(1, banks)]
+    arrivals = SPREAD_ARRIVALS[single][plan % len(SPREAD_ARRIVALS[single])]
+    arrivals = list(arrivals[len(arrivals) + 1 - banks:])
+    beats = spread_beats(rng, first, others, arrivals, 255, single)
+    beats.append(layout.at(bank, home, 4))
+    pixels = flatten(beats)
+
+    result = QuadrantCount(pixels, 0, banks)
+    require(banks_apart(colors_before(pixels, 255), banks), "two colors before beat 255 share a bank")
+    require(first_beats(pixels, others) == arrivals and 250 <= max(arrivals) <= 254, "a color arrives off its planned beat")
+    require(not single or all(len(set(beat)) == 1 for beat in beats[:255]), "a beat before beat 255 holds two colors")
+    require(set(probes_of(result, 0, 255)) == {0}, "a color before beat 255 probes past its home")
+    require(lane_banks(pixels[4 * 255:], banks) == [bank] * 4, "beat 255 leaves the bank")
+    require([outcome[:2] for outcome in result.outcomes[4 * 255:]] == [("stored", probe) for probe in range(1, PROBES)],
+            "the colors of beat 255 do not store at probes 1 to 4")
+    return pixels
+
+
+def case_spread_tail(banks):
+    rng = Random(0xC0DE0013)
+    stimulus = Stimulus()
+    stimulus.tree(full_tree(rng))
+    kinds = []
+    number = 0
+
+    def tails(variants):
+        return from_quadrants([tail_quadrant(rng, banks, (quadrant + number) % banks, variant)
+                               for quadrant, variant in enumerate(variants)])
+
+    def spread(single, after):
+        quadrants = [spread_quadrant(rng, banks, (quadrant + number) % banks, number + quadrant, single)
+                     for quadrant in range(4)]
+        stimulus.ctu(from_quadrants(quadrants), number)
+        kinds.append("at most one color a bank, %s a beat, then four colors that store at probes 1 to 4, after %s" % (
+            "one color" if single else "several colors", after))
+
+    # Follow CTUs whose last beats probe five entries of one bank
+    for variants, writes, single in ((["probe 4"] * 4, False, False), (["parked"] * 4, False, True),
+                                     (["mixed"] * 4, True, True), (["refused", "parks", "mixed", "probe 4"], False, False)):
+        inserts = {}
+        if writes:
+            inserts[254] = deep_tree_writes(rng, 16)
+        stimulus.ctu(tails(variants), number, inserts=inserts)
+        kinds.append("%s tails%s" % ("/".join(variants), ", 16 tree writes after beat 254" if writes else ""))
+        number += 1
+        spread(single, "probing tails")
+        number += 1
+
+    # Follow CTUs discarded while their lanes still probe
+    for reason, options, single in (("the next first beat after 250 beats", {"stop": 250, "last_at": None}, True),
+                                    ("a beat 255 without last", {"last_at": None}, True),
+                                    ("a last beat at beat 245", {"stop": 246, "last_at": 245}, False)):
+        stimulus.ctu(tails(["mixed", "probe 4", "refused", "parked"]), number, **options)
+        kinds.append("probing tails, discarded by %s" % reason)
+        number += 1
+        spread(single, "a CTU discarded by %s" % reason)
+        number += 1
+
+    # Follow these CTUs with more of their own kind
+    for single in (True, True, False):
+        spread(single, "a CTU of the same kind")
+        number += 1
+    stimulus.drain()
+    stimulus.end()
+    return stimulus, "CTUs under a six-deep tree whose quadrants keep at most one color a bank, in beats of one or several colors, the last new colors arriving in beats 250 to 254, and whose beat 255 holds four colors of one color's home that store at probes 1 to 4. Each follows a CTU whose last beats probe five entries of one bank, a CTU discarded while its lanes probe, or one of its own kind", kinds
+
+
+CLASH_TEMPLATES = ["S N N N", "N S N N", "N N S N", "N N N S"]
+
+
+def home_probes(pixels, bank, home, banks, seed=0):
+    # Give every pixel its planned probe. Colors of the home store in order
+    # of arrival at probes 0 to 4, later ones probe all five entries, and
+    # colors of other homes stay at probe 0.
+    order = {}
+    probes = []
+    for value in pixels:
+        if hash_slot(value ^ seed, banks) == (bank, home):
+            order.setdefault(value, len(order))
+            probes.append(min(order[value], PROBES - 1))
+        else:
+            probes.append(0)
+    return probes
+
+
+def clash_quadrant(rng, banks, bank, variant, start, single, seed=0):
+    # Keep at most one color a bank before beat start, then send colors of
+    # the first color's home. The stack variant stores four of them at probes
+    # 1 to 4 in one beat and then sends four colors a beat that probe all
+    # five entries, and the chain variant sends the same colors one a beat.
+    # The shared variant holds no more colors than banks, so only their banks
+    # show the clash. With single set the beats before the clash, and in the
+    # shared variant all beats before beat 255, hold one color each.
+    layout = Layout(rng, banks, seed)
+    size = 256 // banks
+    home = layout.home(bank, PROBES)
+    first = layout.at(bank, home)[0]
+    if variant in ("stack", "chain"):
+        others = [layout.singles(1, [(bank + step) % banks])[0] for step in range(1, banks)]
+        arrivals = sorted(rng.below(start) for _ in others)
+        if single:
+            arrivals = [start - banks + step for step in range(1, banks)]
+        beats = spread_beats(rng, first, others, arrivals, start, single)
+        stack = layout.at(bank, home, 4)
+
+        def symbol(name):
+            return stack[-1] if name == "S" else layout.at(bank, home)[0]
+
+        if variant == "stack":
+            beats.append(stack)
+            while len(beats) < 256:
+                beats.append([symbol(name) for name in CLASH_TEMPLATES[len(beats) % 4].split()])
+        else:
+            while len(beats) < 255:
+                step = len(beats) - start
+                beats.append([stack[step] if step < 4 else symbol("SN"[step % 2])] * 4)
+            beats.append(layout.at(bank, home, 4))
+    else:
+        # Under a seed, draw colors whose unseeded banks differ as well, so
+        # that a release that hashed the colors without the seed would see
+        # no clash
+        unseeded = {hash_slot(first, banks)[0]}
+        sharing = []
+        while len(sharing) < banks - 1:
+            value = rng.color()
+            if hash_slot(value ^ seed, banks) == (bank, home % size) and value not in layout.taken:
+                if seed == 0 or hash_slot(value, banks)[0] not in unseeded:
+                    unseeded.add(hash_slot(value, banks)[0])
+                    layout.taken.add(value)
+                    sharing.append(value)
+        beats = [[first] * 4 for _ in range(start)]
+        cycle = sharing + [first]
+        for number in range(255 - start):
+            if single:
+                beats.append([cycle[number % len(cycle)]] * 4)
+                continue
+            values = [first] + sharing
+            values += [rng.choice(values) for _ in range(4 - banks)]
+            rng.shuffle(values)
+            beats.append(values)
+        beats.append(layout.at(bank, home, 4))
+    pixels = flatten(beats)
+
+    result = QuadrantCount(pixels, seed, banks)
+    probes = probes_of(result, 0, 256)
+    require(banks_apart(colors_before(pixels, start), banks, seed), "two colors before beat %d share a bank" % start)
+    require(not banks_apart(colors_before(pixels, start + 1), banks, seed), "no clash in beat %d" % start)
+    require(probes == home_probes(pixels, bank, home, banks, seed), "the colors do not probe as planned")
+    require(set(probes[4 * start:]) != {0} and probes[-1] == PROBES - 1, "the colors after the clash do not probe")
+    require(lane_banks(pixels[4 * start:], banks, seed) == [bank] * (4 * (256 - start)), "a color after the clash leaves the bank")
+    require(not single or all(len(set(beat)) == 1 for beat in beats[:start]), "a beat before the clash holds two colors")
+    if variant == "stack":
+        require(all(len(set(beat)) == 4 for beat in beats[start:]), "a beat after the clash holds equal colors")
+    elif variant == "chain":
+        require(len(colors_before(pixels, 255)) > banks, "no more colors than banks")
+        require(all(len(set(beat)) == 1 for beat in beats[:255]), "a beat before beat 255 holds two colors")
+    else:
+        require(len(colors_before(pixels, 255)) <= banks, "more colors than banks before beat 255")
+        require(not single or all(len(set(beat)) == 1 for beat in beats[:255]), "a beat before beat 255 holds two colors")
+    if seed:
+        require(banks_apart(colors_before(pixels, 255), banks), "two colors share an unseeded bank")
+    return pixels
+
+
+def case_clash_tail(banks):
+    rng = Random(0xC0DE0016)
+    stimulus = Stimulus()
+    stimulus.tree(full_tree(rng))
+    kinds = []
+    plans = [
+        (["stack"] * 4, 240, False), (["stack"] * 4, 244, True), (["stack"] * 4, 248, False),
+        (["stack"] * 4, 251, True), (["stack"] * 4, 254, True),
+        (["chain"] * 4, 242, True), (["chain"] * 4, 249, True),
+        (["shared"] * 4, 246, False), (["shared"] * 4, 250, True), (["shared"] * 4, 253, False),
+        (["shared"] * 4, 244, True), (["shared"] * 4, 253, True), (["shared"] * 4, 254, True),
+        (["spread", "spread", "spread", "stack"], 250, True), (["spread", "shared", "spread", "spread"], 252, True),
+        (["chain", "spread", "spread", "spread"], 246, True),
+    ]
+
+    def quadrant(variant, number, lane, start, single, seed=0):
+        bank = (lane + number) % banks
+        if variant == "spread":
+            return spread_quadrant(rng, banks, bank, number + lane, single)
+        return clash_quadrant(rng, banks, bank, variant, start, single, seed)
+
+    def kind(variants, start, single):
+        return "%s, clash from beat %d, %s a beat" % ("/".join(variants), start, "one color" if single else "several colors")
+
+    for number, (variants, start, single) in enumerate(plans):
+        quadrants = [quadrant(variant, number, lane, start, single) for lane, variant in enumerate(variants)]
+        stimulus.ctu(from_quadrants(quadrants), number)
+        kinds.append(kind(variants, start, single))
+
+    # Clash only under the seed
+    seed = 0x15A3C27E
+    stimulus.seed(seed)
+    for number, (start, single) in enumerate(((246, True), (250, False), (252, True)), len(plans)):
+        stimulus.ctu(from_quadrants([quadrant("shared", number, lane, start, single, seed) for lane in range(4)]), number)
+        kinds.append(kind(["shared"] * 4, start, single) + ", under a hash seed, unseeded banks apart")
+    stimulus.drain()
+    stimulus.end()
+    return stimulus, "CTUs under a six-deep tree whose quadrants keep at most one color a bank until a beat from 240 to 254, after which their colors share the home of a stored color and probe as deep as they can, ahead of a beat 255 whose last color probes the fifth entry, so that the top must wait for the lanes before beat 255. The clash shows in the color count or only in the banks, after beats of one or several colors, in every lane or in one, and in the last three CTUs only under a hash seed", kinds
+
+
+# Latency: two colors of one home in every quadrant
+
+# First beat and run length of the second color in each lane, a CTU a line
+PAIR_TAIL_PLANS = [
+    [(223, 8), (223, 6), (223, 4), (223, 8)],
+    [(1, 6), (223, 8), (40, 5), (223, 3)],
+    [(223, 5), (2, 8), (223, 8), (128, 4)],
+    [(200, 8), (216, 8), (222, 6), (223, 8)],
+    [(223, 8), (223, 8), (1, 4), (17, 6)],
+    [(96, 3), (223, 8), (223, 7), (5, 8)],
+    [(223, 6), (180, 8), (210, 5), (223, 8)],
+    [(3, 8), (223, 4), (64, 8), (223, 6)],
+    [(223, 8), (1, 8), (223, 8), (222, 8)],
+    [(150, 4), (223, 8), (12, 6), (223, 5)],
+    [(223, 8), (223, 8), (223, 8), (223, 8)],
+]
+
+PAIR_LATE_PLANS = [
+    [(254, 1), (254, 1), (254, 1), (254, 1)],
+    [(250, 5), (252, 3), (224, 8), (248, 7)],
+    [(224, 8), (224, 4), (224, 6), (224, 8)],
+    [(246, 9), (240, 8), (251, 4), (253, 2)],
+    [(230, 8), (254, 1), (244, 6), (249, 6)],
+    [(252, 3), (250, 5), (253, 2), (251, 4)],
+    [(238, 8), (247, 8), (224, 5), (254, 1)],
+    [(249, 6), (249, 6), (249, 6), (249, 6)],
+    [(245, 8), (226, 8), (252, 3), (250, 5)],
+    [(235, 6), (253, 2), (241, 8), (248, 7)],
+    [(251, 4), (251, 4), (251, 4), (251, 4)],
+]
+
+PAIR_LAST_OUTCOMES = [("stored", 2), ("stored", 3), ("stored", 4), ("parked", PROBES - 1)]
+
+
+def pair_quadrant(rng, banks, bank, arrival, run, seed=0):
+    # Send the first color alone up to the arrival of a second color of its
+    # bank and home, which stores at probe 1, then a run of that color and
+    # either color a beat. Beat 255 holds four new colors of the home, which
+    # store at probes 2 to 4 and park.
+    layout = Layout(rng, banks, seed)
+    home = layout.home(bank, PROBES)
+    first = layout.at(bank, home)[0]
+    second = layout.at(bank, home)[0]
+
+    # Under a seed, keep the unseeded slots apart, so that the colors collide only through the seeded hash
+    while seed and hash_slot(second, banks) == hash_slot(first, banks):
+        second = layout.at(bank, home)[0]
+
+    beats = [[first] * 4 for _ in range(arrival)]
+    beats += [[second] * 4 for _ in range(min(run, 255 - arrival))]
+    while len(beats) < 255:
+        beats.append([rng.choice((first, second))] * 4)
+    beats.append(layout.at(bank, home, 4))
+    pixels = flatten(beats)
+
+    result = QuadrantCount(pixels, seed, banks)
+    slots = {hash_slot(value ^ seed, banks) for value in [first, second] + beats[255]}
+    require(slots == {(bank, home)}, "a color leaves bank %d, home %d" % (bank, home))
+    require(all(len(set(beat)) == 1 for beat in beats[:255]), "a beat before beat 255 holds two colors")
+    require(colors_before(pixels, 255) == [first, second], "the quadrant holds other than two colors before beat 255")
+    require(first_beats(pixels, [second]) == [arrival], "the second color does not first arrive at beat %d" % arrival)
+    require(all(beat == [second] * 4 for beat in beats[arrival:arrival + run]), "the second color misses its run")
+    require(result.outcomes[4 * arrival][:2] == ("stored", 1), "the second color does not store at probe 1")
+    require(probes_of(result, 0, 255) == [int(value == second) for value in pixels[:4 * 255]],
+            "a color before beat 255 leaves its probe")
+    require([outcome[:2] for outcome in result.outcomes[4 * 255:]] == PAIR_LAST_OUTCOMES,
+            "the colors of beat 255 do not store at probes 2 to 4 and park")
+    if seed:
+        require(hash_slot(first, banks) != hash_slot(second, banks), "the two colors share an unseeded slot")
+    return pixels
+
+
+def pair_ctus(banks, random_seed, plans, low, high):
+    # Send two-color CTUs behind CTUs whose last beats probe five entries of
+    # one bank, behind discarded CTUs and behind their own kind, the last ones
+    # under a hash seed
+    rng = Random(random_seed)
+    stimulus = Stimulus()
+    stimulus.tree(full_tree(rng))
+    kinds = []
+    remaining = iter(plans)
+    number = 0
+
+    def tails(variants):
+        return from_quadrants([tail_quadrant(rng, banks, (lane + number) % banks, variant)
+                               for lane, variant in enumerate(variants)])
+
+    def pair(after, seed=0):
+        plan = next(remaining)
+        require(all(low <= arrival <= high for arrival, _ in plan), "an arrival leaves beats %d to %d" % (low, high))
+        quadrants = [pair_quadrant(rng, banks, (lane + number) % banks, arrival, run, seed)
+                     for lane, (arrival, run) in enumerate(plan)]
+        stimulus.ctu(from_quadrants(quadrants), number)
+        kinds.append("two colors of one home, second at beats %s, after %s%s" % (
+            "/".join(str(arrival) for arrival, _ in plan), after, ", under a hash seed" if seed else ""))
+
+    # Follow CTUs whose last beats probe five entries of one bank
+    for variants, writes in ((["probe 4"] * 4, False), (["parked"] * 4, False), (["refused"] * 4, False),
+                             (["mixed"] * 4, True)):
+        inserts = {}
+        if writes:
+            inserts[254] = deep_tree_writes(rng, 16)
+        stimulus.ctu(tails(variants), number, inserts=inserts)
+        kinds.append("%s tails%s" % ("/".join(variants), ", 16 tree writes after beat 254" if writes else ""))
+        number += 1
+        pair("probing tails")
+        number += 1
+
+    # Follow CTUs discarded while their lanes still probe
+    for reason, options in (("the next first beat after 250 beats", {"stop": 250, "last_at": None}),
+                            ("a beat 255 without last", {"last_at": None}),
+                            ("a last beat at beat 245", {"stop": 246, "last_at": 245})):
+        stimulus.ctu(tails(["mixed", "probe 4", "refused", "parked"]), number, **options)
+        kinds.append("probing tails, discarded by %s" % reason)
+        number += 1
+        pair("a CTU discarded by %s" % reason)
+        number += 1
+
+    # Follow these CTUs with more of their own kind
+    for _ in range(2):
+        pair("a CTU of the same kind")
+        number += 1
+
+    # Set the hash seed between a probing CTU and the next
+    stimulus.ctu(tails(["parks", "mixed", "probe 4", "parked"]), number)
+    kinds.append("parks/mixed/probe 4/parked tails")
+    number += 1
+    seed = 0x2B6D91C5
+    stimulus.seed(seed)
+    pair("probing tails", seed)
+    number += 1
+    pair("a CTU of the same kind", seed)
+    stimulus.drain()
+    stimulus.end()
+    return stimulus, kinds
+
+
+def case_pair_tail(banks):
+    stimulus, kinds = pair_ctus(banks, 0xC0DE0017, PAIR_TAIL_PLANS, 1, 223)
+    return stimulus, "CTUs under a six-deep tree whose quadrants hold two colors of one bank and home index, in beats of one color up to beat 254. The second color stores at probe 1 and first comes at a beat from 1 to 223, in a run of several beats, so that the top takes beat 255 without waiting for the lanes. Beat 255 holds four colors of that home that store at probes 2 to 4 and park. Each CTU follows a CTU whose last beats probe five entries of one bank, a CTU discarded while its lanes probe, or one of its own kind, and the last two run under a hash seed", kinds
+
+
+def case_pair_late(banks):
+    stimulus, kinds = pair_ctus(banks, 0xC0DE0018, PAIR_LATE_PLANS, 224, 254)
+    return stimulus, "CTUs laid out as in pair_tail, but with the second color of every quadrant first sent at a beat from 224 to 254, so that the top must wait for the lanes before beat 255", kinds
+
+
 def deep_tree_writes(rng, count):
     # Draw new words for tree nodes that keep every walk six nodes deep
     writes = []
@@ -1791,6 +2261,12 @@ CASE_BUILDERS = [
     ("backpressure", case_backpressure),
     ("flat", case_flat),
     ("single_tail", case_single_tail),
+    ("bank_split", case_bank_split),
+    ("bank_four", case_bank_four),
+    ("spread_tail", case_spread_tail),
+    ("clash_tail", case_clash_tail),
+    ("pair_tail", case_pair_tail),
+    ("pair_late", case_pair_late),
     ("config", case_config),
     ("collide", case_collide),
     ("parked_replay", case_parked_replay),

@@ -88,46 +88,77 @@ module sca_top_skid (
     end
   end
 
-  // Follow, for each lane, whether the pixels of its quadrant taken so far
-  // in the open CTU are all one color, and whether the CTU has taken only
-  // pixel beats. The compares read the beat at the port: pixels 1 to 3
-  // against pixel 0 of the same beat, and pixel 0 against the color of the
-  // CTU's first beat.
-  logic [3:0]       single;
-  logic [3:0]       single_next;
-  logic [29:0]      single_color [4];
-  logic             pixels_only;
-  logic             pixels_only_next;
+  // Follow, for each lane, whether every beat of its quadrant taken so far
+  // in the open CTU is one color and the quadrant holds at most two colors,
+  // the second first taken before beat 224, and whether the CTU has taken
+  // only pixel beats. The compares read the beat at the port: pixels 1 to 3
+  // against pixel 0 of the same beat, and pixel 0 against the quadrant's
+  // colors, which are held in registers.
+  logic [3:0] pair;
+  logic [3:0] pair_next;
+  logic       pixels_only;
+  logic       pixels_only_next;
+  logic       pixel_first;
+  logic       pixel_more;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_single
+  assign pixel_first = pixel_push && pix_data[487];
+  assign pixel_more = pixel_push && !pix_data[487] && input_open;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_pair
     logic [29:0] pixel [4];
+    logic [29:0] first_color;
+    logic [29:0] second_color;
+    logic        second_taken;
+    logic        second_next;
     logic        beat_single;
+    logic        first_equal;
+    logic        second_equal;
 
     for (genvar p = 0; p < 4; p++) begin : g_pixel
       assign pixel[p] = pix_data[120*lane + 30*p +: 30];
     end
 
     assign beat_single = (pixel[1] == pixel[0]) && (pixel[2] == pixel[0]) && (pixel[3] == pixel[0]);
+    assign first_equal = pixel[0] == first_color;
+    assign second_equal = second_taken && (pixel[0] == second_color);
 
+    // Take a second color only early enough that its collision, if any, is
+    // resolved before the beats that can still queue ahead of the last beat
     always_comb begin
-      single_next[lane] = single[lane];
-      if (pixel_push && pix_data[487]) begin
-        single_next[lane] = beat_single;
-      end else if (pixel_push && input_open) begin
-        single_next[lane] = single[lane] && beat_single && (pixel[0] == single_color[lane]);
+      pair_next[lane] = pair[lane];
+      second_next = second_taken;
+      if (pixel_first) begin
+        pair_next[lane] = beat_single;
+        second_next = 1'b0;
+      end else if (pixel_more && !(beat_single && (first_equal || second_equal))) begin
+        pair_next[lane] = pair[lane] && beat_single && !second_taken && (input_beats < 8'd224);
+        second_next = 1'b1;
       end
     end
 
     always_ff @(posedge core_clk) begin
-      if (pixel_push && pix_data[487]) begin
-        single_color[lane] <= pixel[0];
+      if (pixel_first) begin
+        first_color <= pixel[0];
+      end
+      if (pixel_more && !second_taken) begin
+        second_color <= pixel[0];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        pair[lane] <= 1'b0;
+        second_taken <= 1'b0;
+      end else begin
+        pair[lane] <= pair_next[lane];
+        second_taken <= second_next;
       end
     end
   end
 
   always_comb begin
     pixels_only_next = pixels_only;
-    if (pixel_push && pix_data[487]) begin
+    if (pixel_first) begin
       pixels_only_next = 1'b1;
     end else if (push && !pixel_push) begin
       pixels_only_next = 1'b0;
@@ -136,25 +167,25 @@ module sca_top_skid (
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      single <= 4'd0;
       pixels_only <= 1'b0;
     end else begin
-      single <= single_next;
       pixels_only <= pixels_only_next;
     end
   end
 
   // Hold the last beat of a CTU until every earlier beat has left this
-  // buffer and the lanes have decided all their colors, unless each lane
-  // has taken one color in the CTU so far and no configuration beat came
-  // inside it. The latency bound counts from the last beat, and a lane's
-  // probing of the beats queued ahead of it could otherwise take hundreds
-  // of cycles. A lane with one color stores it at probe 0 of its empty
-  // set and finds it there in one group per beat, so its queued beats
-  // drain at the rate at which the last beat follows them, and the last
-  // beat never waits behind a tree write in this buffer.
+  // buffer and the lanes have decided all their colors, unless every lane
+  // has taken beats of one color and at most two colors in the CTU so far,
+  // and no configuration beat came inside it. The latency bound counts from
+  // the last beat, and a lane's probing of the beats queued ahead of it
+  // could otherwise take hundreds of cycles. A lane's first color is stored
+  // at probe 0 of its empty set. Its second is stored at probe 0 or, after
+  // one collision, at probe 1, which its bank then remembers for the rest of
+  // the CTU, so every later beat is one group that reads one entry. The
+  // queued beats then drain at the rate at which the last beat follows them,
+  // and the last beat never waits behind a tree write in this buffer.
   assign final_next = input_open_next && (input_beats_next == 8'd255);
-  assign final_release = (lanes_drained && (count == 2'd0) && !push) || ((&single_next) && pixels_only_next);
+  assign final_release = (lanes_drained && (count == 2'd0) && !push) || ((&pair_next) && pixels_only_next);
 
   // Raise ready only when a beat taken next cycle has a free entry. Ready
   // falls with the early reset, so no beat is taken in the first cycle in

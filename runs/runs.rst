@@ -1004,3 +1004,4 @@ macros.
    clock_align
    single_color
    second_placement
+   two_color_release

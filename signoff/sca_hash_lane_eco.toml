@@ -52,7 +52,7 @@ load_ff = 10
 [[extra_bench]]
 top = "sca_tb"
 files = ["build/eco/src/rtl/inhassoro_sca.sv", "build/eco/src/rtl/sca_top_*.sv", "build/eco/src/rtl/sca_stats*.sv", "build/eco/src/rtl/sca_sp_64x28.sv", "build/eco/src/rtl/sca_sync.sv", "build/eco/src/rtl/sca_reset_sync.sv", "models/fakeram7_64x28.sv", "build/eco/src/tb/sca_tb.sv"]
-plusargs = ["+test=stream_limit", "+test=stream_flip", "+test=bank_fill +latency_limit=340", "+test=single_tail +latency_limit=340", "+test=latency_tail +latency_limit=340"]
+plusargs = ["+test=stream_limit", "+test=stream_flip", "+test=bank_fill +latency_limit=340", "+test=single_tail +latency_limit=340", "+test=latency_tail +latency_limit=340", "+test=bank_split +cycles_limit=256", "+test=bank_four", "+test=spread_tail +latency_limit=340", "+test=clash_tail +latency_limit=340", "+test=pair_tail +latency_limit=340", "+test=pair_late +latency_limit=340"]
 
 # The ECO starts from the base's routed database before fill
 [frozen]

@@ -51,4 +51,4 @@ load_ff = 10
 [[extra_bench]]
 top = "sca_tb"
 files = ["rtl/inhassoro_sca.sv", "rtl/sca_top_*.sv", "rtl/sca_hash_lane.sv", "rtl/sca_lane_*.sv", "rtl/sca_rf_64x64.sv", "rtl/sca_sync.sv", "rtl/sca_reset_sync.sv", "models/fakeregfile_64x64.sv", "tb/sca_tb.sv"]
-plusargs = ["+test=stream_limit", "+test=stream_flip", "+test=bank_fill +latency_limit=340", "+test=single_tail +latency_limit=340"]
+plusargs = ["+test=stream_limit", "+test=stream_flip", "+test=bank_fill +latency_limit=340", "+test=single_tail +latency_limit=340", "+test=bank_split +cycles_limit=256", "+test=bank_four", "+test=spread_tail +latency_limit=340", "+test=clash_tail +latency_limit=340", "+test=pair_tail +latency_limit=340", "+test=pair_late +latency_limit=340"]
