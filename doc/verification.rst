@@ -715,6 +715,11 @@ its last run.
      - 28 of 30
      - 19 of 20
      - 4, 21 and 108 (below)
+   * - ``inhassoro_sca``
+     - 5b95443, twelve runs and ten extra
+     - 28 of 30
+     - 19 of 20
+     - 4, 22 and 108 (below)
    * - ``sca_hash_lane``
      - f6c6087, ten runs
      - 28 of 30
@@ -759,6 +764,16 @@ The run at c8164d6 (``make mutants-inhassoro_sca JOBS=3``, 692 s) drew
 survivors 4, 21 and 108 again. Its mutant 22 held ``&single_next`` at 0 in
 the one-color release of ``sca_top_skid``, and ``+test=flat
 +cycles_limit=256`` caught it.
+
+The run at 5b95443 (``signoff run signoff/inhassoro_sca.toml --only
+mutants -j 2``, 1,065 s) drew survivors 4 and 108 again, and its survivor 22
+is the credit-count mutation of survivor 21 above. Its one mutant in the
+two-color release held ``!pix_data[487]`` at 0 in ``pixel_more`` of
+``sca_top_skid``, and ``+test=bank_fill +latency_limit=340`` caught it.
+Removing the limit of beat 224 on the second color is not caught by any
+run: ``pair_late`` then still passes at 332 cycles for its worst two-color
+CTU (run record *Two-color release of the last beat*), since that limit is
+a margin of the latency bound rather than what holds it.
 
 The text below is that of the run at 1e9268e.
 

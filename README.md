@@ -14,11 +14,15 @@ The design is not signed off. The latency bound holds for the worst CTU of
 any input stream: the top takes the last beat of a CTU only once the lanes
 have decided every earlier color, and a walk reads at most four tree nodes
 from a macro whatever the tree (the run record *Latency of the last beat*).
-Since c8164d6 the top takes the last beat at once when every quadrant of the
-CTU so far is one color, so a one-color CTU runs at 256 cycles instead of
-270 (the run record *One-color release of the last beat*). The worst
-latency on the bench is 334 cycles against 340, and the throughput goal
-stays open at 539 cycles per CTU against 400 (`signoff/pending`).
+Since 5b95443 the top takes the last beat at once when every quadrant of the
+CTU so far holds at most two colors in beats of one color, so such a CTU
+without bank conflicts runs at 256 cycles instead of 270 (the run records
+*One-color release of the last beat* and *Two-color release of the last
+beat*). A CTU whose beats hold several colors still waits, also without
+bank conflicts (270 cycles per CTU in the bench case `bank_four`, against
+the 256 of the requirements). The worst latency on the bench is 334 cycles
+against 340, and the throughput goal stays open at 539 cycles per CTU
+against 400 (`signoff/pending`).
 
 No top of the RTL of c8164d6 has been routed clean. `make signoff` from a
 clean checkout of 22c883d stopped in the top's ECO stage (DPL-0036 in its
@@ -89,21 +93,21 @@ layout (runs at 901a81d) is of the RTL before c8164d6.
 | SLVT share | at most 35% of cells | lane 29.3%, `sca_stats` 23.0%, top 17.0%, whole chip 25.4% | `make cell-report` at 901a81d |
 | Partition utilization | 48% at start | lane 47.6%, `sca_stats` 47.7% at the floorplan; lane 59.9%, `sca_stats` 58.6% of the free core after routing | floorplan logs at 3a07709; `make cell-report` |
 | Outline | fixed at RTL freeze: lane at most 9,658 um2, `sca_stats` 12,169 um2, die 69,819 um2 | 9,657.8, 12,169 and 69,818 um2 | `goals` of the sign-off runs |
-| Throughput | at most 400 cycles per CTU | 539 (grouped issue and the last-beat wait, which one-color CTUs skip; 525 with no wait, 508 with occupancy bits that do not fit the outline); 387 with the streamed issue stage, which does not fit the lane's outline; `flat` 256, checked by `+cycles_limit=256` | bench of the partitions' sign-off runs at 294fe2d; the run records *One-color release of the last beat*, *Latency of the last beat*, *Lane throughput* and *Streamed issue in the frozen outline* |
-| Latency | at most 340 cycles | 334 worst at `dec_` (`latency_tail`, 330 to the FIFO write), 333 in `single_tail` (one-color CTUs released at once, 322), 257 on the workload; every bench run passes `+latency_limit=340` where it is given | bench of the partitions' sign-off runs at 294fe2d; *One-color release of the last beat* |
+| Throughput | at most 400 cycles per CTU; 256 for a CTU without bank conflicts | 539 on the workload (grouped issue and the last-beat wait, which CTUs of one or two colors a quadrant in one-color beats skip; 525 with no wait, 508 with occupancy bits that do not fit the outline); 387 with the streamed issue stage, which does not fit the lane's outline; `flat` and `bank_split` 256, checked by `+cycles_limit=256`; `bank_four` (four colors in four banks in every beat) 270, a miss | bench of the partitions' sign-off runs at 5b95443; extra-bench runs of the run record *Two-color release of the last beat*; the run records *One-color release of the last beat*, *Latency of the last beat*, *Lane throughput* and *Streamed issue in the frozen outline* |
+| Latency | at most 340 cycles | 334 worst at `dec_` (`latency_tail`, 330 to the FIFO write; also `spread_tail`, `clash_tail`, `pair_tail` and `pair_late`, each from a probing-tail CTU), 333 in `single_tail`, two-color CTUs released at once 327 to 328 in `pair_tail`, 257 on the workload; every bench run passes `+latency_limit=340` where it is given | bench of the partitions' sign-off runs at 5b95443; *One-color release of the last beat*, *Two-color release of the last beat* |
 | Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 244.3 ps inside, skew 52.9 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` at 2f74683, same runs |
 | Clock insertion and skew across levels | 595 ps, 100 ps | met: the top's own flops 414.3 to 475.9 ps at SS (61.6 ps of skew; 80.8 ps at FF), lane flops 427.0 to 496.9 ps, `sca_stats` 407.0 to 459.4 ps; 89.9 ps across the levels at SS (87.3 ps at FF) | `make clock-tree MEASURE_FAIL_ON_MISS=1` at 901a81d, same runs |
 | Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86%; top 1.99% on VDD (13.9 mV), 1.91% on VSS, at the feed points that *Integration* requires of the chip | `signoff run` at ba2c94a and 901a81d |
 | Scan shift, every chain | pattern out equals pattern in | pass on every chain: lane 4,129 flops, `sca_stats` 6,307, the top's own chains of 7,027 (`core_clk`) and 45 (`enc_clk`) flops | `make scan-shift-final` at 805c218 on the routed databases; the top's chains again on its aligned database at 901a81d (`scripts/scan_shift.py --level inhassoro_sca --stage final`) |
 | Four-state reset | no control output unknown | pass, power-up and each reset alone | `make four-state` at 294fe2d |
-| Mutants caught | 26 of 30, 14 of 20 | lane and `sca_stats` 28 and 18; top 28 and 19 | mutants check of each partition's sign-off run at 294fe2d; `make mutants-inhassoro_sca` at c8164d6 |
+| Mutants caught | 26 of 30, 14 of 20 | lane and `sca_stats` 28 and 18; top 28 and 19 | mutants check of each partition's sign-off run at 5b95443; top's mutants check at 5b95443 (*Verification*, section "Mutants") |
 | Coverage, lines and branches | 90% each at every level | 100% and 100% at every level but the top's branches, 99.8% | coverage check of each sign-off run |
 
 ECO revision (both ECOs, built on the base's routed databases of this RTL):
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| ECO 1 (dither tolerance) on the lane: sign-off | SIGNOFF PASS | PASS, 29 checks: setup +4.7 ps at SS, hold +8.2 ps at FF, drop 0.78%, mutants 28 and 18, equiv and frozen pass | `signoff run` of `sca_hash_lane_eco` at 294fe2d (layout of 805c218) |
+| ECO 1 (dither tolerance) on the lane: sign-off | SIGNOFF PASS | PASS, 29 checks: setup +4.7 ps at SS, hold +8.2 ps at FF, drop 0.78%, mutants 28 and 18, equiv and frozen pass | `signoff run` of `sca_hash_lane_eco` at 5b95443 (layout of 805c218, rebuilt from the sources) |
 | ECO 1: size | about 40 gates a lane, cells moved at most 2% | 41 cells added (2 flops), 26 resized, 0 moved; every signal net routed again after the ECO stage's route left 104 DRC violations | same run; the run record *Sign-off of the last-beat RTL* |
 | ECO 1: scan shift | pattern out equals pattern in | pass, 4,131 flops | `make scan-shift-sca_hash_lane_eco` at 3ea78dc |
 | ECO 2 (flat-neighbour edge rule) on `sca_stats`: sign-off | SIGNOFF PASS | PASS, 29 checks: setup +8.1 ps at SS, hold +10.1 ps at FF, slew, equiv, frozen (with the one removed base delay cell named), bench, coverage, mutants, LVS, drc, power (28.5 mW) and drop (0.86%) | `signoff run` of `sca_stats_eco` at 294fe2d (layout of 2f74683, after six repair rounds on its routed wires) |
@@ -189,15 +193,15 @@ it stopped in the top's ECO stage (DPL-0036), so neither top was signed off.
 Open, listed in `signoff/pending`: throughput (539 cycles per CTU against
 400) in both revisions. Three issue stages have been tried: the first lane
 (772 cycles per CTU), the grouped stage of this revision (525 with no
-last-beat wait, 539 with the wait that one-color CTUs skip), and the
+last-beat wait, 539 with the wait that one- and two-color CTUs skip), and the
 streamed stage (387 cycles per CTU on the bench, commit fad9e5f), which adds
 38% to the lane's cells and leaves 614 overflow in global routing inside the
 frozen outline. Occupancy bits in the grouped stage give 508 but raise the
-lane's starting utilization to 50.4%. A CTU whose quadrants are each one
-color takes 256 cycles; any other CTU without bank conflicts takes about 270,
-because its last beat waits for the lanes (*Design review*, R4-4), and only
-4 of the workload's 40 CTUs are one color in every quadrant (counted from
-`tests/cases/workload/stimulus.hex`).
+lane's starting utilization to 50.4%. A CTU whose quadrants each hold one
+or two colors in beats of one color takes 256 cycles; any other CTU without
+bank conflicts takes about 270, because its last beat waits for the lanes
+(*Design review*, R4-4), and only the 4 flat CTUs of the workload's 40
+qualify (counted from the workload's images in `model/gen_cases.py`).
 
 Open, not in `signoff/pending`: no top of the RTL of c8164d6 has been routed
 clean or signed off (the run records *One-color release of the last beat*
