@@ -237,8 +237,27 @@ align-inhassoro_sca: $(ALIGN_DIR)/14_eco.odb
 
 # Fill and final database
 # The top finishes the aligned database and copies the result to its folder.
-FINISH_FROM_inhassoro_sca := $(ALIGN_DIR)
-FINISH_INPUTS_inhassoro_sca := $(FLOW_DIR)/scripts/clock_align.tcl
+# Threshold swaps on the aligned top, for the margin that sign-off's port
+# budgets take (flow/scripts/top_swap.tcl)
+SWAP_DIR := $(BUILD_DIR)/inhassoro_sca/swapped
+$(SWAP_DIR)/14_eco.sum: $(ALIGN_DIR)/14_eco.odb $(ROUTE_INPUTS_inhassoro_sca) FORCE
+	$(call content_sum,$(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/top_swap.tcl $(ROUTE_INPUTS) $(ROUTE_INPUTS_inhassoro_sca) \
+	  $(call sdc_inputs,inhassoro_sca) $(ALIGN_DIR)/14_eco.odb $(ALIGN_DIR)/14_eco.spef,corners=ss ff swap)
+
+$(SWAP_DIR)/14_eco.odb: $(SWAP_DIR)/14_eco.sum
+	@echo "inhassoro_sca: threshold swaps"
+	@mkdir -p $(SWAP_DIR)/logs $(SWAP_DIR)/reports
+	cd $(PROJECT_DIR) && LEVEL=inhassoro_sca PROJECT_DIR=$(PROJECT_DIR) LEVEL_BUILD=$(SWAP_DIR) \
+	  SWAP_INPUT=$(ALIGN_DIR) NETLIST=$(BUILD_DIR)/inhassoro_sca/1_synth.v $(ENV_inhassoro_sca) \
+	  /usr/bin/time -f "inhassoro_sca swap: %e s, %M kB" $(OPENROAD) $(FLOW_DIR)/scripts/top_swap.tcl \
+	  > $(BUILD_DIR)/inhassoro_sca/logs/14_swap.log 2>&1 || (tail -20 $(BUILD_DIR)/inhassoro_sca/logs/14_swap.log; exit 1)
+	@grep -E "^(swap:|timing )" $(BUILD_DIR)/inhassoro_sca/logs/14_swap.log || true
+
+.PHONY: swap-inhassoro_sca
+swap-inhassoro_sca: $(SWAP_DIR)/14_eco.odb
+
+FINISH_FROM_inhassoro_sca := $(SWAP_DIR)
+FINISH_INPUTS_inhassoro_sca := $(FLOW_DIR)/scripts/clock_align.tcl $(FLOW_DIR)/scripts/top_swap.tcl
 define finish_rules
 $(BUILD_DIR)/$(1)/final.sum: $(or $(FINISH_FROM_$(1)),$(BUILD_DIR)/$(1))/14_eco.odb FORCE
 	$$(call content_sum,$(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/finish.tcl $(ROUTE_INPUTS) $(ROUTE_INPUTS_$(1)) \
