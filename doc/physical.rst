@@ -335,11 +335,14 @@ every fence's free area as negative and diverged (GPL-0302, GPL-0305). So
   decision strip counts as two columns, so that the chain ends at the
   south edge beside ``scan_out``.
 
-With these the top's global route ended with no overflow. On the RTL of
-c8164d6 it still does before its repair, but the hold buffers that the
-repair adds fill the channel beside ``u_stats``, and the incremental route
-after it leaves long detours there (the run record *Second global
-placement of the top*).
+With these the top's global route ends with no overflow. Only the walkers
+take the extra hold margin at global route, since a margin on the forward
+registers and the tree queue as well filled the channel beside ``u_stats``
+with hold buffers (the run record *Second global placement of the top*).
+On the RTL of 5b95443 the repair there adds 93 hold buffers, the detailed
+route ends with no violation after three optimization passes, and the ECO
+stage and the clock alignment route their changes clean (the run record
+*Top layout of the two-color RTL*).
 
 Pin plan
 --------
@@ -452,7 +455,10 @@ strap from the west edge and the first VSS column at the fifth VSS strap,
 which leaves the last columns within about 4 um of the walkers' tree macros
 at the east edge; with both at the first strap the top read 2.18% and 2.30%
 at those macros, and 1.99% and 1.91% with these offsets (runs record *Sixth
-routing pass*, which lists the offsets tried).
+routing pass*, which lists the offsets tried). The tops of 5b95443 read 2.01% on VDD at walker 1's macro,
+which misses the budget: each tree macro draws 2.82 mW in sign-off's power
+run, whose activity comes from the bench (the run record *Top layout of the
+two-color RTL*).
 
 The top's first sign-off run, with a 1.6 um M8 and M9 mesh at 21.6 um, read
 9.5% on VDD and 8.0% on VSS against 2.0%: the die draws about 330 mW on

@@ -977,6 +977,46 @@ macros.
      -
      -
      - *Second global placement of the top*
+   * - Top of 5b95443 (``make gds-inhassoro_sca``, six threads), global route
+     - ``inhassoro_sca``
+     - global route, after repair
+     - -13.0
+     - -72.0
+     - +5.0 FF
+     - 0
+     -
+     -
+     - *Top layout of the two-color RTL*
+   * - Top of 5b95443, detailed route and ECO stage
+     - ``inhassoro_sca``
+     - ECO stage, routed
+     - +16.9
+     - 0
+     - +5.0 FF
+     -
+     - 0
+     -
+     - *Top layout of the two-color RTL*
+   * - Top of 5b95443, clock alignment
+     - ``inhassoro_sca``
+     - clock alignment, routed
+     - -3.9
+     - -3.9
+     - +4.9 FF
+     -
+     - 0
+     -
+     - *Top layout of the two-color RTL*
+   * - Top of 83c8542, threshold swaps and finish
+     - ``inhassoro_sca``
+     - GDS; sign-off fails on IR drop alone
+     - +30.5 (flow)
+     - 0
+     - +4.9 FF
+     -
+     - 0
+     - 5,693.2
+     - *Top layout of the two-color RTL*
 
 .. toctree::
 
@@ -1005,3 +1045,4 @@ macros.
    single_color
    second_placement
    two_color_release
+   top_two_color

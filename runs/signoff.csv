@@ -1,34 +1,34 @@
 name,figure,value
-inhassoro_sca,bench_cycles_per_ctu,540
-inhassoro_sca,bench_latency_cycles,256
-inhassoro_sca,cell_area_um2,5637.72
+inhassoro_sca,bench_cycles_per_ctu,539
+inhassoro_sca,bench_latency_cycles,257
+inhassoro_sca,cell_area_um2,5693.23
 inhassoro_sca,core_area_um2,68692.1
 inhassoro_sca,die_area_um2,69818.4
 inhassoro_sca,excepted_endpoints,192
 inhassoro_sca,exceptions,8
-inhassoro_sca,hold_slack_ns,0.004717
+inhassoro_sca,hold_slack_ns,0.004932
 inhassoro_sca,max_delays_ns,1
 inhassoro_sca,period_ns,1
-inhassoro_sca,power_mw,327.278
-inhassoro_sca,setup_slack_ns,0.014626
-inhassoro_sca,synth_cells,26257
-inhassoro_sca,timed_endpoints,31214
-inhassoro_sca,wire_length_um,334367
-inhassoro_sca_eco,bench_cycles_per_ctu,540
-inhassoro_sca_eco,bench_latency_cycles,256
-inhassoro_sca_eco,cell_area_um2,5637.72
+inhassoro_sca,power_mw,326.775
+inhassoro_sca,setup_slack_ns,0.010195
+inhassoro_sca,synth_cells,28003
+inhassoro_sca,timed_endpoints,32210
+inhassoro_sca,wire_length_um,314584
+inhassoro_sca_eco,bench_cycles_per_ctu,539
+inhassoro_sca_eco,bench_latency_cycles,257
+inhassoro_sca_eco,cell_area_um2,5693.23
 inhassoro_sca_eco,core_area_um2,68692.1
 inhassoro_sca_eco,die_area_um2,69818.4
 inhassoro_sca_eco,excepted_endpoints,192
 inhassoro_sca_eco,exceptions,8
-inhassoro_sca_eco,hold_slack_ns,0.004717
+inhassoro_sca_eco,hold_slack_ns,0.004932
 inhassoro_sca_eco,max_delays_ns,1
 inhassoro_sca_eco,period_ns,1
-inhassoro_sca_eco,power_mw,327.966
-inhassoro_sca_eco,setup_slack_ns,0.014626
-inhassoro_sca_eco,synth_cells,26257
-inhassoro_sca_eco,timed_endpoints,31214
-inhassoro_sca_eco,wire_length_um,334367
+inhassoro_sca_eco,power_mw,327.465
+inhassoro_sca_eco,setup_slack_ns,0.010195
+inhassoro_sca_eco,synth_cells,28003
+inhassoro_sca_eco,timed_endpoints,32210
+inhassoro_sca_eco,wire_length_um,314584
 sca_hash_lane,bench_cycles_per_ctu,539
 sca_hash_lane,bench_latency_cycles,257
 sca_hash_lane,cell_area_um2,3980.66

@@ -24,43 +24,26 @@ the 256 of the requirements). The worst latency on the bench is 334 cycles
 against 340, and the throughput goal stays open at 539 cycles per CTU
 against 400 (`signoff/pending`).
 
-No top of the RTL of c8164d6 has been routed clean. `make signoff` from a
-clean checkout of 22c883d stopped in the top's ECO stage (DPL-0036 in its
-legalization), after a global route that overflowed at the decision pins.
-Since a190a0d the top's global placement runs a second time from its own
-result, which keeps the output FIFO in one block, and the global route then
-has no overflow there; since 4833fac the hold repair after it no longer
-fills the channel beside `u_stats`, and the ECO stage's legalization frees
-every cell where the locked ones leave no room (4bbdd75). That layout has
-not been routed in detail yet (the run record *Second global placement of
-the top*). The top's layout,
-its sign-off runs, flat timing, clock measures, scan shift, cell report and
-hand-off views below are therefore of the RTL before c8164d6, at 901a81d,
-and so are the tops' rows in `runs/signoff.csv`. The partitions' layouts
-are unchanged by that RTL; all four partitions were built again from the
-sources and are SIGNOFF PASS with the figures of 294fe2d (the lane,
-`sca_stats` and the lane with ECO 1 at a190a0d, `sca_stats` with ECO 2 at
-4833fac).
+The top of the RTL of 5b95443 is laid out to GDS in both revisions (the run
+record *Top layout of the two-color RTL*): its detailed route, the ECO
+stage and the clock alignment all route clean, and a threshold-swap stage
+(83c8542) gives the ports' paths into the skid buffer the margin that
+sign-off's port budgets take. Both tops' sign-off runs of that layout fail
+the static IR drop, 2.01% against 2.0% at a tree macro, and the
+project's own measures miss two limits on it: setup in flat timing at SS
+(-21.8 ps on the same port paths, since flat timing launches the ports from
+the mean clock of every flop of every level, later still) and the clock
+skew across the levels at SS (110.8 ps against 100; 93.9 ps at FF). So
+neither top is signed off at this commit, and `make signoff` has not been
+run from a clean checkout on this RTL: release 1.0 is not made and no
+`v1.0` tag exists. The clean checkout of 22c883d stopped in the top's ECO
+stage (DPL-0036); on this layout that legalization placed every cell.
 
-In the base revision both partitions are SIGNOFF PASS (294fe2d), and the top
-of the RTL before c8164d6 is SIGNOFF OPEN on the throughput goal alone (28
-checks passed, setup +14.6 ps, hold +4.7 ps) in a run at 901a81d.
-In the ECO revision the lane with ECO 1 and `sca_stats` with ECO 2 are
-SIGNOFF PASS (294fe2d), and the ECO top is SIGNOFF OPEN on the
-throughput goal alone in the same way (29 checks passed, frozen with 0
-changes), also on the RTL before c8164d6. Both tops come from
-a clock alignment stage on the routed top (the run record *Clock alignment
-across the levels*), which brings the late partition pins and leaves
-forward as well as delaying early ones: the top's own flops span 414.3 to
-475.9 ps at SS (396.5 to 607.0 ps before) and the partitions' clock pins
-199.4 to 253.3 ps (219.9 to 338.2 ps before). The project's flat timing
-passes in both modes and both revisions, and the clock insertion and skew
-limits hold in both revisions: 89.9 ps across the levels in the base and
-81.2 ps in the ECO revision, at SS, on those tops. Scan shift through every
-chain passes in both revisions on those layouts, and the four-state reset
-check passes on this RTL in both revisions. `make signoff` has not been run from a
-clean checkout on this RTL, so release 1.0 is not made and no `v1.0` tag
-exists.
+All four partitions are SIGNOFF PASS at 5b95443 with the layout figures of
+294fe2d (the partitions' RTL is unchanged, and synthesis of the new RTL gave
+them the same netlists). The scan shift through every chain passes on the
+routed databases of every level in both revisions, and the four-state reset
+check passes on this RTL in both revisions.
 
 RTL freeze: the RTL was frozen at commit ddd38c1 (lane `NUM_BANKS` = 4), and
 the outlines are held at their freeze sizes (lane 119.232 x 81.0 um,
@@ -70,8 +53,9 @@ enables and `sca_stats`'s line buffer names at f6c6087, a second walk set
 register at the top at eed04e0 (*Physical design*, section "RTL freeze"),
 and the latency change (a08f726 to 05b57bf): the lane's `in_idle` port and
 the top's wait for it, the register copies of the tree root's children, and
-registers on the walk start; and at c8164d6 the one-color release of the
-last beat in the top's skid buffer (*Design review*, R4-4). The lane's
+registers on the walk start; and at c8164d6 and 5b95443 the one-color and
+two-color releases of the last beat in the top's skid buffer (*Design
+review*, R4-4). The lane's
 streamed issue stage meets the
 throughput goal on the bench but does not route inside the lane's outline,
 and occupancy bits in the lane (508 cycles per CTU) raise its starting
@@ -81,25 +65,25 @@ utilization to 50.4%, so neither was adopted.
 
 Figures name the run that made them; the records are in `runs/`, the
 sign-off summaries in `runs/signoff/` (by level and commit). The first table
-is the base revision; the ECO revision follows. Every figure of the top's
-layout (runs at 901a81d) is of the RTL before c8164d6.
+is the base revision; the ECO revision follows. The top's figures are of its
+layout of 83c8542 (the RTL of 5b95443), which is not signed off.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 1.0 GHz at SS | lane setup +3.6 ps, hold +8.9 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps; top setup +14.6 ps at SS, hold +4.7 ps at FF in both modes | `signoff run` of each partition at 294fe2d and of the top at 901a81d (RTL before c8164d6) |
-| Flat timing across the levels | setup and hold met in both modes, no endpoint unconstrained | met: func setup +9.3 ps (SS), +182.3 ps (FF), hold +23.0 ps (SS), +3.9 ps (FF); shift setup +659.6 ps (SS), +818.2 ps (FF), hold +23.0 ps (SS), +3.9 ps (FF); no endpoint unconstrained in either mode | `make flat-timing MEASURE_FAIL_ON_MISS=1` at 901a81d on the partitions' sign-off runs (2f74683, ba2c94a) and the top's of 901a81d |
-| Cells | synthesis at most 1.5 times the `cells` setting: 40,000 lane, 42,000 `sca_stats`, 24,000 top | lane 23,745, `sca_stats` 41,051, top 26,257 at synthesis; 26,617, 45,268 and 36,573 after routing | sign-off runs at ba2c94a and 901a81d; `make cell-report` at 901a81d |
-| Cells, whole chip | about 113,000 placed (first estimate) | 162,288 at synthesis, 188,309 routed, with four lanes | `make cell-report` at 901a81d |
-| SLVT share | at most 35% of cells | lane 29.3%, `sca_stats` 23.0%, top 17.0%, whole chip 25.4% | `make cell-report` at 901a81d |
+| Clock | 1.0 GHz at SS | lane setup +3.6 ps, hold +8.9 ps; `sca_stats` setup +5.2 ps, hold +6.3 ps; top setup +10.2 ps at SS, hold +4.9 ps at FF in both modes | `signoff run` of each partition at 5b95443 and of the top at 83c8542 |
+| Flat timing across the levels | setup and hold met in both modes, no endpoint unconstrained | missed: func setup -21.8 ps (SS, TNS -150.8 ps, on the paths from `pix_data` and `pix_valid` into `u_skid`), +198.2 ps (FF), hold +20.2 ps (SS), +4.9 ps (FF); shift setup +676.0 ps (SS), +830.5 ps (FF), hold +20.2 ps (SS), +4.9 ps (FF); no endpoint unconstrained in either mode | `make flat-timing MEASURE_FAIL_ON_MISS=1` on the partitions' sign-off runs at 5b95443 and the top's of 83c8542 |
+| Cells | synthesis at most 1.5 times the `cells` setting: 40,000 lane, 42,000 `sca_stats`, 24,000 top | lane 23,745, `sca_stats` 41,051, top 28,003 at synthesis; 26,617, 45,268 and 36,754 after routing | sign-off runs at 5b95443 and 83c8542; `make cell-report` on the layout of 83c8542 |
+| Cells, whole chip | about 113,000 placed (first estimate) | 164,034 at synthesis, 188,490 routed, with four lanes | `make cell-report` on the layout of 83c8542 |
+| SLVT share | at most 35% of cells | lane 29.3%, `sca_stats` 23.0%, top 17.4%, whole chip 25.5% | `make cell-report` on the layout of 83c8542 |
 | Partition utilization | 48% at start | lane 47.6%, `sca_stats` 47.7% at the floorplan; lane 59.9%, `sca_stats` 58.6% of the free core after routing | floorplan logs at 3a07709; `make cell-report` |
 | Outline | fixed at RTL freeze: lane at most 9,658 um2, `sca_stats` 12,169 um2, die 69,819 um2 | 9,657.8, 12,169 and 69,818 um2 | `goals` of the sign-off runs |
 | Throughput | at most 400 cycles per CTU; 256 for a CTU without bank conflicts | 539 on the workload (grouped issue and the last-beat wait, which CTUs of one or two colors a quadrant in one-color beats skip; 525 with no wait, 508 with occupancy bits that do not fit the outline); 387 with the streamed issue stage, which does not fit the lane's outline; `flat` and `bank_split` 256, checked by `+cycles_limit=256`; `bank_four` (four colors in four banks in every beat) 270, a miss | bench of the partitions' sign-off runs at 5b95443; extra-bench runs of the run record *Two-color release of the last beat*; the run records *One-color release of the last beat*, *Latency of the last beat*, *Lane throughput* and *Streamed issue in the frozen outline* |
 | Latency | at most 340 cycles | 334 worst at `dec_` (`latency_tail`, 330 to the FIFO write; also `spread_tail`, `clash_tail`, `pair_tail` and `pair_late`, each from a probing-tail CTU), 333 in `single_tail`, two-color CTUs released at once 327 to 328 in `pair_tail`, 257 on the workload; every bench run passes `+latency_limit=340` where it is given | bench of the partitions' sign-off runs at 5b95443; *One-color release of the last beat*, *Two-color release of the last beat* |
-| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 244.3 ps inside, skew 52.9 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` at 2f74683, same runs |
-| Clock insertion and skew across levels | 595 ps, 100 ps | met: the top's own flops 414.3 to 475.9 ps at SS (61.6 ps of skew; 80.8 ps at FF), lane flops 427.0 to 496.9 ps, `sca_stats` 407.0 to 459.4 ps; 89.9 ps across the levels at SS (87.3 ps at FF) | `make clock-tree MEASURE_FAIL_ON_MISS=1` at 901a81d, same runs |
-| Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86%; top 1.99% on VDD (13.9 mV), 1.91% on VSS, at the feed points that *Integration* requires of the chip | `signoff run` at ba2c94a and 901a81d |
-| Scan shift, every chain | pattern out equals pattern in | pass on every chain: lane 4,129 flops, `sca_stats` 6,307, the top's own chains of 7,027 (`core_clk`) and 45 (`enc_clk`) flops | `make scan-shift-final` at 805c218 on the routed databases; the top's chains again on its aligned database at 901a81d (`scripts/scan_shift.py --level inhassoro_sca --stage final`) |
-| Four-state reset | no control output unknown | pass, power-up and each reset alone | `make four-state` at 294fe2d |
+| Clock insertion and skew inside a partition | 350 ps, 80 ps | lane up to 244.3 ps inside, skew 52.8 ps in the four copies; `sca_stats` up to 260.0 ps, 52.4 ps, at SS | `make clock-tree` on the sign-off runs at 5b95443 and 83c8542 |
+| Clock insertion and skew across levels | 595 ps, 100 ps | skew missed at SS: the top's own flops 354.2 to 440.9 ps (86.7 ps), lane flops 400.0 to 465.0 ps (clock pins at 209.2 to 220.7 ps), `sca_stats` 366.7 to 419.2 ps; 110.8 ps across the levels at SS, 93.9 ps at FF; insertion at most 465.0 ps | `make clock-tree MEASURE_FAIL_ON_MISS=1`, same runs |
+| Static IR drop | 1.0% per partition, 2.0% top | lane 0.78%, `sca_stats` 0.86%; top 2.01% on VDD (14.1 mV at walker 1's tree macro), a miss, and 1.91% on VSS, at the feed points that *Integration* requires of the chip | `signoff run` at 5b95443 and 83c8542 |
+| Scan shift, every chain | pattern out equals pattern in | pass on every chain: lane 4,129 flops, `sca_stats` 6,307, the top's own chains of 7,276 (`core_clk`) and 45 (`enc_clk`) flops | `scripts/scan_shift.py --stage final` on the routed databases, the top's chains again after its swap stage (83c8542) |
+| Four-state reset | no control output unknown | pass, power-up and each reset alone | `make four-state` at 5b95443 |
 | Mutants caught | 26 of 30, 14 of 20 | lane and `sca_stats` 28 and 18; top 28 and 19 | mutants check of each partition's sign-off run at 5b95443; top's mutants check at 5b95443 (*Verification*, section "Mutants") |
 | Coverage, lines and branches | 90% each at every level | 100% and 100% at every level but the top's branches, 99.8% | coverage check of each sign-off run |
 
@@ -110,15 +94,15 @@ ECO revision (both ECOs, built on the base's routed databases of this RTL):
 | ECO 1 (dither tolerance) on the lane: sign-off | SIGNOFF PASS | PASS, 29 checks: setup +4.7 ps at SS, hold +8.2 ps at FF, drop 0.78%, mutants 28 and 18, equiv and frozen pass | `signoff run` of `sca_hash_lane_eco` at 5b95443 (layout of 805c218, rebuilt from the sources) |
 | ECO 1: size | about 40 gates a lane, cells moved at most 2% | 41 cells added (2 flops), 26 resized, 0 moved; every signal net routed again after the ECO stage's route left 104 DRC violations | same run; the run record *Sign-off of the last-beat RTL* |
 | ECO 1: scan shift | pattern out equals pattern in | pass, 4,131 flops | `make scan-shift-sca_hash_lane_eco` at 3ea78dc |
-| ECO 2 (flat-neighbour edge rule) on `sca_stats`: sign-off | SIGNOFF PASS | PASS, 29 checks: setup +8.1 ps at SS, hold +10.1 ps at FF, slew, equiv, frozen (with the one removed base delay cell named), bench, coverage, mutants, LVS, drc, power (28.5 mW) and drop (0.86%) | `signoff run` of `sca_stats_eco` at 294fe2d (layout of 2f74683, after six repair rounds on its routed wires) |
+| ECO 2 (flat-neighbour edge rule) on `sca_stats`: sign-off | SIGNOFF PASS | PASS, 29 checks: setup +8.1 ps at SS, hold +10.1 ps at FF, slew, equiv, frozen (with the one removed base delay cell named), bench, coverage, mutants, LVS, drc, power (28.5 mW) and drop (0.86%) | `signoff run` of `sca_stats_eco` at 5b95443 (layout of 2f74683, after six repair rounds on its routed wires, rebuilt from the sources) |
 | ECO 2: size | about 100 gates and four flops, cells moved at most 2% | ECO stage: 4,523 cells added (34 flops), 840 removed, 539 resized; the six repair rounds gave the same figures as on the RTL of 9af0211 (setup -46.0, -18.7, -16.0, -16.0, -1.8 and +12.5 ps); base cells moved 0.25% | the ECO stage and its repair rounds on this build; the run record *ECO revision* for the rounds |
 | ECO 2: scan shift | pattern out equals pattern in | pass, 6,337 flops | `make scan-shift-sca_stats_eco` at 2f74683 |
-| ECO top | SIGNOFF PASS | not signed off: SIGNOFF OPEN on the throughput goal alone, 29 checks passed; setup +14.6 ps at SS, hold +4.7 ps at FF, 328.0 mW, drop 1.99%, levels (both ECO partitions PASS), frozen (0 changes against the base top's aligned database), LVS and drc pass; its stage swaps the two reset input buffers to SLVT and the two forward registers that drive lane 2's in_data[29] and in_data[62] to RVT, all in place | `signoff run` of `inhassoro_sca_eco` at 901a81d |
-| ECO top: scan shift | pattern out equals pattern in | pass on the top's own chains, 7,027 (`core_clk`) and 45 (`enc_clk`) flops | `make scan-shift-inhassoro_sca_eco` at 901a81d |
-| ECO revision: flat timing | setup and hold met in both modes, no endpoint unconstrained | met: func setup +10.4 ps (SS), +181.0 ps (FF), hold +23.1 ps (SS), +4.7 ps (FF); shift setup +659.6 ps (SS), +818.2 ps (FF), hold +23.1 ps (SS), +4.7 ps (FF); no endpoint unconstrained | `make flat-timing MEASURE_REVISION=eco` at 901a81d on the ECO partitions' sign-off runs and the ECO top's of 901a81d |
-| ECO revision: clock skew | 80 ps inside a partition, 100 ps across levels | met: `sca_stats_eco` 56.2 ps inside (insertion up to 281.4 ps), lanes 51.2 ps; top flops 414.3 to 475.9 ps (61.6 ps); 81.2 ps across the levels at SS (80.8 ps at FF), `sca_stats_eco`'s flops 428.6 to 484.8 ps from its pin at 203.3 ps | `make clock-tree MEASURE_REVISION=eco MEASURE_FAIL_ON_MISS=1` at 901a81d, same runs |
-| ECO revision: SLVT share | at most 35% | lane 29.4%, `sca_stats_eco` 26.1%, top 17.0%, whole chip 26.2% of 192,341 cells | `make cell-report MEASURE_REVISION=eco` at 901a81d |
-| ECO revision: four-state reset | no control output unknown | pass, power-up and each reset alone, on the ECO revision's sources | `make four-state-eco` at 294fe2d |
+| ECO top | SIGNOFF PASS | not signed off: SIGNOFF FAIL on the static IR drop alone (2.01% on VDD at walker 1's tree macro against 2.0%), with the throughput goal open; 28 checks passed: setup +10.2 ps at SS, hold +4.9 ps at FF, 327.5 mW, levels (both ECO partitions PASS), frozen (against the base top's database), LVS and drc; its stage swaps the two reset input buffers to SLVT and the two forward registers that drive lane 2's in_data[29] and in_data[62] to RVT, all in place, as on the layout of 901a81d, and was not evaluated again on this layout | `signoff run` of `inhassoro_sca_eco` at 83c8542 |
+| ECO top: scan shift | pattern out equals pattern in | pass on the top's own chains, 7,276 (`core_clk`) and 45 (`enc_clk`) flops | the recipe of `make scan-shift-inhassoro_sca_eco` on the layout of 83c8542 |
+| ECO revision: flat timing | setup and hold met in both modes, no endpoint unconstrained | missed: func setup -26.5 ps (SS, the same port paths), +201.4 ps (FF), hold +20.2 ps (SS), +4.9 ps (FF); shift setup +676.0 ps (SS), +830.5 ps (FF), hold +20.2 ps (SS), +4.9 ps (FF); no endpoint unconstrained | `make flat-timing MEASURE_REVISION=eco` on the ECO partitions' sign-off runs at 5b95443 and the ECO top's of 83c8542 |
+| ECO revision: clock skew | 80 ps inside a partition, 100 ps across levels | missed across the levels at SS: 109.4 ps (92.8 ps at FF); `sca_stats_eco` 56.2 ps inside (insertion up to 281.4 ps), its flops 388.3 to 444.5 ps from its pin at 163.1 ps; top flops 354.2 to 440.9 ps | `make clock-tree MEASURE_REVISION=eco`, same runs |
+| ECO revision: SLVT share | at most 35% | lane 29.4%, `sca_stats_eco` 26.1%, top 17.4%, whole chip 26.3% of 192,522 cells | `make cell-report MEASURE_REVISION=eco` on the layout of 83c8542 |
+| ECO revision: four-state reset | no control output unknown | pass, power-up and each reset alone, on the ECO revision's sources | `make four-state-eco` at 5b95443 |
 
 ## Using the repository
 
@@ -179,16 +163,13 @@ is seen at the ports is in its document *Interface*.
 Closed: the specification and interface, the reference model and cases, the
 full-size RTL of every level, the testbench, mutants and coverage at every
 level (in CI), Murphi models of the lane pipeline, SDC by mode, every level
-of the base revision placed, routed to GDS and through a whole sign-off run
-(the top on the RTL before c8164d6), both partitions signed off on this
-RTL, scan shift through every chain and the four-state reset check of both
-revisions' sources, and the hand-off views of both revisions (`make
-handoff` on the sign-off runs of 901a81d, the tops of the RTL before c8164d6,
-the run record *Clock alignment across the levels*). `make signoff` runs
-all of it; on the RTL before the latency change its base part was run from a
-clean checkout at fe864d8 (the run record *Sign-off from a clean checkout*).
-On the RTL of c8164d6 it does not finish: from a clean checkout of 22c883d
-it stopped in the top's ECO stage (DPL-0036), so neither top was signed off.
+of both revisions placed and routed to GDS, all four partitions signed off
+on this RTL, scan shift through every chain and the four-state reset check
+of both revisions. `make signoff` runs all of it; on the RTL before the
+latency change its base part was run from a clean checkout at fe864d8 (the
+run record *Sign-off from a clean checkout*). From a clean checkout of
+22c883d it stopped in the top's ECO stage (DPL-0036); it has not been run
+from a clean checkout since.
 
 Open, listed in `signoff/pending`: throughput (539 cycles per CTU against
 400) in both revisions. Three issue stages have been tried: the first lane
@@ -203,23 +184,29 @@ bank conflicts takes about 270, because its last beat waits for the lanes
 (*Design review*, R4-4), and only the 4 flat CTUs of the workload's 40
 qualify (counted from the workload's images in `model/gen_cases.py`).
 
-Open, not in `signoff/pending`: no top of the RTL of c8164d6 has been routed
-clean or signed off (the run records *One-color release of the last beat*
-and *Second global placement of the top*). With the second global placement
-(a190a0d) the top's global route has no overflow before its repair, and
-setup is repaired to +2.9 ps; its hold repair then added about 3,200
-buffers, 1,943 of them in the 12 um channel beside `u_stats`, where the
-incremental route left 256 nets with long detours (slews up to 8.3 ns on the
-global route's estimate), and that layout's detailed route was stopped at
-553 violations. Since 4833fac only the walkers take the extra hold margin
-at global route: the stage then adds 1,314 hold buffers to that channel in
-all, leaves no congestion, and ends at -16.5 ps of setup and +4.5 ps of hold
-(a run of the stage on the same tree stage's database). The detailed route,
-ECO stage, clock alignment and sign-off of that layout have not been run to
-the end. The tops' last layouts, sign-off
-runs and the project's measures of both tops are of the RTL before c8164d6,
-so at this commit neither top is signed off or measured, and the skew across
-the levels is measured only on that earlier layout.
+Open, not in `signoff/pending`, on the tops of 5b95443 (the run record
+*Top layout of the two-color RTL*):
+
+- Static IR drop: 2.01% on VDD at the tree macro of walker 1 against 2.0%,
+  in the sign-off run of each top. Each tree macro draws 2.82 mW in
+  sign-off's power run, whose activity comes from the bench, and the drop
+  there read 1.99% at 901a81d.
+- Flat timing at SS in func mode: setup -21.8 ps (TNS -150.8 ps) on the
+  paths from `pix_data` and `pix_valid` into `u_skid`'s color compares and
+  `pix_ready`. Flat timing launches the ports from the mean clock arrival of
+  all 30,117 flops (407.5 ps at SS), sign-off's top run from 375.6 ps and the
+  flow's constraints from 355.2 ps, and the port's hold buffer lies on the
+  same net as the compares.
+- Clock skew across the levels at SS: 110.8 ps against 100, from the top's
+  flops at 354.2 ps to the lanes' at up to 465.0 ps. The lanes' clock pins
+  came 40 to 50 ps after their targets, and the clock alignment found no
+  partition pin on time to take a feed from.
+
+Each needs a new layout of the top: the flow's port budgets counted as
+sign-off counts them, with the hold delay on the skid entries' side of the
+ports; the lanes' feeds built earlier in the tree stage; and more supply to
+the tree macros. The hand-off views of these tops are not written, and
+those of 901a81d (RTL before c8164d6) are the last.
 
 The top's static IR drop is analysed at the feed points that its sign-off
 configuration lists, and *Integration* (section "Power and IR drop") makes
