@@ -174,5 +174,10 @@ Not done
 - What the three misses need is a new layout of the top: port budgets in
   the flow's constraints counted as sign-off counts them, with each port's
   hold delay moved to the skid entries' side; the lanes' clock feeds built
-  earlier in the tree stage; and a stronger supply at the tree macros. None
-  of these was tried.
+  earlier in the tree stage; and a stronger supply at the tree macros. Of
+  these only the last was probed, once: with every bump row moved 12.5 um
+  north in ``flow/scripts/power_sources.tcl`` (a scratch copy, the tops'
+  configuration with the new table, ``signoff run --only ir``), VDD stayed
+  under 2% but VSS read 2.0539% at walker 0's tree macro (365.497, 87.792),
+  and the die held 360 feed points a rail instead of 420. Moving the rows
+  trades one rail's drop at the macros for the other's.
